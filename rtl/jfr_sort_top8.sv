@@ -1,0 +1,115 @@
+module jfr_sort_top8
+  import jfr_pkg::*;
+(
+  input  logic                                 clk,
+  input  logic                                 reset_n,
+  input  logic                                 test_enable,
+
+  input  logic [3:0]                           phase_active,
+  input  logic                                 candidates_valid,
+  input  logic [CANDIDATES-1:0][JET_BITS-1:0]  candidates,
+
+  output logic                                 jets_valid,
+  output logic [JETS-1:0][JET_BITS-1:0]        jets
+);
+
+  localparam int STAGES = 7;
+  localparam int GROUP = JETS;
+
+  typedef logic [CANDIDATES-1:0][JET_BITS-1:0] list_t;
+
+  // higher energy first, then the lower position
+  function automatic logic ranks_above(logic [JET_BITS-1:0] a, logic [JET_BITS-1:0] b);
+    return {a[JET_BITS-1:POSITION_BITS], ~a[POSITION_BITS-1:0]} > {b[JET_BITS-1:POSITION_BITS], ~b[POSITION_BITS-1:0]};
+  endfunction
+
+  // One bitonic level on the first count entries. A pair whose bit block of
+  // the lower index is clear is ordered with the higher rank first.
+  // Swapping an equal pair is harmless, because equal keys are equal jets.
+  function automatic list_t exchange(list_t list, int count, int distance, int block);
+    list_t result;
+    result = list;
+    for (int low = 0; low < count; low++) begin
+      if ((low & distance) == 0) begin
+        if (ranks_above(list[low+distance], list[low]) == ((low & block) == 0)) begin
+          result[low] = list[low+distance];
+          result[low+distance] = list[low];
+        end
+      end
+    end
+    return result;
+  endfunction
+
+  // Keeps the higher of entries i and i+GROUP in each pair of groups,
+  // a descending and an ascending one, so the top GROUP of both remain
+  // as a bitonic sequence. The lower halves are pruned.
+  function automatic list_t merge(list_t list, int count);
+    list_t result;
+    result = '0;
+    for (int group = 0; group < count / (2 * GROUP); group++) begin
+      for (int index = 0; index < GROUP; index++) begin
+        if (ranks_above(list[2*GROUP*group+GROUP+index], list[2*GROUP*group+index])) begin
+          result[GROUP*group+index] = list[2*GROUP*group+GROUP+index];
+        end else begin
+          result[GROUP*group+index] = list[2*GROUP*group+index];
+        end
+      end
+    end
+    return result;
+  endfunction
+
+  list_t [STAGES:0]  stage_value;
+  list_t [STAGES:1]  stage_next;
+  logic  [STAGES:0]  stage_valid;
+
+  assign stage_value[0] = candidates;
+  assign stage_valid[0] = candidates_valid;
+
+  // sort groups of 8, alternating in direction
+  assign stage_next[1] = exchange(exchange(stage_value[0], CANDIDATES, 1, 2), CANDIDATES, 2, 4);
+  assign stage_next[2] = exchange(exchange(stage_value[1], CANDIDATES, 1, 4), CANDIDATES, 4, 8);
+  assign stage_next[3] = exchange(exchange(stage_value[2], CANDIDATES, 2, 8), CANDIDATES, 1, 8);
+
+  // top 8 of each pair of groups, the two lists again opposite
+  assign stage_next[4] = exchange(merge(stage_value[3], CANDIDATES), CANDIDATES / 2, 4, 8);
+  assign stage_next[5] = exchange(exchange(stage_value[4], CANDIDATES / 2, 2, 8), CANDIDATES / 2, 1, 8);
+
+  // top 8 of both, descending
+  assign stage_next[6] = exchange(merge(stage_value[5], CANDIDATES / 2), JETS, 4, 2 * JETS);
+  assign stage_next[7] = exchange(exchange(stage_value[6], JETS, 2, 2 * JETS), JETS, 1, 2 * JETS);
+
+  // stage registers, loaded in the cycles T+3 to T+9
+  for (genvar stage = 1; stage <= STAGES; stage++) begin : g_stage
+    localparam int COUNT = (stage <= 3) ? CANDIDATES : (stage <= 5) ? CANDIDATES / 2 : JETS;
+
+    logic                             gated_clk;
+    logic                             valid_q;
+    logic [COUNT-1:0][JET_BITS-1:0]   value_q;
+
+    jfr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (phase_active[(stage + 1) % 4]),
+      .test_enable (test_enable),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk or negedge reset_n) begin
+      if (!reset_n) begin
+        valid_q <= 1'b0;
+      end else begin
+        valid_q <= stage_valid[stage-1];
+      end
+    end
+
+    always_ff @(posedge gated_clk) begin
+      value_q <= stage_next[stage][COUNT-1:0];
+    end
+
+    assign stage_valid[stage] = valid_q;
+    assign stage_value[stage] = list_t'(value_q);
+  end
+
+  assign jets_valid = stage_valid[STAGES];
+  assign jets = stage_value[STAGES][JETS-1:0];
+
+endmodule
