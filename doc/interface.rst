@@ -385,10 +385,10 @@ BC identifier
 Each slot has a 12-bit BC identifier. Slot 0 after a core reset has identifier
 0, and every later slot has the identifier of the slot before it plus one,
 modulo 4096. A ``bc_reset`` pulse in port cycle b sets to 0 the identifier of
-the first slot whose phase-0 port cycle is b + 2 or later, and the count goes
-on from there. A pulse in phase 3 of a slot therefore acts on the slot after
-the next, and a pulse in the cycle just before the starting cycle gives both
-slot 0 and slot 1 the identifier 0. Unreceived slots advance the identifier
+the first slot whose phase-0 port cycle comes after b, and the count goes on
+from there. A pulse in phase 3 of a slot therefore acts on the next slot, and
+a pulse in the starting cycle of slot 0 acts on slot 1. A pulse before the
+starting cycle leaves slot 0 at 0. Unreceived slots advance the identifier
 like received ones. The identifier appears only in fragment headers.
 
 Jets
@@ -814,22 +814,23 @@ addresses are 0x014 to 0x01C and 0x050 to 0xFFC.
 Transactions
 ~~~~~~~~~~~~
 
-One write and one read can be in flight together. The slave takes the write
-address and the write data independently and in either order. After taking
-one, it takes no further address or data of that kind until the write's
-response has been transferred, and the same holds for a read and its
-response. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are
-registered and are high while the slave waits for that channel.
+Writes and reads are handled independently, and one write and one read can
+execute in the same cycle. The slave takes write addresses and write data
+independently and in either order, and it can take a second address or data
+word before the first write has responded. ``s_axi_awready``,
+``s_axi_wready`` and ``s_axi_arready`` are registered, and the master must
+wait for them. Writes execute one at a time in order, and so do reads.
 
-A write executes at the ``axi_clk`` edge at which ``s_axi_bvalid`` rises, at
-most 2 cycles after the later of its address and data transfers. A read
-executes at the edge at which ``s_axi_rvalid`` rises, at most 2 cycles after
-its address transfer, and returns the register value as it was just before
-that edge. A read and a write that execute at the same edge on one address
-therefore return the old value, and a read that executes at a later edge
-returns the new one. Responses are in order on each channel. ``s_axi_bready``
-and ``s_axi_rready`` hold the response registers directly, so a response is
-held until taken and is never repeated.
+A write executes at the ``axi_clk`` edge at which ``s_axi_bvalid`` rises. That
+edge comes at most 2 cycles after the later of its address and data transfers, or
+after the transfer of the previous write's response if that is later. A read
+executes at the edge at which ``s_axi_rvalid`` rises, at most 2 cycles after its
+address transfer or after the previous read's response if that is later, and
+returns the register value as it was just before that edge. A read and a write
+that execute at the same edge on one address therefore return the old value,
+and a read that executes at a later edge returns the new one. Responses are in
+order on each channel. ``s_axi_bready`` and ``s_axi_rready`` hold the response
+registers directly, so a response is held until taken and is never repeated.
 
 A status register returns every event whose port cycle ends at least 6
 ``core_clk`` cycles before the read executes. Events in the last 6 cycles may
@@ -864,6 +865,8 @@ Where requests meet
      - Outcome
    * - Read and write of one register executing at the same edge
      - The read returns the old value.
+   * - Write address and write data in different cycles
+     - The write executes after both have been taken, in either order.
    * - Write while a fragment streams
      - The fragment keeps the setting sampled at its header.
    * - Configuration write while slots run
@@ -883,8 +886,8 @@ Where requests meet
    * - ``tower_first`` in a phase other than 0
      - The phase counter holds its phase, and the slot counts as a dropped BC.
    * - ``bc_reset`` near a slot boundary
-     - It acts on the first slot that starts at least 2 cycles after the
-       pulse.
+     - It acts on the first slot whose phase 0 comes after the pulse's
+       cycle.
    * - Core reset during a fragment
      - ``readout_valid`` goes low at once and the fragment ends without its
        trailer. The first fragment after the reset starts with a header.
