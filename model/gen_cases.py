@@ -8,6 +8,7 @@ import jfr_model as model
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
+output = CASES
 SEED_THRESHOLD = 20
 RANDOM_FRAMES = 64
 FRAME_DIGITS = model.FRAME_TOWERS * model.TOWER_BITS // 4
@@ -15,7 +16,7 @@ JET_DIGITS = model.JET_LIST_BITS // 4
 
 
 def write_lines(name, values, digits):
-    with open(os.path.join(CASES, name), "w") as handle:
+    with open(os.path.join(output, name), "w") as handle:
         for value in values:
             handle.write("%0*x\n" % (digits, value))
 
@@ -226,6 +227,7 @@ EDGE_CASES = [
 ]
 
 DUPLICATE_CASES = [
+    ("equal sums straddling the edge", [(6, 10, 50), (7, 10, 10), (8, 10, 10), (9, 10, 50)]),
     ("A row 6 below B row 1", [(6, 7, 30), (9, 7, 200)]),
     ("A row 6 above A row 7", [(6, 4, 200), (7, 4, 30)]),
     ("diagonal, A row 6 and B row 1", [(6, 3, 40), (9, 5, 300)]),
@@ -502,13 +504,15 @@ def write_readme(kinds, edge_notes, pileup_notes, pileup_frames, pileup_on, pile
                               random_rows="\n".join(random_rows), edge_rows=edge_rows,
                               duplicate_rows=duplicate_rows, pileup_rows=pileup_rows,
                               fragment_rows=fragment_rows)
-    with open(os.path.join(CASES, "README.rst"), "w") as handle:
+    with open(os.path.join(output, "README.rst"), "w") as handle:
         handle.write(text)
 
 
 
-def main():
-    os.makedirs(CASES, exist_ok=True)
+def main(folder=CASES):
+    global output
+    output = folder
+    os.makedirs(output, exist_ok=True)
 
     frames, kinds = random_frames()
     jets_20 = [model.find_jets(f, SEED_THRESHOLD) for f in frames]
@@ -537,4 +541,4 @@ def main():
 
 
 if __name__ == "__main__":
-    main()
+    main(sys.argv[1] if len(sys.argv) > 1 else CASES)

@@ -358,21 +358,24 @@ class Accept:
     dropped_count: int = 0
 
 
-def accept_rules(accept_slots, latency=DEFAULT_LATENCY, finish_slots=(), first_event=0):
-    # accept_slots: slot of each pulse, None while slots are not running;
+def accept_rules(accept_times, latency=DEFAULT_LATENCY, finish_times=(), first_event=0, cycles=False):
+    # accept_times: slot of each pulse, None while slots are not running;
     # latency: one setting or one per pulse;
-    # finish_slots: slot in which the last word of the k-th stored fragment
-    # was transferred (a shorter list means the rest are still held).
-    # A derandomizer slot is free for an accept in a slot after its finish.
+    # finish_times: when the trailer of the k-th stored fragment was
+    # transferred (a shorter list means the rest are still held).
+    # In slots, a fragment finishing in the accept's own slot still counts as
+    # occupying; with cycles=True the times are core cycles from the start of
+    # slot 0 and a trailer transferred in the accept's cycle frees its slot.
     results = []
     stored_count = 0
     previous_slot = None
     previous_end = None
     pending_drops = 0
     total_drops = 0
-    for index, slot in enumerate(accept_slots):
+    for index, time in enumerate(accept_times):
         setting = latency[index] if isinstance(latency, (list, tuple)) else latency
         event = (first_event + index) & ((1 << EVENT_BITS) - 1)
+        slot = None if time is None else (time // WORDS_PER_BC if cycles else time)
         named = None if slot is None else slot - setting
         record = Accept(event=event, slot=slot, named=named, stored=False)
 
@@ -380,8 +383,11 @@ def accept_rules(accept_slots, latency=DEFAULT_LATENCY, finish_slots=(), first_e
             record.reason = "not_running"
         else:
             start = slot + 1 if previous_end is None else max(slot + 1, previous_end + 1)
-            occupied = sum(1 for k in range(stored_count)
-                           if k >= len(finish_slots) or finish_slots[k] is None or finish_slots[k] >= slot)
+            occupied = 0
+            for k in range(stored_count):
+                finish = finish_times[k] if k < len(finish_times) else None
+                if finish is None or (finish > time if cycles else finish >= time):
+                    occupied += 1
             if previous_slot is not None and slot - previous_slot < ACCEPT_SPACING:
                 record.reason = "spacing"
             elif occupied >= DERAND_SLOTS:
@@ -406,6 +412,36 @@ def accept_rules(accept_slots, latency=DEFAULT_LATENCY, finish_slots=(), first_e
             total_drops += 1
         results.append(record)
     return results, total_drops & ((1 << DROPPED_ACCEPTS_BITS) - 1)
+
+
+def stored_fragments(slots, records, threshold=DEFAULT_SEED_THRESHOLD, pileup=False, slice_id=0,
+                     suppress=False, row_thresholds=(0,) * ETA_ROWS, bc_ids=None):
+    # slots: frame of slot k (None if not received), slot 0 being the first
+    # after start; records: from accept_rules; bc_ids: identifier of slot k
+    # (k mod 4096 if not given). Slots before 0 or not yet seen read as not
+    # received, and a named slot before 0 has identifier 0.
+    jets = slot_jets(slots, threshold, pileup)
+    fragments = []
+    for record in records:
+        if not record.stored:
+            continue
+        named = record.named
+
+        def frame_of(k):
+            return slots[k] if 0 <= k < len(slots) else None
+
+        timeslices = [None if frame_of(k) is None else core_towers(frame_of(k)) for k in (named - 1, named, named + 1)]
+        jet_list = jets[named] if 0 <= named < len(slots) else None
+        if named < 0:
+            bc_id = 0
+        elif bc_ids is not None:
+            bc_id = bc_ids[named]
+        else:
+            bc_id = named % (1 << BC_ID_BITS)
+        enabled = pileup[named] if isinstance(pileup, (list, tuple)) else pileup
+        fragments.append(build_fragment(slice_id, record.event, bc_id, timeslices, jet_list, suppress,
+                                        row_thresholds, enabled and jet_list is not None, record.dropped_count))
+    return fragments
 
 
 def burst_slots(count=DERAND_SLOTS, first=RING_SLOTS * 2):
