@@ -48,10 +48,6 @@ def core_index(e, p):
     return frame_index(e + 1, p + 1)
 
 
-def tower_number(e, p):
-    return PHI_COLS * e + p
-
-
 def empty_frame():
     return [0] * FRAME_TOWERS
 
