@@ -1,0 +1,539 @@
+Jet finder and readout slice plan
+=================================
+
+``jfr_slice`` is hardened flat as one level in IHP SG13G2 and runs at
+160.32 MHz. Its behaviour at the ports and registers is specified in the
+slice interface specification. This plan specifies the implementation: the
+units and their pipeline timing, clocks and resets, memories, sizes,
+floorplan, power grid and scan. Figures marked as estimates rest on the
+typical SRAM model or on hand calculation and are replaced by measured
+figures as the layout proceeds.
+
+Structure
+---------
+
+Towers enter on the west edge and flow east through the trigger path in the
+middle of the die. ``jfr_tower_input`` registers the bus and collects the
+frame. ``jfr_window_sum`` forms the 128 window sums and the partial sums of
+the halo, ``jfr_local_max`` applies the seed rule and passes one candidate per
+2 x 2 block, ``jfr_sort_top8`` keeps the top eight of 32, and
+``jfr_jet_output`` sends them east. ``jfr_bc_timing`` keeps the slot phase,
+the ring pointer and the BC identifier, and hands each closed slot to the
+readout path together with its 180 towers.
+
+The readout path stores the 128 core towers of each slot in
+``jfr_latency_ring`` (ten SRAMs, 128 slots) and the jet list of each slot in
+``jfr_jet_history`` (84 entries of flip-flops). ``jfr_accept_queue`` applies
+the drop rules, allocates derandomizer slots and runs the copy engine, which
+moves three timeslices from the ring into ``jfr_derandomizer`` (two SRAMs,
+eight events). ``jfr_fragment_builder`` reads the events out, applies
+suppression, appends the CRC and drives the readout port through a skid
+buffer. ``jfr_registers`` holds the AXI4-Lite slave on ``axi_clk``, the
+register file and the shadow registers in the core domain.
+
+Trigger path timing
+-------------------
+
+T is the port cycle of tower word 3. Each stage below loads once per slot
+behind its own clock gate, apart from the input register and the jet output
+register, which load in every cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Unit
+     - Stage
+     - Registered at the end of cycle
+   * - ``jfr_tower_input``
+     - input register, frame buffer for words 0 to 2
+     - T (word 3 stays in the input register)
+   * - ``jfr_bc_timing``
+     - slot close (``slot_tick``, ``frame_towers``)
+     - ``slot_tick`` is high in T + 1
+   * - ``jfr_window_sum``
+     - 160 horizontal and 128 vertical 3-sums, halo partial sums
+     - T + 1
+   * - ``jfr_local_max``
+     - seed test, 2 x 2 block select, candidates
+     - T + 2
+   * - ``jfr_sort_top8``
+     - 14 compare-exchange levels, two per stage
+     - T + 3 to T + 9
+   * - ``jfr_jet_output``
+     - list held for the readout (``jet_list_valid``)
+     - T + 9, valid in T + 10
+   * - ``jfr_jet_output``
+     - output register, word w
+     - T + 10 + w, on the port in T + 11 + w
+
+A compare-exchange level is about 1.75 ns at the slow corner (20-bit compare
+0.96 ns, select fan-out of 40 at 0.30 ns, multiplexer 0.30 ns, xnor 0.19 ns),
+so two levels fit a 6.237 ns cycle with the flip-flop overhead, 5% OCV and
+190 ps uncertainty, and three do not. The sorter takes 32 candidates in groups
+of eight, sorts each group, keeps the top eight of each pair of groups and
+merges the last pair, which gives the 14 levels. The planned latency is 11
+cycles against the limit of 14. In ``jfr_local_max`` each pair of neighbours
+shares one strict compare, and the other side takes its complement as the
+non-strict result, which halves the comparators.
+
+Readout path timing
+-------------------
+
+An accept pulse in port cycle c is registered at the end of c, together with
+the slot phase, pointer and latency of that cycle. The drop rules are decided
+in c + 1, and in the same cycle the named entry of the jet history is loaded
+into the 160-bit named register, with its BC identifier and valid bit. The
+event record and the jet words are written into the derandomizer slot in the
+cycles that follow, before the next accept can be stored.
+
+Copies start in the cycle after ``slot_tick`` when a stored accept waits and
+no copy runs. A copy reads six chunks from the ring (three timeslices, two
+halves each, oldest first), six cycles apart. Each read gives 640 bits (64
+towers of 10 bits), which are drained into the derandomizer as two 64-bit
+words a cycle in five steps. The jet words are written in the free cycles.
+One copy therefore takes 36 cycles, or 9 slots, as the interface specifies.
+A chunk whose ring slot was not received is drained as zeros.
+
+The fragment builder reads the derandomizer only while no copy runs. It
+alternates between the two SRAMs, so each SRAM is read at most every second
+cycle and the builder gets one word a cycle. With suppression off it needs 64
+reads and sends 71 words, and a copy and a fragment together take about
+36 + 75 cycles, within the 160 cycles allowed per accept. The CRC-32 is
+computed over one 64-bit word per cycle in the builder's output stage.
+``readout_ready`` drives the hold enable of the output register directly. A
+skid buffer of three words sits behind it, so the builder and its two-cycle
+reads work from a registered count of free places.
+
+Clocks
+------
+
+``core_clk`` and ``axi_clk`` enter at the north corridor. The ``core_clk``
+tree runs down the corridor into the middle band and is balanced over all
+registers, except the SRAM clock pins, which are taken from an earlier level
+of the tree. That shortens the two-cycle read paths and eases hold at the SRAM
+inputs. The ``axi_clk`` tree is built to the insertion delay of the
+``core_clk`` tree, because the configuration and status paths between the
+domains are timed as related clocks with no synchronizer. Both trees are built
+at the slow corner to the clock slew limit, and the skew at the port registers
+and the insertion delay of each clock are measured on the final layout.
+
+Every stage that loads once per slot sits behind its own clock gate
+(``jfr_clock_gate``, cell ``sg13g2_slgcp_1``), and so does every jet history
+entry. The gate enable is the load condition and its test enable is
+``scan_enable``. The plan has about 110 gates: 13 on the trigger stages, 85 in
+the jet history, and the rest on the ring's write data and capture registers,
+the slot registers and the builder's buffers. The tree builder treats each gate
+as the root of a sub-tree placed beside its registers.
+
+The clock constraints use 190 ps setup and 50 ps hold uncertainty, 5% OCV, and
+a 40 ns period for both clocks in the shift mode.
+
+Resets
+------
+
+``jfr_reset_sync`` gives each domain a local reset (asynchronous assertion,
+release on the second edge) and a synchronous reset (both edges two clock
+edges after the pin). The local reset goes to every flip-flop with a reset
+apart from the cross-domain registers, which take the synchronous reset
+through their D input. Those are the configuration registers on the AXI side
+and the four status counters in the core. Wide datapath registers (frame
+buffer, sums, sort stages, history jet lists, ring data) have no reset,
+because their use is qualified by control state that does. The local reset
+nets are buffered as high-fanout signal nets, and their recovery and removal
+are timed from the synchronizer outputs. In the shift mode ``test_mode``
+passes the pins straight through to both reset nets.
+
+Memories
+--------
+
+All twelve SRAMs are ``RM_IHPSG13_1P_256x64_c2_bm_bist`` behind
+``jfr_sram_256x64``, with the BIST port tied off and ``A_DLY`` tied to 1. Ten
+form the latency ring and two the derandomizer.
+
+Latency ring
+~~~~~~~~~~~~
+
+SRAM b of the ring holds bit b of the towers. Address {pointer, 0} holds core
+rows 0 to 3 (64 towers) and {pointer, 1} rows 4 to 7 of one slot, so the ring
+holds 128 slots in 256 words. The write mask is tied high. A received bit per
+slot, in flip-flops, records whether the slot was received.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle of the SRAM access
+     - Ring operation
+   * - phase 0
+     - copy read
+   * - phase 1
+     - write of rows 0 to 3 of the slot that closed at ``slot_tick``
+   * - phase 2
+     - copy read
+   * - phase 3
+     - write of rows 4 to 7 of that slot
+
+Slot N is written during slot N + 1 and overwritten during slot N + 129. The
+interface's late rule ends every copy by slot N + 128, so the last row read
+(rows 4 to 7 of slot N + 1, overwritten during slot N + 130) is read two slots
+before it changes, and the first rows (slot N - 1, overwritten during slot
+N + 128) are read at least eight slots before.
+
+Derandomizer
+~~~~~~~~~~~~
+
+Each of the eight slots holds 64 words: the event record, 60 tower words
+(three timeslices of 20 words, 6.4 towers a word) and 3 jet words. Even words
+are in one SRAM and odd words in the other, at address 32 x slot + word / 2.
+A copy writes both SRAMs in the same cycle, up to one word each, and the
+builder reads them alternately.
+
+Two-cycle read paths
+~~~~~~~~~~~~~~~~~~~~
+
+At the slow corner the SRAM clock-to-output is about 5.2 ns of the 6.237 ns
+period, so read data are captured at the second edge after the read. The
+schedule reads no SRAM on two consecutive cycles, and a write between a read
+and its capture does not change the output. The constraints declare these
+paths as two-cycle paths, each with its hold check left on the first edge.
+Assertions in both memory units back the exception:
+
+* the capture register loads exactly two cycles after a read, with no read in
+  between,
+* no SRAM is read on two consecutive cycles,
+* no SRAM is read and written in the same cycle.
+
+Hold at the SRAM inputs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM inputs need about 0.4 ns of hold at the fast corner and up to
+1.05 ns on ``A_DIN`` (0.85 ns on ``A_ADDR``) at the slow corner, against about
+0.14 ns and 0.37 ns clock-to-output of a flip-flop beside the macro. About 860
+pins are short by 0.3 to 0.7 ns. The early SRAM clock covers part of this, the
+tied write mask of the ring needs none, and the rest is mended with delay cells
+placed in the channels beside the pins, with a hold margin of 0.1 ns in
+repair. Sign-off checks hold at the slow and fast corners and the run records
+the number of hold cells.
+
+Jet history
+~~~~~~~~~~~
+
+Each of the 84 entries holds a jet list (160 bits), the BC identifier of its
+slot (12 bits) and a valid bit. The entry index is the slot count modulo 84. A
+received slot writes its entry when its jet list arrives in phase 1 of slot
+N + 3, and an unreceived slot marks its entry invalid in the cycle after its
+``slot_tick``. With the latency at 84, the last read of slot N's entry falls in
+phase 0 of slot N + 85, and the earliest write of slot N + 84's entry falls in
+phase 1 of slot N + 85, after it. These two must keep their order if either
+moves. The depth of 84 therefore covers the largest latency that the interface
+supports.
+
+Sizes
+-----
+
+The planned cell counts below are estimates for 8 eta rows. The first
+synthesis fills in the synthesized column, and ``ETA_ROWS`` (5 to 8) is then
+set to come nearest 95,000 cells. The jet history, readout and registers do
+not scale with eta rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Unit
+     - Planned cells
+     - Synthesized cells
+   * - Tower input and frame buffer
+     - 3,000
+     - not yet synthesized
+   * - Window sums
+     - 12,000
+     - not yet synthesized
+   * - Local maximum and block select
+     - 15,000
+     - not yet synthesized
+   * - Sort and jet output
+     - 14,000
+     - not yet synthesized
+   * - Edge partial sums and compares
+     - 3,000
+     - not yet synthesized
+   * - Jet history (84 entries)
+     - 28,000
+     - not yet synthesized
+   * - Ring, accept queue, derandomizer, fragment builder, CRC, skid buffer
+     - 11,000
+     - not yet synthesized
+   * - AXI4-Lite slave and registers
+     - 3,000
+     - not yet synthesized
+   * - Total
+     - 89,000
+     - not yet synthesized
+
+About 27,700 of the cells are flip-flops: 14,500 in the jet history, 2,400 in
+the window sums, 2,200 in the sort stages, 1,800 in the tower input, 2,600 in
+the fragment builder and the rest in control, ring data and registers. With
+scan flip-flops of 63.5 um2 and about 67,000 other cells averaging 15 um2, the
+cell area is about 2.8 mm2 (estimate).
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The die is 3100.32 um by 2214.36 um (ratio 1.40, long side east-west), with
+the core 10 um inside it, 3080.16 um by 2191.68 um or 6.751 mm2. Utilization
+counts cells and SRAMs over the core:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Base
+     - Pile-up
+   * - SRAM area, 12 x 784.48 um x 118.78 um
+     - 1.118 mm2
+     - 1.118 mm2
+   * - Utilization target
+     - 58%
+     - 63%
+   * - Cells and SRAMs, target x 6.751 mm2
+     - 3.916 mm2
+     - 4.253 mm2
+   * - Cell area this allows
+     - 2.80 mm2
+     - 3.14 mm2
+
+The base's estimated 2.8 mm2 of cells sets the outline, and the pile-up
+revision has 0.34 mm2 (12%) more room for its subtractors, its extra stage and
+the hold and repair cells that come with them. The outline is fixed at RTL
+freeze from the synthesized areas of both revisions, using the same
+calculation.
+
+SRAM placement
+~~~~~~~~~~~~~~
+
+The twelve SRAMs lie in four rows of three. Two rows run along the north edge
+and two along the south, leaving the middle band to the trigger path. The
+macro's signal pins are on its south edge in R0. The north rows are placed in
+R0 and the south rows in MX, so the inner rows face their pins to the middle
+band and the outer rows face theirs to the channel between the two rows of
+their band. The inner row's gaps carry the outer row's signals to the middle
+band. All four rows use the same x positions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - y of lower edge (um)
+     - Orientation
+     - Contents, west to east
+   * - north outer
+     - 2074.2
+     - R0
+     - ring, ring, ring
+   * - north inner
+     - 1879.9
+     - R0
+     - ring, ring, derandomizer even words
+   * - south inner
+     - 215.7
+     - MX
+     - ring, ring, derandomizer odd words
+   * - south outer
+     - 21.3
+     - MX
+     - ring, ring, ring
+
+The columns start at x = 250.1, 1214.6 and 2059.0 um. The 180 um gap between
+the first and second column is the north corridor for the clock, reset, AXI,
+accept and BC reset pins in the north band and the scan corridor in the south
+band. The second gap is 60 um, and the margins beside the rows are 240 um on
+the west and 247 um on the east. Every SRAM has a placement halo of 10 um.
+
+Main sizes
+~~~~~~~~~~
+
+* Channel between the rows of a band, 75.6 um (20 rows). An outer SRAM has
+  about 139 active signal pins (64 data in, 64 data out, 8 address, 3
+  control), so a row has 417. At most about 210 of them pass one point of the
+  channel on their way to a gap, against 360 horizontal tracks on Metal3 and
+  Metal5 (0.42 um pitch) in 75.6 um, which is 58%. The channel also holds the
+  outer row's write data registers (192 flip-flops) and hold cells, about 6%
+  of its area.
+* Gaps in the inner rows, 180 um and 60 um. They offer 1,000 vertical tracks
+  on Metal2 and Metal4 (0.48 um pitch) to the 417 outer-row signals and, in
+  the north, the 112 corridor pins, which is 53%.
+* Middle band, 1545.4 um high between the inner rows, 4.76 mm2.
+* Area left for cells, 6.751 - 1.118 = 5.63 mm2, so 2.8 mm2 of cells fill it to
+  50% in the base and 56% in the pile-up revision.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer and pitch
+     - Span
+   * - west
+     - tower bus, 452
+     - Metal3, 2.52 um
+     - 1139 um, centred on the middle band
+   * - east
+     - jets 42, readout 67
+     - Metal3, 2.52 um
+     - 275 um, in the middle band
+   * - north
+     - AXI 106, ``l1_accept``, ``bc_reset``, clocks, resets, 112 in all
+     - Metal4, 1.44 um
+     - 161 um, in the north corridor
+   * - south
+     - ``scan_enable``, ``test_mode``, ``scan_in``, ``scan_out``, 34
+     - Metal4, 1.44 um
+     - 49 um, in the south corridor
+
+Placement of the logic
+~~~~~~~~~~~~~~~~~~~~~~
+
+Input registers stand in a column along the west edge, with the frame buffer
+and window adders behind them. The local-maximum array keeps the eta by phi
+order of the towers, so that neighbour compares stay short. The sorter follows
+in the centre and the jet output registers stand at the east edge. The jet
+history sits in the east part of the middle band beside the accept queue and
+the fragment builder, between the two derandomizer SRAMs, and the readout
+output registers stand at the east edge. The ring's 640-bit write data is
+registered once more beside each SRAM row, because the ring write has no
+latency bound. The AXI slave and register file sit at the south end of the
+north corridor.
+
+Signals route on Metal2 to Metal5. TopMetal1 carries only the power grid and
+TopMetal2 is left to the chip.
+
+Power grid
+----------
+
+The grid has Metal1 follow-pins (0.44 um rails every 3.78 um), horizontal
+Metal5 straps and vertical TopMetal1 straps. The block's supply pins are the
+TopMetal1 straps, which the chip feeds from TopMetal2. Over each SRAM the
+Metal5 straps follow a grid in the macro's own coordinates, so that they cross
+its Metal4 pins for ``VDD!`` (the 38.8 um band on the pin side), ``VDDARRAY!``
+(the rest of the height, tied to VDD) and ``VSS!``.
+
+Power estimate
+~~~~~~~~~~~~~~
+
+The workload has continuous towers and accepts up to the throughput limit of
+one per 160 cycles. From the typical SRAM model at 1.2 V (63.4 pJ a write,
+49.6 pJ a read):
+
+* ring writes, 20 a slot, 5 a cycle, 317 pJ a cycle, 50.8 mW,
+* copy and readout, 60 ring reads and 64 writes and 64 reads of the
+  derandomizer per accept, 10.2 nJ per 160 cycles, 10.2 mW,
+* logic, 95,000 cells at an activity of 0.2 with 6 fF each at 1.2 V, 26 mW,
+  plus about 15 mW for the clock trees and flip-flop internal power.
+
+That gives about 100 mW, or 85 mA at 1.2 V (estimate). The workload run of the
+testbench gives the activity for the measured figure.
+
+Strap sizes
+~~~~~~~~~~~
+
+The limit is 3% of 1.2 V, 36 mV on each rail. The TopMetal1 straps are sized
+for the worst case in which the chip feeds them only at the north and south
+ends. For a strap of length L = 2192 um fed from both ends and a uniform load,
+the drop is J x p x R x L^2 / (8 x w), with the average current density
+J = 85 mA / 6.751 mm2 = 12.6 nA/um2, the pitch p of one net and
+R = 0.021 ohm per square:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width
+     - Pitch per net
+     - Drop per rail
+     - Track use
+   * - TopMetal1 (vertical)
+     - 4.0 um
+     - 100.8 um
+     - 4.0 mV
+     - 11%
+   * - Metal5 (horizontal)
+     - 1.8 um
+     - 37.8 um
+     - below 0.3 mV over an SRAM
+     - 12%
+   * - Metal1 rails
+     - 0.44 um
+     - 3.78 um (row)
+     - below 0.1 mV between TopMetal1 straps
+     - follow-pins
+
+For Metal5 the figure is the drop along a strap that carries half of a ring
+SRAM's 5 mA to the TopMetal1 straps 100.8 um apart. For Metal1 it is a rail
+feeding two rows at three times the average logic density
+(20 nA/um2), between via stacks 100.8 um apart. The drops add to about 5 mV
+per rail with the feed at the edges only, which leaves room for the via
+stacks, for hot spots and for the chip's own TopMetal2 feed. Metal5 keeps 88%
+of its tracks for the ring's write path. The static IR drop of the routed
+layout is measured with the workload's power and sources on the TopMetal1
+straps where the chip's TopMetal2 crosses them.
+
+Scan
+----
+
+Full scan replaces every flip-flop. There are 16 chains: chains 0 to 14 on
+``core_clk`` with about 1,800 flip-flops each and chain 15 on ``axi_clk`` with
+the AXI slave and the register file. The core is cut into 15 strips of equal
+flip-flop count, and each chain is stitched by location after global
+placement, in a serpentine that starts and ends near its pins in the south
+corridor. SRAMs are not in the chains. The clock gates pass the clock while
+``scan_enable`` is high, so every flip-flop shifts. ``scan_out`` is tied low
+in the RTL and connected by the stitching.
+
+Test modes
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_enable``
+     - ``test_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - 160.32 MHz and 80.16 MHz
+   * - ``shift``
+     - 1
+     - 1
+     - both 25 MHz (40 ns)
+
+Capture runs at functional timing and is covered by ``func``. In ``shift``
+``test_mode`` bypasses the reset synchronizers, and the scan ports have 30% of
+the shift period (12 ns) each way.
+
+Pile-up revision
+----------------
+
+The pile-up revision is a patch to a copy of the base RTL and testbench. It is
+implemented in the base's floorplan database with the outline, macros, pins
+and grid unchanged, and its sign-off holds the outline, pins and pin order to
+the base.
+
+The row sums R(e) of the 16 core towers of each row are formed from the frame
+in T + 1 and held for the next slot, with zero for an unreceived slot. The
+correction floor(9 x R / 16) is (8R + R) shifted right by 4, one add of 15
+bits. One stage is added after the window sums: it subtracts the correction
+from the 128 core sums and the 16 partial sums of the phi halo columns and
+clamps at zero. The local maximum then registers in T + 3, the sort in T + 4
+to T + 10, and jet word 0 leaves in T + 12, within the limit of 14. The
+history entries gain a bit that records whether the subtraction applied to the
+slot. The added logic is about 8% of the cells, and the revision starts near
+63% utilization.
