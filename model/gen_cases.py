@@ -416,8 +416,9 @@ Pile-up sequences
 expected jets are in ``jets_pileup.hex`` with pile-up subtraction on and in
 ``jets_pileup_off.hex`` with it off. Every sequence begins with an all-zero
 frame, so the expected jets never depend on the slot before the sequence.
-Halo-row partial sums are not corrected, so a deposit in the halo row that
-gives a jet with pile-up off can give none with it on (line 14).
+Halo-row partial sums lose the offset of the core row beside them, so a
+deposit in the halo row still lets the core position next to it become a seed
+with pile-up on (line 14).
 
 {pileup_rows}
 

@@ -111,10 +111,11 @@ def window_sums(frame, previous_row_sums=None):
         for p in range(-1, PHI_COLS + 1):
             sums[(e, p)] = window_sum(frame, e, p)
 
-    # pile-up: core rows and their phi partial sums, never the halo rows
+    # pile-up: a halo row takes the offset of the core row beside it, so that
+    # its partial sum stays a lower bound under uniform pile-up
     if previous_row_sums is not None:
-        for e in range(ETA_ROWS):
-            offset = pileup_offset(previous_row_sums[e])
+        for e in range(-1, ETA_ROWS + 1):
+            offset = pileup_offset(previous_row_sums[min(max(e, 0), ETA_ROWS - 1)])
             for p in range(-1, PHI_COLS + 1):
                 sums[(e, p)] = max(0, sums[(e, p)] - offset)
     return sums

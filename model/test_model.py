@@ -126,7 +126,7 @@ class PileUp(unittest.TestCase):
         frame[model.frame_index(0, 5)] = 100
         frame[model.frame_index(5, 0)] = 90
         sums = model.window_sums(frame, rows)
-        self.assertEqual(sums[(-1, 4)], 100)
+        self.assertEqual(sums[(-1, 4)], 55)
         self.assertEqual(sums[(0, 4)], 55)
         self.assertEqual(sums[(4, -1)], 45)
         self.assertEqual(sums[(4, 0)], 45)
