@@ -283,8 +283,9 @@ Floorplan
 Outline
 ~~~~~~~
 
-The die is 3100.32 um by 2214.36 um (ratio 1.40, long side east-west), with
-the core 10 um inside it, 3080.16 um by 2191.68 um or 6.751 mm2. Utilization
+The die is the first estimate of 3.1 mm by 2.2 mm on the placement grid,
+3100.32 um by 2214.36 um (ratio 1.40, long side east-west), with
+the core about 10 um inside it, 3080.16 um by 2191.68 um or 6.751 mm2. Utilization
 counts cells and SRAMs over the core:
 
 .. list-table::
@@ -320,8 +321,10 @@ and two along the south, leaving the middle band to the trigger path. The
 macro's signal pins are on its south edge in R0. The north rows are placed in
 R0 and the south rows in MX, so the inner rows face their pins to the middle
 band and the outer rows face theirs to the channel between the two rows of
-their band. The inner row's gaps carry the outer row's signals to the middle
-band. All four rows use the same x positions.
+their band. The gaps in the inner rows carry the outer rows' signals to the
+middle band. All four rows use the same x positions, and the rows are placed
+by query on the SRAM master, the derandomizer instances being told apart by
+name.
 
 .. list-table::
    :header-rows: 1
@@ -331,71 +334,77 @@ band. All four rows use the same x positions.
      - Orientation
      - Contents, west to east
    * - north outer
-     - 2074.2
+     - 2084.2
      - R0
      - ring, ring, ring
    * - north inner
-     - 1879.9
+     - 1867.2
      - R0
-     - ring, ring, derandomizer even words
+     - ring, ring, derandomizer
    * - south inner
-     - 215.7
+     - 228.4
      - MX
-     - ring, ring, derandomizer odd words
+     - ring, ring, derandomizer
    * - south outer
-     - 21.3
+     - 11.3
      - MX
      - ring, ring, ring
 
-The columns start at x = 250.1, 1214.6 and 2059.0 um. The 180 um gap between
-the first and second column is the north corridor for the clock, reset, AXI,
-accept and BC reset pins in the north band and the scan corridor in the south
-band. The second gap is 60 um, and the margins beside the rows are 240 um on
-the west and 247 um on the east. Every SRAM has a placement halo of 10 um.
+The columns start at x = 173.4, 1157.9 and 2142.4 um. The gap between the
+first and second column is 200 um. The 200 um between the second and third
+column is the north corridor for the clock, reset, AXI, accept and BC reset
+pins in the north band and the scan corridor in the south band. It lies east
+of the centre, near the accept queue and the jet history. The margins beside
+the rows are 163.4 um on each side. The figures are snapped to the 0.48 um
+site and 3.78 um row grid in the floorplan.
 
 Main sizes
 ~~~~~~~~~~
 
-* Channel between the rows of a band, 75.6 um (20 rows). An outer SRAM has
-  about 139 active signal pins (64 data in, 64 data out, 8 address, 3
-  control), so a row has 417. At most about 210 of them pass one point of the
-  channel on their way to a gap, against 360 horizontal tracks on Metal3 and
-  Metal5 (0.42 um pitch) in 75.6 um, which is 58%. The channel also holds the
-  outer row's write data registers (192 flip-flops) and hold cells, about 6%
-  of its area.
-* Gaps in the inner rows, 180 um and 60 um. They offer 1,000 vertical tracks
-  on Metal2 and Metal4 (0.48 um pitch) to the 417 outer-row signals and, in
-  the north, the 112 corridor pins, which is 53%.
-* Middle band, 1545.4 um high between the inner rows, 4.76 mm2.
+* Channel between the rows of a band, 98.28 um (26 rows), with placement
+  density held to 50%. An outer SRAM has about 139 active signal pins (64 data
+  in, 64 data out, 8 address, 3 control), so a row has 417. At most about 210
+  of them pass one point of the channel on their way to a gap, against 468
+  horizontal tracks on Metal3 and Metal5 (0.42 um pitch), which is 45%. The
+  channel also holds the outer row's write data registers (192 flip-flops)
+  and the hold cells of its pins.
+* Gap and corridor in the inner rows, 200 um each. They offer 1,666 vertical
+  tracks on Metal2 and Metal4 (0.48 um pitch) to the 417 outer-row signals and,
+  in the north, the 112 corridor pins, which is 32%.
+* Middle band, 1520 um high between the inner rows, 4.68 mm2.
 * Area left for cells, 6.751 - 1.118 = 5.63 mm2, so 2.8 mm2 of cells fill it to
   50% in the base and 56% in the pile-up revision.
 
 Pins
 ~~~~
 
+The pins of each edge are spread evenly over their span, in the order of the
+table's groups and by name within a group. The floorplan writes the resulting
+pin order file, which both revisions share.
+
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Pins
-     - Layer and pitch
+     - Layer
      - Span
    * - west
      - tower bus, 452
-     - Metal3, 2.52 um
-     - 1139 um, centred on the middle band
+     - Metal3
+     - middle band less 20 um at each end, 1480 um (3.27 um pitch)
    * - east
-     - jets 42, readout 67
-     - Metal3, 2.52 um
-     - 275 um, in the middle band
+     - readout 67, jets 42
+     - Metal3
+     - middle band less 20 um at each end, 1480 um
    * - north
      - AXI 106, ``l1_accept``, ``bc_reset``, clocks, resets, 112 in all
-     - Metal4, 1.44 um
-     - 161 um, in the north corridor
+     - Metal2
+     - north corridor less 10 um at each side, 180 um (1.61 um pitch)
    * - south
      - ``scan_enable``, ``test_mode``, ``scan_in``, ``scan_out``, 34
-     - Metal4, 1.44 um
-     - 49 um, in the south corridor
+     - Metal2
+     - south corridor less 10 um at each side, 180 um
 
 Placement of the logic
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -419,10 +428,11 @@ Power grid
 
 The grid has Metal1 follow-pins (0.44 um rails every 3.78 um), horizontal
 Metal5 straps and vertical TopMetal1 straps. The block's supply pins are the
-TopMetal1 straps, which the chip feeds from TopMetal2. Over each SRAM the
-Metal5 straps follow a grid in the macro's own coordinates, so that they cross
-its Metal4 pins for ``VDD!`` (the 38.8 um band on the pin side), ``VDDARRAY!``
-(the rest of the height, tied to VDD) and ``VSS!``.
+TopMetal1 straps, which the chip feeds from TopMetal2. The Metal1 rails connect
+to TopMetal1 through via stacks where they cross. Over each SRAM a grid of its
+own places Metal5 straps on a 27.72 um pitch, so that at least two straps of
+each net cross the macro's Metal4 pins for ``VDD!`` (the 38.8 um band on the
+pin side), ``VDDARRAY!`` (the rest of the height, tied to VDD) and ``VSS!``.
 
 Power estimate
 ~~~~~~~~~~~~~~
@@ -448,41 +458,48 @@ for the worst case in which the chip feeds them only at the north and south
 ends. For a strap of length L = 2192 um fed from both ends and a uniform load,
 the drop is J x p x R x L^2 / (8 x w), with the average current density
 J = 85 mA / 6.751 mm2 = 12.6 nA/um2, the pitch p of one net and
-R = 0.021 ohm per square:
+R = 0.021 ohm per square.
 
 .. list-table::
    :header-rows: 1
 
-   * - Layer
+   * - Straps
      - Width
      - Pitch per net
-     - Drop per rail
+     - Drop per rail (estimate)
      - Track use
-   * - TopMetal1 (vertical)
-     - 4.0 um
+   * - TopMetal1, vertical
+     - 5.0 um
      - 100.8 um
-     - 4.0 mV
-     - 11%
-   * - Metal5 (horizontal)
-     - 1.8 um
-     - 37.8 um
-     - below 0.3 mV over an SRAM
-     - 12%
+     - 3.2 mV
+     - 13%
+   * - Metal5 over the core, horizontal
+     - 2.2 um
+     - 100.8 um
+     - ties the TopMetal1 straps together
+     - 5%
+   * - Metal5 over the SRAMs, horizontal
+     - 3.0 um
+     - 27.72 um
+     - 0.1 mV
+     - over the macros only
    * - Metal1 rails
      - 0.44 um
      - 3.78 um (row)
-     - below 0.1 mV between TopMetal1 straps
+     - below 0.1 mV
      - follow-pins
 
-For Metal5 the figure is the drop along a strap that carries half of a ring
-SRAM's 5 mA to the TopMetal1 straps 100.8 um apart. For Metal1 it is a rail
-feeding two rows at three times the average logic density
-(20 nA/um2), between via stacks 100.8 um apart. The drops add to about 5 mV
-per rail with the feed at the edges only, which leaves room for the via
-stacks, for hot spots and for the chip's own TopMetal2 feed. Metal5 keeps 88%
-of its tracks for the ring's write path. The static IR drop of the routed
-layout is measured with the workload's power and sources on the TopMetal1
-straps where the chip's TopMetal2 crosses them.
+For the SRAM straps the figure is the drop along a strap that carries 2 mA to
+the TopMetal1 straps 100.8 um apart. That is a quarter of the 7.6 mA an SRAM
+would draw with an access in every cycle (57 pJ on average at 160.32 MHz and
+1.2 V), and four straps of each net cross every SRAM. For Metal1 it is a rail feeding two rows at
+three times the average logic density (20 nA/um2), between via stacks 100.8 um
+apart. The drops add to under 4 mV per rail with the feed at the edges only,
+which leaves room for the via stacks, for hot spots and for the chip's own
+TopMetal2. Over the core Metal5 keeps 95% of its tracks for the ring's write
+path. The static IR drop of the routed layout is measured with the workload's
+power, with sources on the TopMetal1 straps where the chip's TopMetal2 crosses
+them.
 
 Scan
 ----
