@@ -36,6 +36,7 @@ module jfr_accept_queue
   input  logic [2:0]                drain_chunk,
 
   // fragment builder
+  output logic                      copy_busy,
   output logic                      build_available,
   output logic [2:0]                build_slot,
   input  logic                      build_take,
@@ -123,7 +124,8 @@ module jfr_accept_queue
   // drop rules, in the specification's order
   assign occupied = allocate_pointer - free_pointer;
   assign spacing_drop = since_effective < 3'(ACCEPT_SPACING);
-  assign full_drop = occupied == POINTER_BITS'(DERAND_SLOTS);
+  // a trailer sent in the accept's port cycle has already freed its slot
+  assign full_drop = occupied - POINTER_BITS'(fragment_sent) == POINTER_BITS'(DERAND_SLOTS);
   assign range_drop = latency_q < LATENCY_BITS'(LATENCY_MIN) || latency_q > LATENCY_BITS'(HISTORY_DEPTH);
   assign late_drop = copy_reach > (LATENCY_BITS+1)'(LATE_LIMIT);
   assign store = accept_q && running_q && !spacing_drop && !full_drop && !range_drop && !late_drop;
@@ -241,6 +243,7 @@ module jfr_accept_queue
     end
   end
 
+  assign copy_busy = copy_active || drain_valid;
   assign read_request = copy_active && copy_cycle == 3'd1;
   assign read_pointer = copy_first_pointer + RING_SLOT_BITS'(copy_chunk[2:1]);
   assign read_half = copy_chunk[0];

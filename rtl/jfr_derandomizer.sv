@@ -17,7 +17,8 @@ module jfr_derandomizer
   input  logic [JET_LIST_BITS-1:0]           record_jets,
   input  logic [SRAM_DATA_BITS-1:0]          record_info,
 
-  // fragment builder reads
+  // fragment builder reads, held off while a copy runs
+  input  logic                               copy_busy,
   input  logic                               read_request,
   input  logic [2:0]                         read_slot,
   input  logic [5:0]                         read_word,
@@ -69,7 +70,7 @@ module jfr_derandomizer
 
   // port use: copy first, then the record, then the builder
   assign drain_row = CHUNK_ROWS[4:0] * {2'b00, drain_chunk} + {2'b00, drain_step};
-  assign read_grant = read_request && !drain_valid && !record_active;
+  assign read_grant = read_request && !copy_busy && !drain_valid && !record_active;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -153,7 +154,7 @@ module jfr_derandomizer
 
   property one_capture_source;
     @(posedge clk)
-      !(read_d2[0] && read_d2[1]);
+      read_d2[0] |-> !read_d2[1];
   endproperty
 
   assert_one_capture: assert property (one_capture_source);

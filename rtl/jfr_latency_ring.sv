@@ -259,7 +259,7 @@ module jfr_latency_ring
 
   property read_apart_from_write;
     @(posedge clk)
-      !(sram_read && sram_write);
+      sram_read |-> !sram_write;
   endproperty
 
   assert_capture_timing: assert property (capture_two_cycles_after_read);

@@ -61,6 +61,7 @@ module jfr_readout
   logic [2:0]                  drain_chunk;
   logic [2*SRAM_DATA_BITS-1:0] drain_data;
 
+  logic                        copy_busy;
   logic                        build_available;
   logic [2:0]                  build_slot;
   logic                        build_take;
@@ -104,6 +105,7 @@ module jfr_readout
     .drain_valid     (drain_valid),
     .drain_step      (drain_step),
     .drain_chunk     (drain_chunk),
+    .copy_busy       (copy_busy),
     .build_available (build_available),
     .build_slot      (build_slot),
     .build_take      (build_take),
@@ -170,6 +172,7 @@ module jfr_readout
     .record_slot   (record_slot),
     .record_jets   (named_jets),
     .record_info   (record_info),
+    .copy_busy     (copy_busy),
     .read_request  (derand_read_request),
     .read_slot     (derand_read_slot),
     .read_word     (derand_read_word),

@@ -102,6 +102,8 @@ module jfr_readout_unit_tb;
   int  ready_percent = 100;
   int  received_percent = 100;
   int  accept_cycles [$];
+  bit  accept_on_trailer = 1'b0;
+  int  trailer_accepts = 0;
 
   // output checking
   logic [READOUT_BITS-1:0] expected [$];
@@ -340,16 +342,24 @@ module jfr_readout_unit_tb;
       l1_accept <= 1'b1;
     end
 
-    // readout port
-    readout_ready <= ($urandom % 100) < ready_percent;
+    // readout port; an armed accept lands on the cycle of a trailer transfer
+    // while the derandomizer is full
+    begin
+      bit ready;
+      ready = ($urandom % 100) < ready_percent;
+      if (accept_on_trailer && readout_valid && readout_last && occupancy == 4'd8
+          && slot - previous_slot >= ACCEPT_SPACING + 1 && accept_cycles.size() == 0) begin
+        ready = 1'b1;
+        l1_accept <= 1'b1;
+        accept_on_trailer = 1'b0;
+        trailer_accepts++;
+      end
+      readout_ready <= ready;
+    end
   end
 
   // accepts and output words, taken at the edge that samples them
   always @(posedge clk) begin
-    if (reset_n && l1_accept) begin
-      model_accept(cycle);
-    end
-
     // mode sampled by the builder at this edge
     if (dut.u_fragment_builder.start) begin
       mode_suppress.push_back(cfg_suppress);
@@ -390,6 +400,11 @@ module jfr_readout_unit_tb;
         last_trailer_cycle = cycle;
       end
     end
+    // a trailer sent in this cycle frees its slot for an accept in it
+    if (reset_n && l1_accept) begin
+      model_accept(cycle);
+    end
+
     if (int'(occupancy) > max_occupancy) begin
       max_occupancy = int'(occupancy);
     end
@@ -467,7 +482,15 @@ module jfr_readout_unit_tb;
     for (int k = 0; k < 8; k++) begin
       accept_at(slot_cycle(base + ACCEPT_SPACING * k, (3 * k) % 4));
     end
+    wait_cycles(ACCEPT_SPACING * 4 * 8 + COPY_SLOTS * 4 * 8);
+    trailer_gap_sum = 0;
+    trailer_gap_count = 0;
+    last_trailer_cycle = cycle;
+    measure_gaps = 1'b1;
     drain_all(8000);
+    measure_gaps = 1'b0;
+    $display("burst: %0d fragments after the copies, mean %0d cycles each", trailer_gap_count,
+             trailer_gap_count == 0 ? 0 : trailer_gap_sum / trailer_gap_count);
 
     // longer burst: late drops once the copies fall behind
     wait_cycles(40);
@@ -490,7 +513,12 @@ module jfr_readout_unit_tb;
     end
     wait_cycles(12 * 5 * 4 + 200);
     ready_percent = 30;
+    accept_on_trailer = 1'b1;
     drain_all(20000);
+    if (trailer_accepts != 1) begin
+      $error("no accept met a trailer transfer");
+      errors++;
+    end
 
     // suppression with random thresholds and random backpressure,
     // configuration changes inside fragments
