@@ -323,8 +323,7 @@ The AXI side keeps running. The status registers (``OCCUPANCY``,
 at the third ``core_clk`` edge that samples ``core_reset_n`` low. A read that
 executes after that edge returns 0 until the counters move again after the
 release, and a read that executes at it or earlier can return the value from
-before the reset. Writes to the
-configuration registers complete as usual. While slots are not running the
+before the reset. Writes to the configuration registers complete as usual. While slots are not running the
 core loads its shadow registers in every cycle, so the configuration written
 during a core reset is in force from the first slot after it.
 
@@ -386,9 +385,9 @@ Each slot has a 12-bit BC identifier. Slot 0 after a core reset has identifier
 0, and every later slot has the identifier of the slot before it plus one,
 modulo 4096. A ``bc_reset`` pulse in port cycle b sets to 0 the identifier of
 the first slot whose phase-0 port cycle comes after b, and the count goes on
-from there. A pulse in phase 3 of a slot therefore acts on the next slot, and
-a pulse in the starting cycle of slot 0 acts on slot 1. A pulse before the
-starting cycle leaves slot 0 at 0. Unreceived slots advance the identifier
+from there. A pulse in phase 3 of a slot acts on the slot that starts in the
+next cycle, and a pulse in the starting cycle of slot 0 acts on slot 1. A
+pulse before the starting cycle leaves slot 0 at 0. Unreceived slots advance the identifier
 like received ones. The identifier appears only in fragment headers.
 
 Jets
@@ -439,7 +438,7 @@ Jets at slice edges
 ~~~~~~~~~~~~~~~~~~~
 
 Slices tile the detector, and each slice sees one halo row or column of each
-neighbour. A partial sum is never larger than the neighbour's full sum, so a
+neighbour. A partial sum is at most the neighbour's full sum, so a
 seed that the rule finds on a global tower map is also found by the slice that
 holds it in its core. An isolated deposit on a slice edge gives one jet in one
 slice.
