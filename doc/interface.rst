@@ -915,9 +915,13 @@ row e in the previous slot (slot count minus one), and it is 0 when that slot
 was not received or does not exist. The multiplication comes before the
 division. For example R = 15 and S = 100 give 100 - floor(135 / 16) = 92.
 
-Partial sums of neighbours in core rows -1 and 8, corners included, are not
-corrected. Partial sums of neighbours in core columns -1 and 16 at core row e
-lose the same floor(9 x R(e) / 16), clamped at zero. The candidate energy is
+Partial sums of neighbours in core rows -1 and 8, corners included, lose the
+offset of the core row beside them (row 0 for row -1, row 7 for row 8),
+clamped at zero. The slice does not see the mean of a halo row, and an
+uncorrected partial sum would beat every corrected sum on core rows 0 and 7,
+so an edge deposit would give a jet in neither slice. Partial sums of
+neighbours in core columns -1 and 16 at core row e lose the same
+floor(9 x R(e) / 16), clamped at zero. The candidate energy is
 min(S', 8191) of the corrected sum S'. Header bit [10] is set when the
 subtraction applied to slot N, so the jet history keeps the enable of each
 slot beside its jet list.

@@ -548,8 +548,9 @@ The row sums R(e) of the 16 core towers of each row are formed from the frame
 in T + 1 and held for the next slot, with zero for an unreceived slot. The
 correction floor(9 x R / 16) is (8R + R) shifted right by 4, one add of 15
 bits. One stage is added after the window sums: it subtracts the correction
-from the 128 core sums and the 16 partial sums of the phi halo columns and
-clamps at zero. The local maximum then registers in T + 3, the sort in T + 4
+from the 128 core sums, the 16 partial sums of the phi halo columns and the
+36 partial sums of the two halo rows (each halo row with the offset of the
+core row beside it), and clamps at zero. The local maximum then registers in T + 3, the sort in T + 4
 to T + 10, and jet word 0 leaves in T + 12, within the limit of 14. The
 history entries gain a bit that records whether the subtraction applied to the
 slot. The added logic is about 8% of the cells, and the revision starts near
