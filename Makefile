@@ -1,0 +1,37 @@
+REVISION ?= base
+NETLIST ?= build/synth/jfr_slice.v
+FLOW_SDC ?= constraints/jfr_slice_func.sdc
+FLOW_WORK = build/flow/$(REVISION)
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/jfr_slice/$(REVISION)
+FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/jfr_slice/$(REVISION)
+FLOW_SETTINGS = flow/config.mk $(wildcard flow/*.tcl)
+
+.PHONY: all synth floorplan place cts route final gds ci clean-flow
+all: final
+
+-include tools/tools.mk
+include tools/pnr.mk
+
+synth: $(NETLIST)
+
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+
+place: $(FLOW_RESULTS)/3_place.def $(FLOW_REPORTS)/3_place.png
+
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+route: $(FLOW_RESULTS)/5_route.odb
+
+final gds: $(FLOW_RESULTS)/6_final.gds
+
+ci: route
+
+# layout picture
+KIT_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+$(FLOW_REPORTS)/3_place.png: $(FLOW_RESULTS)/3_place.def flow/layout_image.tcl
+	IMAGE_LEFS="$(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(KIT_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef" \
+	IMAGE_DEF=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -gui -exit flow/layout_image.tcl > $(FLOW_REPORTS)/3_place_image.log 2>&1
+
+clean-flow:
+	rm -rf $(FLOW_WORK)

@@ -1,0 +1,62 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME = jfr_slice
+export DESIGN_NICKNAME = jfr_slice
+export PLATFORM = ihp-sg13g2
+
+# revision and build folder
+export REVISION ?= base
+export FLOW_VARIANT = $(REVISION)
+export WORK_HOME = $(PROJECT_DIR)/build/flow/$(REVISION)
+export NUM_CORES = 8
+
+# netlist and constraints
+SYNTH_NETLIST ?= $(PROJECT_DIR)/build/synth/jfr_slice.v
+export SYNTH_NETLIST_FILES = $(abspath $(SYNTH_NETLIST))
+export SDC_FILE = $(PROJECT_DIR)/constraints/jfr_slice_func.sdc
+export JFR_SDC_FILE = $(SDC_FILE)
+
+# libraries
+KIT_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
+SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(KIT_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(KIT_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(KIT_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_LEFS = $(KIT_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(KIT_DIR)/gds/$(SRAM).gds
+
+# floorplan
+export DIE_AREA = 0 0 3100.32 2214.36
+export CORE_AREA = 10.08 11.34 3090.24 2203.02
+export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_PLACE_HALO = 10 10
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PRE_PDN_TCL = $(FLOW_DIR)/scan_replace.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export SRAM_MASTER = $(SRAM)
+export PIN_ORDER_FILE = $(WORK_HOME)/jfr_slice.pins
+export SCAN_CHAIN_FILE = $(WORK_HOME)/jfr_slice.chains
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# placement
+export PLACE_DENSITY = 0.68
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+export TNS_END_PERCENT = 100
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
+# routing and finishing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
