@@ -1,0 +1,32 @@
+# Place and route: the ORFS stages run on laypnr, from the netlist of
+# synthesis, with the settings and hooks in flow/.
+
+LAYPNR ?= $(shell command -v laypnr)
+
+PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  OPENROAD_EXE=$(LAYPNR) \
+  REVISION=$(REVISION) \
+  SYNTH_NETLIST=$(abspath $(NETLIST)) \
+  SDC_FILE=$(abspath $(FLOW_SDC))
+
+$(FLOW_RESULTS)/1_synth.odb: $(NETLIST) $(FLOW_SDC)
+	$(PNR_FLOW) do-yosys do-1_synth
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_SETTINGS)
+	$(PNR_FLOW) do-floorplan
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb
+	$(PNR_FLOW) do-place
+
+$(FLOW_RESULTS)/3_place.def: $(FLOW_RESULTS)/3_place.odb flow/place_report.tcl
+	$(PNR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_6_place_report
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb
+	$(PNR_FLOW) do-cts
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
+	$(PNR_FLOW) do-route
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
+	$(PNR_FLOW) do-finish
