@@ -10,7 +10,7 @@
   "inc": [],
   "clocks": [
     {"port": "core_clk", "period_ns": 6.237, "target_ns": 6.237},
-    {"port": "axi_clk", "period_ns": 12.475, "target_ns": 12.475}
+    {"port": "axi_clk", "period_ns": 12.474, "target_ns": 12.474}
   ],
   "reset": {"port": "core_reset_n", "active": "low", "sync": false},
   "more_resets": [
