@@ -23,9 +23,9 @@ module jfr_sort_top8
     return {a[JET_BITS-1:POSITION_BITS], ~a[POSITION_BITS-1:0]} > {b[JET_BITS-1:POSITION_BITS], ~b[POSITION_BITS-1:0]};
   endfunction
 
-  // One bitonic level on the first count entries. A pair whose bit block of
-  // the lower index is clear is ordered with the higher rank first.
-  // Swapping an equal pair is harmless, because equal keys are equal jets.
+  // one bitonic level over the first count entries
+  // A pair is descending where its lower index has the block bit clear, else
+  // ascending. An equal pair may swap, because equal keys are equal jets.
   function automatic list_t exchange(list_t list, int count, int distance, int block);
     list_t result;
     result = list;
@@ -40,9 +40,9 @@ module jfr_sort_top8
     return result;
   endfunction
 
-  // Keeps the higher of entries i and i+GROUP in each pair of groups,
-  // a descending and an ascending one, so the top GROUP of both remain
-  // as a bitonic sequence. The lower halves are pruned.
+  // Each pair of groups holds one descending and one ascending list, so the
+  // higher of entries i and i+8 leaves the top 8 of both as a bitonic list.
+  // The lower halves cannot reach the top 8 and are not built.
   function automatic list_t merge(list_t list, int count);
     list_t result;
     result = '0;
