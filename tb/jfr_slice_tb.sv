@@ -832,6 +832,9 @@ module jfr_slice_tb;
   bit script_started = 0;
 
   longint accept_force[$];
+  longint bc_reset_force[$];
+  bit hold_trailer = 0;
+  longint ready_release_cycle = -1;
   bit accept_request = 0;
   bit accept_any_outcome = 0;
   int accept_min_slot = 0;
@@ -938,8 +941,10 @@ module jfr_slice_tb;
       tower_data = junk();
     end
 
-    // readout backpressure
+    // readout backpressure, optionally holding every trailer until released
     readout_ready = chance(ready_percent);
+    if (hold_trailer && readout_valid && readout_last) readout_ready = 0;
+    if (next == ready_release_cycle) readout_ready = 1;
 
     // accepts
     l1_accept = 0;
@@ -961,6 +966,11 @@ module jfr_slice_tb;
 
     // bunch-counter resets
     bc_reset = 0;
+    while (bc_reset_force.size() > 0 && bc_reset_force[0] < next) void'(bc_reset_force.pop_front());
+    if (bc_reset_force.size() > 0 && bc_reset_force[0] == next) begin
+      bc_reset = 1;
+      void'(bc_reset_force.pop_front());
+    end
     if (bc_reset_request && (!running || phase_of(next) == bc_reset_phase)) begin
       bc_reset = 1;
       bc_reset_request = 0;

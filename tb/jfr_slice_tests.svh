@@ -63,6 +63,9 @@
     drain();
     expect_count("accepts dropped in the workload", dropped_total, 0, 0);
     print_figures();
+    if (event_interval_count > 0 && event_interval_sum > 160 * event_interval_count) begin
+      fail("mean interval between fragment ends exceeds 160 cycles");
+    end
   endtask
 
   // R1, R2: bursts of eight at the minimum spacing and the largest supported latency
@@ -88,7 +91,19 @@
     accept_burst(DERAND_SLOTS + 2, ACCEPT_SPACING);
     expect_count("accepts stored while the readout is stalled", outcome_count[STORED] - stored, DERAND_SLOTS, DERAND_SLOTS);
     read_check(ADDR_OCCUPANCY);
+
+    // an accept one cycle before the first trailer leaves is full, one in its cycle is stored
+    hold_trailer = 1;
     ready_percent = 100;
+    while (!(readout_valid && readout_last)) cycles(1);
+    accept_force.push_back(cycle + 2);
+    cycles(4 * ACCEPT_SPACING + 2);
+    stored = outcome_count[STORED];
+    accept_force.push_back(cycle + 2);
+    ready_release_cycle = cycle + 2;
+    cycles(4);
+    expect_count("accepts stored in the cycle of a trailer transfer", outcome_count[STORED] - stored, 1, 1);
+    hold_trailer = 0;
     wait_idle_readout();
 
     // and at the smallest latency
@@ -97,7 +112,7 @@
     accept_burst(DERAND_SLOTS, ACCEPT_SPACING);
     expect_count("accepts stored from a burst at the smallest latency", outcome_count[STORED] - stored, DERAND_SLOTS, DERAND_SLOTS);
     drain();
-    expect_count("accepts dropped for full", outcome_count[FULL], 2, 2);
+    expect_count("accepts dropped for full", outcome_count[FULL], 3, 3);
   endtask
 
   // R2: latencies past the supported range, and bursts whose rows are overwritten
@@ -312,12 +327,14 @@
     tower_mode = TOWERS_IDLE;
     fork
       read_check(ADDR_EVENT_COUNT);
-      core_reset_pulse(pick(4, 9));
-    join
+      begin
+        core_reset_pulse(pick(4, 9));
 
-    // of two accepts around the release only the one in the first cycle after it counts
-    accept_force.push_back(core_release_cycle + 2);
-    accept_force.push_back(core_release_cycle + 3);
+        // of two accepts around the release only the one in the first cycle after it counts
+        accept_force.push_back(core_release_cycle + 2);
+        accept_force.push_back(core_release_cycle + 3);
+      end
+    join
     cycles(6);
     expect_count("accepts counted around the core reset release", event_count, 1, 1);
     read_check(ADDR_EVENT_COUNT);
@@ -491,6 +508,27 @@
     axi_zero_delay = 0;
     if (same_edge_cases == 0) fail("no read and write to one address executed at the same edge");
 
+    // a second write taken before the first has responded
+    for (int k = 0; k < 4; k++) begin
+      axi_ready_percent = 0;
+      fork
+        axi_post_write(ADDR_ROW + 12'(4 * pick(0, 7)), random32());
+        begin
+          axi_step();
+          axi_post_write(k % 2 ? ADDR_SLICE : ADDR_ROW + 12'(4 * pick(0, 7)), random32());
+        end
+      join
+      repeat (pick(0, 6)) axi_step();
+      axi_ready_percent = 50;
+      while (write_responses.size() < 2) axi_step();
+      for (int r = 0; r < 2; r++) begin
+        response item = write_responses.pop_front();
+        if (item.resp != OKAY) fail("pipelined write not answered OKAY");
+      end
+      axi_ready_percent = 100;
+      foreach (all[a]) read_check(all[a]);
+    end
+
     // random traffic, both channels, with response backpressure
     axi_ready_percent = 40;
     for (int k = 0; k < 150; k++) begin
@@ -558,7 +596,14 @@
     wait_idle_readout();
     cycles(4 * 130);
     core_reset_pulse(6);
+    accept_force.push_back(core_release_cycle + 3);
+    bc_reset_force.push_back(core_release_cycle + 3);
     wait_running();
+    cycles(8);
+    if (start_cycle != core_release_cycle + 3 || !slot_bc.exists(1) || slot_bc[1] != 0) begin
+      fail($sformatf("slots started in cycle %0d after the release in %0d, bench expected the third edge",
+                     start_cycle, core_release_cycle));
+    end
     accept_at_phase(pick(0, 3), 10, 0);
     accept_at_phase(0, 80, 0);
     accept_at_phase(0, 84, 0);
@@ -571,11 +616,15 @@
     mark = event_count;
     accept_burst(DERAND_SLOTS + 2, ACCEPT_SPACING);
     accept_burst(1, 1, 1);
+    cycles(4 * ACCEPT_SPACING);
+    accept_force.push_back(cycle + 2);
+    accept_force.push_back(cycle + 3);
+    cycles(4);
     ready_percent = 100;
     wait_idle_readout();
     accept_burst(1, ACCEPT_SPACING);
     wait_idle_readout();
-    expect_count("pulses counted", event_count - mark, DERAND_SLOTS + 4, DERAND_SLOTS + 4);
+    expect_count("pulses counted", event_count - mark, DERAND_SLOTS + 6, DERAND_SLOTS + 6);
     read_status();
 
     // axi reset in each phase of a slot, with an accept in that slot
@@ -636,6 +685,30 @@
     axi_traffic_writes = 0;
     gap_percent = 0;
     drain();
+  endtask
+
+  // address and data phases only, the response is collected by the caller
+  task automatic axi_post_write(logic [11:0] address, logic [31:0] data);
+    bit address_done = 0;
+    bit data_done = 0;
+    axi_step();
+    while (s_axi_awvalid || s_axi_wvalid) axi_step();
+    s_axi_awvalid = 1;
+    s_axi_awaddr = address;
+    s_axi_wvalid = 1;
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'hF;
+    while (!(address_done && data_done)) begin
+      axi_step();
+      if (s_axi_awvalid && edge_aw) begin
+        address_done = 1;
+        s_axi_awvalid = 0;
+      end
+      if (s_axi_wvalid && edge_w) begin
+        data_done = 1;
+        s_axi_wvalid = 0;
+      end
+    end
   endtask
 
   task automatic run_test();
