@@ -103,7 +103,16 @@ module jfr_local_max
     localparam int ETA = 2 * (block / BLOCK_COLS);
     localparam int PHI = 2 * (block % BLOCK_COLS);
 
-    assign selected[block] = ({JET_BITS{seed[ETA][PHI]}} & jet[ETA][PHI]) | ({JET_BITS{seed[ETA][PHI+1]}} & jet[ETA][PHI+1]) | ({JET_BITS{seed[ETA+1][PHI]}} & jet[ETA+1][PHI]) | ({JET_BITS{seed[ETA+1][PHI+1]}} & jet[ETA+1][PHI+1]);
+    logic [JET_BITS-1:0] lower_pair;
+
+    assign lower_pair = ({JET_BITS{seed[ETA][PHI]}} & jet[ETA][PHI]) | ({JET_BITS{seed[ETA][PHI+1]}} & jet[ETA][PHI+1]);
+
+    // an odd row count leaves the last block row one row high
+    if (ETA + 1 < ETA_ROWS) begin : g_square
+      assign selected[block] = lower_pair | ({JET_BITS{seed[ETA+1][PHI]}} & jet[ETA+1][PHI]) | ({JET_BITS{seed[ETA+1][PHI+1]}} & jet[ETA+1][PHI+1]);
+    end else begin : g_single_row
+      assign selected[block] = lower_pair;
+    end
   end
 
   // candidate register

@@ -12,14 +12,14 @@ package jfr_pkg;
 
   // widths
   localparam int TOWER_BITS = 10;
-  localparam int TOWER_BUS_BITS = 450;
+  localparam int TOWER_BUS_BITS = TOWER_BITS * TOWERS_PER_WORD;
   localparam int SUM_BITS = 14;
   localparam int ENERGY_BITS = 13;
   localparam int POSITION_BITS = 7;
   localparam int JET_BITS = ENERGY_BITS + POSITION_BITS;
   localparam int JETS = 8;
   localparam int JET_LIST_BITS = JETS * JET_BITS;
-  localparam int CANDIDATES = (ETA_ROWS / 2) * (PHI_COLS / 2);
+  localparam int CANDIDATES = ((ETA_ROWS + 1) / 2) * (PHI_COLS / 2);
   localparam int BC_ID_BITS = 12;
   localparam int EVENT_BITS = 24;
 

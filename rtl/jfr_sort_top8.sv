@@ -15,8 +15,9 @@ module jfr_sort_top8
 
   localparam int STAGES = 7;
   localparam int GROUP = JETS;
+  localparam int INPUTS = 4 * GROUP;
 
-  typedef logic [CANDIDATES-1:0][JET_BITS-1:0] list_t;
+  typedef logic [INPUTS-1:0][JET_BITS-1:0] list_t;
 
   // higher energy first, then the lower position
   function automatic logic ranks_above(logic [JET_BITS-1:0] a, logic [JET_BITS-1:0] b);
@@ -62,25 +63,27 @@ module jfr_sort_top8
   list_t [STAGES:1]  stage_next;
   logic  [STAGES:0]  stage_valid;
 
-  assign stage_value[0] = candidates;
+  // Fewer than 32 candidates are padded with empty ones, which rank below
+  // every jet, so the network stays the same and their logic folds away.
+  assign stage_value[0] = list_t'(candidates);
   assign stage_valid[0] = candidates_valid;
 
   // sort groups of 8, alternating in direction
-  assign stage_next[1] = exchange(exchange(stage_value[0], CANDIDATES, 1, 2), CANDIDATES, 2, 4);
-  assign stage_next[2] = exchange(exchange(stage_value[1], CANDIDATES, 1, 4), CANDIDATES, 4, 8);
-  assign stage_next[3] = exchange(exchange(stage_value[2], CANDIDATES, 2, 8), CANDIDATES, 1, 8);
+  assign stage_next[1] = exchange(exchange(stage_value[0], INPUTS, 1, 2), INPUTS, 2, 4);
+  assign stage_next[2] = exchange(exchange(stage_value[1], INPUTS, 1, 4), INPUTS, 4, 8);
+  assign stage_next[3] = exchange(exchange(stage_value[2], INPUTS, 2, 8), INPUTS, 1, 8);
 
   // top 8 of each pair of groups, the two lists again opposite
-  assign stage_next[4] = exchange(merge(stage_value[3], CANDIDATES), CANDIDATES / 2, 4, 8);
-  assign stage_next[5] = exchange(exchange(stage_value[4], CANDIDATES / 2, 2, 8), CANDIDATES / 2, 1, 8);
+  assign stage_next[4] = exchange(merge(stage_value[3], INPUTS), INPUTS / 2, 4, 8);
+  assign stage_next[5] = exchange(exchange(stage_value[4], INPUTS / 2, 2, 8), INPUTS / 2, 1, 8);
 
   // top 8 of both, descending
-  assign stage_next[6] = exchange(merge(stage_value[5], CANDIDATES / 2), JETS, 4, 2 * JETS);
+  assign stage_next[6] = exchange(merge(stage_value[5], INPUTS / 2), JETS, 4, 2 * JETS);
   assign stage_next[7] = exchange(exchange(stage_value[6], JETS, 2, 2 * JETS), JETS, 1, 2 * JETS);
 
   // stage registers, loaded in the cycles T+3 to T+9
   for (genvar stage = 1; stage <= STAGES; stage++) begin : g_stage
-    localparam int COUNT = (stage <= 3) ? CANDIDATES : (stage <= 5) ? CANDIDATES / 2 : JETS;
+    localparam int COUNT = (stage <= 3) ? INPUTS : (stage <= 5) ? INPUTS / 2 : JETS;
 
     logic                             gated_clk;
     logic                             valid_q;

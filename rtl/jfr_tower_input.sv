@@ -16,11 +16,11 @@ module jfr_tower_input
   output logic [FRAME_TOWERS*TOWER_BITS-1:0]  frame
 );
 
-  localparam int WORD_BITS = TOWERS_PER_WORD * TOWER_BITS;
+  localparam int WORD_BITS = TOWER_BUS_BITS;
+  localparam int LAST_WORD_BITS = FRAME_TOWERS * TOWER_BITS - (WORDS_PER_BC - 1) * WORD_BITS;
 
   logic [TOWER_BUS_BITS-1:0]              data_q;
   logic [WORDS_PER_BC-2:0][WORD_BITS-1:0] buffer_q;
-  logic [WORDS_PER_BC*WORD_BITS-1:0]      words;
 
   // input registers
   always_ff @(posedge clk or negedge reset_n) begin
@@ -50,14 +50,13 @@ module jfr_tower_input
     );
 
     always_ff @(posedge gated_clk) begin
-      word_q <= data_q[WORD_BITS-1:0];
+      word_q <= data_q;
     end
 
     assign buffer_q[word] = word_q;
   end
 
-  // word 3 is still in the input register
-  assign words = {data_q[WORD_BITS-1:0], buffer_q};
-  assign frame = words[FRAME_TOWERS*TOWER_BITS-1:0];
+  // word 3 is still in the input register, and towers past the frame are unused
+  assign frame = {data_q[LAST_WORD_BITS-1:0], buffer_q};
 
 endmodule

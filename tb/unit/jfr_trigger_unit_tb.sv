@@ -6,6 +6,7 @@ module jfr_trigger_unit_tb;
 
   localparam int CYCLES = 4200;
   localparam int FRAME_BITS = FRAME_TOWERS * TOWER_BITS;
+  localparam int BUS_FRAME_BITS = WORDS_PER_BC * TOWER_BUS_BITS;
   localparam int MAX_SLOTS = CYCLES / WORDS_PER_BC + 1;
   localparam int JET_LATENCY = 11;
   localparam int LIST_LATENCY = 10;
@@ -167,7 +168,7 @@ module jfr_trigger_unit_tb;
     int window [FRAME_ROWS][FRAME_COLS];
     int seed_energy [$];
     int seed_position [$];
-    int block_seeds [ETA_ROWS/2][PHI_COLS/2];
+    int block_seeds [(ETA_ROWS+1)/2][PHI_COLS/2];
     logic [JET_LIST_BITS-1:0] list;
     bit taken [$];
 
@@ -392,11 +393,19 @@ module jfr_trigger_unit_tb;
     endcase
   endfunction
 
-  task automatic drive_word(int cycle, logic valid, logic first, logic [FRAME_BITS-1:0] frame, int word);
+  task automatic drive_word(int cycle, logic valid, logic first, logic [BUS_FRAME_BITS-1:0] words, int word);
     port_valid[cycle] = valid;
     port_first[cycle] = first;
-    port_data[cycle] = frame[TOWER_BUS_BITS*word +: TOWER_BUS_BITS];
+    port_data[cycle] = words[TOWER_BUS_BITS*word +: TOWER_BUS_BITS];
   endtask
+
+  // towers past the frame in the last word carry noise, which must not matter
+  function automatic logic [BUS_FRAME_BITS-1:0] bus_words(logic [FRAME_BITS-1:0] frame);
+    logic [BUS_FRAME_BITS-1:0] words;
+    words = {(BUS_FRAME_BITS+31)/32{$urandom()}};
+    words[FRAME_BITS-1:0] = frame;
+    return words;
+  endfunction
 
   // Fills the stream from the reset release to the next reset. The first
   // in-phase word 0 starts the slots; a few lone words without tower_first
@@ -407,13 +416,13 @@ module jfr_trigger_unit_tb;
     int threshold;
     int offset;
     slot_mode_t mode;
-    logic [FRAME_BITS-1:0] frame;
+    logic [BUS_FRAME_BITS-1:0] words;
 
     start = begin_cycle + RESET_CYCLES + 6 + $urandom_range(9);
     for (int cycle = begin_cycle; cycle < end_cycle; cycle++) begin
       port_valid[cycle] = 1'b0;
       port_first[cycle] = 1'b0;
-      port_data[cycle] = {TOWER_BUS_BITS/30{$urandom()}};
+      port_data[cycle] = {(TOWER_BUS_BITS+31)/32{$urandom()}};
     end
     for (int cycle = begin_cycle + RESET_CYCLES + 3; cycle < start; cycle++) begin
       port_valid[cycle] = $urandom_range(3) == 0;
@@ -425,7 +434,7 @@ module jfr_trigger_unit_tb;
       int base;
       base = start + WORDS_PER_BC * slot;
       mode = (slot == 0) ? SLOT_NORMAL : random_slot_mode();
-      frame = make_frame(random_frame_kind(slot));
+      words = bus_words(make_frame(random_frame_kind(slot)));
 
       // the seed threshold changes now and then, in the last epoch every cycle
       if ($urandom_range(7) == 0) begin
@@ -447,13 +456,13 @@ module jfr_trigger_unit_tb;
         SLOT_MISALIGNED: begin
           offset = $urandom_range(3, 1);
           for (int word = 0; word < WORDS_PER_BC; word++) begin
-            drive_word(base + offset + word, 1'b1, word == 0, frame, word);
+            drive_word(base + offset + word, 1'b1, word == 0, words, word);
           end
           slot++;
         end
         default: begin
           for (int word = 0; word < WORDS_PER_BC; word++) begin
-            drive_word(base + word, 1'b1, word == 0, frame, word);
+            drive_word(base + word, 1'b1, word == 0, words, word);
           end
           if (mode == SLOT_WORD_MISSING) begin
             port_valid[base + $urandom_range(3)] = 1'b0;
@@ -519,6 +528,7 @@ module jfr_trigger_unit_tb;
       int last;
       bit received;
       bit seen;
+      logic [BUS_FRAME_BITS-1:0] words;
       logic [FRAME_BITS-1:0] frame;
       logic [JET_LIST_BITS-1:0] list;
 
@@ -530,8 +540,9 @@ module jfr_trigger_unit_tb;
         cycle = last - (WORDS_PER_BC - 1) + word;
         received &= port_valid[cycle] && (port_first[cycle] == (word == 0));
         seen |= port_valid[cycle];
-        frame[TOWER_BUS_BITS*word +: TOWER_BUS_BITS] = port_data[cycle];
+        words[TOWER_BUS_BITS*word +: TOWER_BUS_BITS] = port_data[cycle];
       end
+      frame = words[FRAME_BITS-1:0];
 
       expect_tick[last+1] = 1'b1;
       expect_received[last+1] = received;
