@@ -16,6 +16,7 @@ module jfr_sort_top8
   localparam int STAGES = 7;
   localparam int GROUP = JETS;
   localparam int INPUTS = 4 * GROUP;
+  localparam int FILLED = (CANDIDATES + GROUP - 1) / GROUP * GROUP;
 
   typedef logic [INPUTS-1:0][JET_BITS-1:0] list_t;
 
@@ -33,6 +34,23 @@ module jfr_sort_top8
     for (int low = 0; low < count; low++) begin
       if ((low & distance) == 0) begin
         if (ranks_above(list[low+distance], list[low]) == ((low & block) == 0)) begin
+          result[low] = list[low+distance];
+          result[low+distance] = list[low];
+        end
+      end
+    end
+    return result;
+  endfunction
+
+  // one level of an odd-even merge sort in every group of 8
+  // The pairs of the level are those whose lower index within the group has
+  // its bit set in lows. Groups alternate between descending and ascending.
+  function automatic list_t sort_level(list_t list, int lows, int distance);
+    list_t result;
+    result = list;
+    for (int low = 0; low < INPUTS; low++) begin
+      if (((lows >> (low % GROUP)) & 1) == 1) begin
+        if (ranks_above(list[low+distance], list[low]) == ((low / GROUP) % 2 == 0)) begin
           result[low] = list[low+distance];
           result[low+distance] = list[low];
         end
@@ -65,13 +83,15 @@ module jfr_sort_top8
 
   // Fewer than 32 candidates are padded with empty ones, which rank below
   // every jet, so the network stays the same and their logic folds away.
+  // Groups of padding alone stay constant up to the first merge and get no
+  // stage registers, since synthesis keeps constant registers.
   assign stage_value[0] = list_t'(candidates);
   assign stage_valid[0] = candidates_valid;
 
-  // sort groups of 8, alternating in direction
-  assign stage_next[1] = exchange(exchange(stage_value[0], INPUTS, 1, 2), INPUTS, 2, 4);
-  assign stage_next[2] = exchange(exchange(stage_value[1], INPUTS, 1, 4), INPUTS, 4, 8);
-  assign stage_next[3] = exchange(exchange(stage_value[2], INPUTS, 2, 8), INPUTS, 1, 8);
+  // sort groups of 8, alternating in direction, with 19 compare-exchanges each
+  assign stage_next[1] = sort_level(sort_level(stage_value[0], 'b01010101, 1), 'b00110011, 2);
+  assign stage_next[2] = sort_level(sort_level(stage_value[1], 'b00100010, 1), 'b00001111, 4);
+  assign stage_next[3] = sort_level(sort_level(stage_value[2], 'b00001100, 2), 'b00101010, 1);
 
   // top 8 of each pair of groups, the two lists again opposite
   assign stage_next[4] = exchange(merge(stage_value[3], INPUTS), INPUTS / 2, 4, 8);
@@ -83,7 +103,7 @@ module jfr_sort_top8
 
   // stage registers, loaded in the cycles T+3 to T+9
   for (genvar stage = 1; stage <= STAGES; stage++) begin : g_stage
-    localparam int COUNT = (stage <= 3) ? INPUTS : (stage <= 5) ? INPUTS / 2 : JETS;
+    localparam int COUNT = (stage <= 3) ? FILLED : (stage <= 5) ? INPUTS / 2 : JETS;
 
     logic                             gated_clk;
     logic                             valid_q;
