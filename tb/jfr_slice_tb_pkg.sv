@@ -62,10 +62,10 @@ package jfr_slice_tb_pkg;
       end
     end
 
-    // halo rows keep their partial sums
+    // halo rows take the offset of the core row beside them
     if (pileup) begin
-      for (int e = 0; e < ETA_ROWS; e++) begin
-        int row = previous_received ? core_row_sum(previous, e) : 0;
+      for (int e = -1; e <= ETA_ROWS; e++) begin
+        int row = previous_received ? core_row_sum(previous, e < 0 ? 0 : (e >= ETA_ROWS ? ETA_ROWS - 1 : e)) : 0;
         int subtract = (9 * row) / 16;
         for (int p = -1; p <= PHI_COLS; p++) begin
           sums[e + 1][p + 1] = sums[e + 1][p + 1] > subtract ? sums[e + 1][p + 1] - subtract : 0;
