@@ -1,15 +1,17 @@
 REVISION ?= base
-NETLIST ?= build/synth/jfr_slice.v
-FLOW_SDC ?= constraints/jfr_slice_func.sdc
 FLOW_WORK = build/flow/$(REVISION)
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/jfr_slice/$(REVISION)
 FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/jfr_slice/$(REVISION)
-FLOW_SETTINGS = flow/config.mk $(wildcard flow/*.tcl)
+FLOW_SETTINGS = flow/config.mk flow/flow.sdc $(wildcard flow/*.tcl)
 
 .PHONY: all synth floorplan place cts route final gds ci clean-flow
 all: final
 
 -include tools/tools.mk
+
+NETLIST ?= $(or $(SYNTH_NETLIST),build/synth/jfr_slice.v)
+FUNC_SDC ?= constraints/jfr_slice_func.sdc
+
 include tools/pnr.mk
 
 synth: $(NETLIST)

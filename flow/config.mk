@@ -12,10 +12,11 @@ export WORK_HOME = $(PROJECT_DIR)/build/flow/$(REVISION)
 export NUM_CORES = 8
 
 # netlist and constraints
-SYNTH_NETLIST ?= $(PROJECT_DIR)/build/synth/jfr_slice.v
-export SYNTH_NETLIST_FILES = $(abspath $(SYNTH_NETLIST))
-export SDC_FILE = $(PROJECT_DIR)/constraints/jfr_slice_func.sdc
-export JFR_SDC_FILE = $(SDC_FILE)
+FLOW_NETLIST ?= $(PROJECT_DIR)/build/synth/jfr_slice.v
+export SYNTH_NETLIST_FILES = $(abspath $(FLOW_NETLIST))
+export FUNC_SDC ?= $(PROJECT_DIR)/constraints/jfr_slice_func.sdc
+export SDC_FILE = $(FLOW_DIR)/flow.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
 
 # libraries
 KIT_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
@@ -30,8 +31,8 @@ export ADDITIONAL_LEFS = $(KIT_DIR)/lef/$(SRAM).lef
 export ADDITIONAL_GDS = $(KIT_DIR)/gds/$(SRAM).gds
 
 # floorplan
-export DIE_AREA = 0 0 3100.32 2214.36
-export CORE_AREA = 10.08 11.34 3090.24 2203.02
+export DIE_AREA = 0 0 3037.44 2169.72
+export CORE_AREA = 10.08 11.34 3027.36 2158.38
 export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
@@ -48,6 +49,7 @@ export MAX_ROUTING_LAYER = Metal5
 # placement
 export PLACE_DENSITY = 0.68
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/tie_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export TNS_END_PERCENT = 100
 

@@ -48,19 +48,18 @@ set rings [sort_by_name $rings]
 set derandomizers [sort_by_name $derandomizers]
 
 # four rows of three
-# The outer rows face their pins down into a channel that reaches the middle
-# band through the gaps between the inner SRAMs, so the gaps stay open.
+# The rows stand flush with the core's ends. The outer rows face their pins
+# into a channel that reaches the middle band through the two gaps between the
+# SRAMs: narrow passages at the ends overflowed in global routing.
 set master [[lindex $rings 0] getMaster]
 set sram_width [expr {[$master getWidth] / double($dbu)}]
 set sram_height [expr {[$master getHeight] / double($dbu)}]
 set channel 98.28
-set gap 200.0
-set corridor 200.0
-set margin [expr {($core_ux - $core_lx - 3 * $sram_width - $gap - $corridor) / 2.0}]
+set gap [expr {($core_ux - $core_lx - 3 * $sram_width) / 2.0}]
 set columns [list \
-  [expr {$core_lx + $margin}] \
-  [expr {$core_lx + $margin + $sram_width + $gap}] \
-  [expr {$core_lx + $margin + 2 * $sram_width + $gap + $corridor}]]
+  $core_lx \
+  [expr {$core_lx + $sram_width + $gap}] \
+  [expr {$core_ux - $sram_width}]]
 set rows [dict create \
   south_outer [list $core_ly MX] \
   south_inner [list [expr {$core_ly + $sram_height + $channel}] MX] \
@@ -100,28 +99,56 @@ foreach placement $placements {
   puts [format "sram %-48s %-11s %s %9.2f %9.2f" [$inst getName] $row $orient $x $y]
 }
 
-# half-density channels
-# The channels hold the outer rows' pin logic and hold buffers, and most of
-# their tracks go to the wires that run to the gaps.
+# channels between the rows
+# The channels keep their tracks for the outer rows' wires to the gaps, so
+# global placement keeps out of them. The blockages are soft: the ties and
+# hold buffers of the outer rows' pins are legalised there.
 set south_channel_ly [expr {$core_ly + $sram_height}]
 set north_channel_ly [expr {$core_uy - $sram_height - $channel}]
-set row_lx [expr {$core_lx + $margin}]
-set row_ux [expr {$core_ux - $margin}]
 foreach channel_ly [list $south_channel_ly $north_channel_ly] {
   set blockage [odb::dbBlockage_create $block \
-    [expr {round($row_lx * $dbu)}] [expr {round($channel_ly * $dbu)}] \
-    [expr {round($row_ux * $dbu)}] [expr {round(($channel_ly + $channel) * $dbu)}]]
-  $blockage setMaxDensity 50
+    [$core xMin] [expr {round($channel_ly * $dbu)}] \
+    [$core xMax] [expr {round(($channel_ly + $channel) * $dbu)}]]
+  $blockage setSoft
+}
+
+# routing-only gaps
+# Every wire of the outer rows and every control pin reaches the middle band
+# through the gaps between the SRAMs, on Metal2 and Metal4. Cells there would
+# take those tracks for their own pins, so none are placed.
+set band_height [expr {2 * $sram_height + $channel}]
+set openings [list \
+  [expr {[lindex $columns 0] + $sram_width}] [lindex $columns 1] \
+  [expr {[lindex $columns 1] + $sram_width}] [lindex $columns 2]]
+foreach {opening_lx opening_ux} $openings {
+  foreach band_ly [list $core_ly [expr {$core_uy - $band_height}]] {
+    odb::dbBlockage_create $block \
+      [expr {round($opening_lx * $dbu)}] [expr {round($band_ly * $dbu)}] \
+      [expr {round($opening_ux * $dbu)}] [expr {round(($band_ly + $band_height) * $dbu)}]
+  }
+}
+
+# no wires round the ends of the rows
+# Between the core and the die edge the rows leave only 10 um, which global
+# routing filled past its capacity, so the vertical layers are closed there.
+set tech [ord::get_db_tech]
+foreach layer {Metal2 Metal4} {
+  foreach {strip_lx strip_ux} [list [$die xMin] [$core xMin] [$core xMax] [$die xMax]] {
+    foreach band_ly [list [$die yMin] [expr {round(($core_uy - $band_height) * $dbu)}]] {
+      set band_uy [expr {$band_ly == [$die yMin] ? round(($core_ly + $band_height) * $dbu) : [$die yMax]}]
+      odb::dbObstruction_create $block [$tech findLayer $layer] $strip_lx $band_ly $strip_ux $band_uy
+    }
+  }
 }
 
 # pin sides
 # The tower and readout pins face the middle band between the inner rows, and
-# the control and scan pins use the corridor between the second and third
-# SRAM of the north and south bands.
+# the control and scan pins use the gap between the second and third SRAM of
+# the north and south bands.
 set middle_ly [expr {$core_ly + 2 * $sram_height + $channel + 20.0}]
 set middle_uy [expr {$core_uy - 2 * $sram_height - $channel - 20.0}]
-set corridor_lx [expr {$core_lx + $margin + 2 * $sram_width + $gap + 10.0}]
-set corridor_ux [expr {$corridor_lx + $corridor - 20.0}]
+set corridor_lx [expr {[lindex $columns 1] + $sram_width + 10.0}]
+set corridor_ux [expr {[lindex $columns 2] - 10.0}]
 set sides [list \
   west Metal3 $middle_ly $middle_uy {tower_valid tower_first tower_data*} \
   east Metal3 $middle_ly $middle_uy {readout_data* readout_valid readout_last readout_ready jet_first jet_valid jet_data*} \

@@ -19,7 +19,12 @@ proc endpoint_group {pin} {
 }
 
 set groups [dict create]
-foreach pin [concat [all_registers -data_pins] [get_pins -of_objects [get_cells -filter "ref_name == $::env(SRAM_MASTER)"] -filter "direction == input"]] {
+set sram_pins [get_pins -of_objects [get_cells -filter "ref_name == $::env(SRAM_MASTER)"] \
+  -filter "direction == input"]
+foreach pin [concat [all_registers -data_pins] $sram_pins] {
+  if {[string match */A_CLK [get_full_name $pin]]} {
+    continue
+  }
   set slack [get_property $pin slack_max]
   if {$slack eq "" || $slack eq "INF"} {
     continue
@@ -65,6 +70,11 @@ report_tns >> $slack_report
 report_worst_slack -min >> $slack_report
 report_checks -corner fast -path_delay min -format end -group_path_count 20 >> $slack_report
 report_design_area >> $slack_report
+
+# supply connections
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
 
 # congestion estimate
 # The global routes stay in this session only, and 3_place.odb keeps none.
