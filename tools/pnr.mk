@@ -7,10 +7,10 @@ PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   OPENROAD_EXE=$(LAYPNR) \
   REVISION=$(REVISION) \
-  SYNTH_NETLIST=$(abspath $(NETLIST)) \
-  SDC_FILE=$(abspath $(FLOW_SDC))
+  FLOW_NETLIST=$(abspath $(NETLIST)) \
+  FUNC_SDC=$(abspath $(FUNC_SDC))
 
-$(FLOW_RESULTS)/1_synth.odb: $(NETLIST) $(FLOW_SDC)
+$(FLOW_RESULTS)/1_synth.odb: $(NETLIST) $(FUNC_SDC) flow/flow.sdc
 	$(PNR_FLOW) do-yosys do-1_synth
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_SETTINGS)
