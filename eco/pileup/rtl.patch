@@ -467,16 +467,16 @@ diff -ruN a/rtl/jfr_slice.sv b/rtl/jfr_slice.sv
 diff -ruN a/rtl/jfr_sort_top8.sv b/rtl/jfr_sort_top8.sv
 --- a/rtl/jfr_sort_top8.sv
 +++ b/rtl/jfr_sort_top8.sv
-@@ -81,7 +81,7 @@
+@@ -101,7 +101,7 @@
    assign stage_next[6] = exchange(merge(stage_value[5], INPUTS / 2), JETS, 4, 2 * JETS);
    assign stage_next[7] = exchange(exchange(stage_value[6], JETS, 2, 2 * JETS), JETS, 1, 2 * JETS);
  
 -  // stage registers, loaded in the cycles T+3 to T+9
 +  // stage registers, loaded in the cycles T+4 to T+10
    for (genvar stage = 1; stage <= STAGES; stage++) begin : g_stage
-     localparam int COUNT = (stage <= 3) ? INPUTS : (stage <= 5) ? INPUTS / 2 : JETS;
+     localparam int COUNT = (stage <= 3) ? FILLED : (stage <= 5) ? INPUTS / 2 : JETS;
  
-@@ -91,7 +91,7 @@
+@@ -111,7 +111,7 @@
  
      jfr_clock_gate u_gate (
        .clk         (clk),

@@ -91,23 +91,6 @@ diff -ruN a/tb/jfr_slice_tb.sv b/tb/jfr_slice_tb.sv
        end
      end
      fragments_checked++;
-diff -ruN a/tb/jfr_slice_tb_pkg.sv b/tb/jfr_slice_tb_pkg.sv
---- a/tb/jfr_slice_tb_pkg.sv
-+++ b/tb/jfr_slice_tb_pkg.sv
-@@ -62,10 +62,10 @@
-       end
-     end
- 
--    // halo rows keep their partial sums
-+    // halo rows take the offset of the core row beside them
-     if (pileup) begin
--      for (int e = 0; e < ETA_ROWS; e++) begin
--        int row = previous_received ? core_row_sum(previous, e) : 0;
-+      for (int e = -1; e <= ETA_ROWS; e++) begin
-+        int row = previous_received ? core_row_sum(previous, e < 0 ? 0 : e >= ETA_ROWS ? ETA_ROWS - 1 : e) : 0;
-         int subtract = (9 * row) / 16;
-         for (int p = -1; p <= PHI_COLS; p++) begin
-           sums[e + 1][p + 1] = sums[e + 1][p + 1] > subtract ? sums[e + 1][p + 1] - subtract : 0;
 diff -ruN a/tb/jfr_slice_tests.svh b/tb/jfr_slice_tests.svh
 --- a/tb/jfr_slice_tests.svh
 +++ b/tb/jfr_slice_tests.svh
