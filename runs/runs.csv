@@ -1,0 +1,7 @@
+run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
+place-01,place,0.10,0.00,-0.69,10345,,3956184
+place-02,place,0.20,0.00,-0.68,5287,,3933674
+place-03,place,0.23,0.00,-0.68,2337,,3931668
+place-04,place,-0.01,-0.01,-0.67,6648,,3931307
+place-05,place,0.16,0.00,-0.67,6698,,3931307
+place-06,place,0.25,0.00,-0.68,278,,3943398
