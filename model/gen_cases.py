@@ -2,6 +2,7 @@
 import os
 import random
 import sys
+import textwrap
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import jfr_model as model
@@ -164,7 +165,8 @@ def random_frames():
 
 # two slices cut from one global map
 
-GLOBAL_ROWS = 2 * model.ETA_ROWS + 2
+ROWS = model.ETA_ROWS
+GLOBAL_ROWS = 2 * ROWS + 2
 
 
 def global_map():
@@ -172,7 +174,7 @@ def global_map():
 
 
 def deposit(tower_map, eta, phi, energy):
-    # global core coordinates: eta -1..16, phi -1..16
+    # global core coordinates: eta -1 to 2 * ROWS, phi -1 to 16
     tower_map[eta + 1][phi + 1] = energy
 
 
@@ -185,16 +187,16 @@ def slice_frame(tower_map, first_row):
 
 
 def slice_frames(tower_map):
-    return slice_frame(tower_map, 0), slice_frame(tower_map, model.ETA_ROWS)
+    return slice_frame(tower_map, 0), slice_frame(tower_map, ROWS)
 
 
 def global_seeds(tower_map, threshold):
     def total(e, p):
         return sum(tower_map[a][b] for a in range(e, e + 3) for b in range(p, p + 3)
                    if 0 <= a < GLOBAL_ROWS and 0 <= b < model.FRAME_COLS)
-    sums = {(e, p): total(e, p) for e in range(-1, 2 * model.ETA_ROWS + 1) for p in range(-1, model.PHI_COLS + 1)}
+    sums = {(e, p): total(e, p) for e in range(-1, 2 * ROWS + 1) for p in range(-1, model.PHI_COLS + 1)}
     found = []
-    for e in range(2 * model.ETA_ROWS):
+    for e in range(2 * ROWS):
         for p in range(model.PHI_COLS):
             if model.is_seed(sums, e, p, threshold):
                 found.append((e, p, min(sums[(e, p)], model.ENERGY_MAX)))
@@ -205,34 +207,42 @@ def slice_seeds(jets, row_offset):
     return [(model.jet_eta(j) + row_offset, model.jet_phi(j), model.jet_energy(j)) for j in jets if j]
 
 
+# global rows of the shared edge: A's last two core rows, then B's first two
+A_NEXT = ROWS - 2
+A_LAST = ROWS - 1
+B_FIRST = ROWS
+B_NEXT = ROWS + 1
+B_LAST = 2 * ROWS - 1
+B_HALO = 2 * ROWS
+
 EDGE_CASES = [
-    ("A row 7, mid phi", [(7, 6, 100)]),
-    ("B row 0, mid phi", [(8, 9, 100)]),
-    ("A row 7 and B row 0, far apart", [(7, 2, 60), (8, 12, 70)]),
-    ("A corner row 7 phi 0", [(7, 0, 80)]),
-    ("A corner row 7 phi 15", [(7, 15, 80)]),
-    ("B corner row 0 phi 0", [(8, 0, 90)]),
-    ("B corner row 0 phi 15", [(8, 15, 90)]),
-    ("A row 0 and B row 7", [(0, 5, 50), (15, 10, 55)]),
-    ("halo columns at the shared edge", [(7, -1, 120), (8, 16, 130)]),
-    ("halo columns inside the slices", [(3, -1, 40), (12, 16, 45), (4, 16, 200)]),
-    ("outer halo rows", [(-1, 4, 75), (16, 11, 85)]),
-    ("outer corners", [(-1, -1, 65), (16, 16, 66), (0, 0, 67), (15, 15, 68)]),
-    ("A row 6, one row from the edge", [(6, 8, 150)]),
-    ("B row 1, one row from the edge", [(9, 8, 150)]),
-    ("equal pair across the edge", [(7, 5, 70), (8, 5, 70)]),
-    ("equal diagonal pair across the edge", [(7, 10, 70), (8, 11, 70)]),
-    ("saturated block on the edge rows", [(e, p, 1023) for e in (7, 8) for p in (3, 4, 5)]),
-    ("threshold deposit on the edge", [(7, 12, 20), (8, 3, 19)]),
+    ("A row %d, mid phi" % A_LAST, [(A_LAST, 6, 100)]),
+    ("B row 0, mid phi", [(B_FIRST, 9, 100)]),
+    ("A row %d and B row 0, far apart" % A_LAST, [(A_LAST, 2, 60), (B_FIRST, 12, 70)]),
+    ("A corner row %d phi 0" % A_LAST, [(A_LAST, 0, 80)]),
+    ("A corner row %d phi 15" % A_LAST, [(A_LAST, 15, 80)]),
+    ("B corner row 0 phi 0", [(B_FIRST, 0, 90)]),
+    ("B corner row 0 phi 15", [(B_FIRST, 15, 90)]),
+    ("A row 0 and B row %d" % (ROWS - 1), [(0, 5, 50), (B_LAST, 10, 55)]),
+    ("halo columns at the shared edge", [(A_LAST, -1, 120), (B_FIRST, 16, 130)]),
+    ("halo columns inside the slices", [(2, -1, 40), (B_FIRST + 2, 16, 45), (3, 16, 200)]),
+    ("outer halo rows", [(-1, 4, 75), (B_HALO, 11, 85)]),
+    ("outer corners", [(-1, -1, 65), (B_HALO, 16, 66), (0, 0, 67), (B_LAST, 15, 68)]),
+    ("A row %d, one row from the edge" % A_NEXT, [(A_NEXT, 8, 150)]),
+    ("B row 1, one row from the edge", [(B_NEXT, 8, 150)]),
+    ("equal pair across the edge", [(A_LAST, 5, 70), (B_FIRST, 5, 70)]),
+    ("equal diagonal pair across the edge", [(A_LAST, 10, 70), (B_FIRST, 11, 70)]),
+    ("saturated block on the edge rows", [(e, p, 1023) for e in (A_LAST, B_FIRST) for p in (3, 4, 5)]),
+    ("threshold deposit on the edge", [(A_LAST, 12, 20), (B_FIRST, 3, 19)]),
 ]
 
 DUPLICATE_CASES = [
-    ("equal sums straddling the edge", [(6, 10, 50), (7, 10, 10), (8, 10, 10), (9, 10, 50)]),
-    ("A row 6 below B row 1", [(6, 7, 30), (9, 7, 200)]),
-    ("A row 6 above A row 7", [(6, 4, 200), (7, 4, 30)]),
-    ("diagonal, A row 6 and B row 1", [(6, 3, 40), (9, 5, 300)]),
-    ("edge corner, A row 6 phi 14 and B row 1 phi 15", [(6, 14, 35), (9, 15, 250)]),
-    ("saturated block over four rows", [(e, p, 1023) for e in (6, 7, 8, 9) for p in (3, 4, 5)]),
+    ("equal sums straddling the edge", [(A_NEXT, 10, 50), (A_LAST, 10, 10), (B_FIRST, 10, 10), (B_NEXT, 10, 50)]),
+    ("A row %d below B row 1" % A_NEXT, [(A_NEXT, 7, 30), (B_NEXT, 7, 200)]),
+    ("A row %d above A row %d" % (A_NEXT, A_LAST), [(A_NEXT, 4, 200), (A_LAST, 4, 30)]),
+    ("diagonal, A row %d and B row 1" % A_NEXT, [(A_NEXT, 3, 40), (B_NEXT, 5, 300)]),
+    ("edge corner, A row %d phi 14 and B row 1 phi 15" % A_NEXT, [(A_NEXT, 14, 35), (B_NEXT, 15, 250)]),
+    ("saturated block over four rows", [(e, p, 1023) for e in (A_NEXT, A_LAST, B_FIRST, B_NEXT) for p in (3, 4, 5)]),
 ]
 
 
@@ -245,7 +255,7 @@ def edge_cases():
         upper, lower = slice_frames(tower_map)
         upper_jets = model.find_jets(upper, SEED_THRESHOLD)
         lower_jets = model.find_jets(lower, SEED_THRESHOLD)
-        found = sorted(slice_seeds(upper_jets, 0) + slice_seeds(lower_jets, model.ETA_ROWS))
+        found = sorted(slice_seeds(upper_jets, 0) + slice_seeds(lower_jets, ROWS))
         expected = sorted(global_seeds(tower_map, SEED_THRESHOLD))
         extra = [s for s in found if s not in expected]
         assert all(s in found for s in expected), title
@@ -283,22 +293,23 @@ def pileup_sequences():
     # every sequence opens with an empty frame, so its jets do not depend on
     # whatever slot came before the sequence
     zero = model.empty_frame()
+    bottom_halo = model.FRAME_ROWS - 1
     sequences = [
-        ("row sum 15, window sum 100", [zero, row_pattern(range(3, 6), 15),
-                                         with_deposits(zero, [(5, 9, 100)])]),
+        ("row sum 15, window sum 100", [zero, row_pattern(range(2, 5), 15),
+                                         with_deposits(zero, [(4, 8, 100)])]),
         ("threshold after subtraction", [zero, row_pattern(range(1, 4), 160),
                                           with_deposits(zero, [(3, 4, 105), (3, 12, 110)])]),
         ("floored at zero", [zero, [model.TOWER_MAX] * model.FRAME_TOWERS,
                              noise_frame(random.Random(2), 200)]),
-        ("phi partial sums corrected", [zero, row_pattern(range(8), 80),
+        ("phi partial sums corrected", [zero, row_pattern(range(ROWS), 80),
                                         with_deposits(zero, [(4, 0, 90), (2, 17, 95)])]),
-        ("halo rows not corrected", [zero, row_pattern(range(8), 80),
-                                     with_deposits(zero, [(0, 5, 100), (9, 12, 100)])]),
-        ("edge row deposits", [zero, row_pattern(range(8), 32),
-                               with_deposits(zero, [(1, 4, 100), (8, 11, 100)])]),
+        ("halo rows corrected by the row beside them", [zero, row_pattern(range(ROWS), 80),
+                                                        with_deposits(zero, [(0, 5, 100), (bottom_halo, 12, 100)])]),
+        ("edge row deposits", [zero, row_pattern(range(ROWS), 32),
+                               with_deposits(zero, [(1, 4, 100), (bottom_halo - 1, 11, 100)])]),
         ("running sequence", [zero] + [noise_frame(random.Random(3 + k), 30) for k in range(6)]),
         ("seed moved by a row offset", [zero, row_pattern([2], 300),
-                                              with_deposits(zero, [(2, 4, 200), (5, 4, 160)])]),
+                                        with_deposits(zero, [(2, 4, 200), (4, 11, 160)])]),
     ]
     return sequences
 
@@ -307,7 +318,8 @@ def pileup_sequences():
 
 FRAGMENT_CASES = [
     # name, frame lines (N-1, N, N+1; None = not received), jets line (None = invalid),
-    # slice id, event, BC identifier, suppression, row thresholds, pile-up bit, drops
+    # slice id, event, BC identifier, suppression, row thresholds (rows from ETA_ROWS up unused),
+    # pile-up bit, drops
     ("off", (9, 10, 11), 10, 0x3C, 5, 0x123, False, (0,) * 8, False, 0),
     ("on", (3, 4, 5), 4, 0x01, 0x00ABCD, 0xFFF, True, (0, 5, 10, 20, 40, 80, 160, 1023), False, 3),
     ("on_all", (13, 14, 15), 14, 0x80, 0xFFFFFF, 0x000, True, (0,) * 8, True, 0),
@@ -319,6 +331,7 @@ FRAGMENT_CASES = [
 def fragments(frames, jet_lists):
     notes = []
     for name, lines, jets_line, slice_id, event, bc_id, suppress, thresholds, pileup, dropped in FRAGMENT_CASES:
+        thresholds = thresholds[:ROWS]
         timeslices = [None if line is None else model.core_towers(frames[line]) for line in lines]
         jets = None if jets_line is None else jet_lists[jets_line]
         words = model.build_fragment(slice_id, event, bc_id, timeslices, jets, suppress, thresholds, pileup, dropped)
@@ -338,6 +351,11 @@ the reference model in ``model/jfr_model.py``. Change the generator and run it
 again rather than editing a file by hand. The generator uses fixed random
 seeds, so a second run gives the same files.
 
+The files are generated for the row count set in the package
+``rtl/jfr_pkg.sv``, here ETA_ROWS = {rows}. The width of a frame line, the
+core rows used by the cases and the length of the fragments follow ETA_ROWS,
+so the generator must be run again whenever it changes.
+
 Every file is plain hexadecimal text for ``$readmemh``, one value per line,
 most significant digit first, without comments or addresses. Line n of a file
 is element n of the memory (the first line is element 0).
@@ -352,10 +370,8 @@ File formats
      - Digits per line
      - Line contents
    * - ``frames_*.hex``
-     - 450
-     - One BC frame of 1800 bits. Tower i = 18 x eta + phi (frame
-       coordinates) is at bits [10i+9:10i]. Bus word k of the BC is bits
-       [450k+449:450k].
+     - {frame_digits}
+{frame_cell}
    * - ``jets_*.hex``
      - 40
      - The jet list of the frame on the same line of the matching frames
@@ -387,19 +403,14 @@ Random frames
 Slice edges
 -----------
 
-Each case is a global tower map of two slices adjacent in eta, 18 rows by
-18 columns: global eta -1 to 16 and phi -1 to 16, where slice A's core holds
-global eta 0 to 7 and slice B's core holds global eta 8 to 15. Slice A's frame
-is global eta -1 to 8 and slice B's frame is global eta 7 to 16, so each
-slice's halo row is the other's edge row. Case k is line 2k (slice A) and line
-2k+1 (slice B) of ``frames_edges.hex`` and ``jets_edges.hex``.
+{edge_map}
 
 Jets are listed in global coordinates (eta, phi, energy). The generator checks
 every case against the seed rule applied to the whole map with full window
 sums. In the first group each global jet appears in exactly one slice and no
 slice has another, so an isolated deposit gives one jet across the two slices.
 A deposit whose jet lies outside the map (east of phi 15 or south of global
-eta 15) gives no jet in either slice, as it belongs to a neighbouring slice.
+eta {b_last}) gives no jet in either slice, as it belongs to a neighbouring slice.
 
 {edge_rows}
 
@@ -418,7 +429,7 @@ expected jets are in ``jets_pileup.hex`` with pile-up subtraction on and in
 frame, so the expected jets never depend on the slot before the sequence.
 Halo-row partial sums lose the offset of the core row beside them, so a
 deposit in the halo row still lets the core position next to it become a seed
-with pile-up on (line 14).
+with pile-up on (line {halo_line}).
 
 {pileup_rows}
 
@@ -429,7 +440,9 @@ Each ``fragments_NAME.hex`` is one fragment built from three lines of
 ``frames_random.hex`` (timeslices N-1, N and N+1, core towers only) and one
 line of ``jets_random.hex``. A timeslice or jet list marked as not received is
 read out as zeros and sets header bit 8. The drop count is the number of
-accepts dropped since the previous stored event, before saturation.
+accepts dropped since the previous stored event, before saturation. With
+suppression off a timeslice is {timeslice_words} words and a fragment is
+{fragment_words} words.
 
 {fragment_rows}
 """
@@ -482,7 +495,10 @@ def write_readme(kinds, edge_notes, pileup_notes, pileup_frames, pileup_on, pile
           describe_jets(extra)] for line, title, found, extra in duplicates])
 
     rows = []
+    halo_line = None
     for title, first, count in pileup_notes:
+        if title.startswith("halo rows"):
+            halo_line = first + count - 1
         for slot in range(count):
             line = first + slot
             rows.append([line, title if slot == 0 else "", describe_list(pileup_on[line]),
@@ -499,9 +515,28 @@ def write_readme(kinds, edge_notes, pileup_notes, pileup_frames, pileup_on, pile
                      " ".join(str(t) for t in thresholds) if suppress else "",
                      int(pileup), dropped, count])
     fragment_rows = list_table(["File", "Frame lines", "Jets line", "Slice", "Event", "BC", "Suppression",
-                                "Row thresholds 0 to 7", "Pile-up bit", "Drops", "Words"], rows)
+                                "Row thresholds 0 to %d" % (ROWS - 1), "Pile-up bit", "Drops", "Words"], rows)
 
-    text = README_TEXT.format(threshold=SEED_THRESHOLD, random_count=RANDOM_FRAMES,
+    bus = model.TOWER_BUS_BITS
+    frame_cell = ("One BC frame of %d bits (%d by 18 towers). Tower i = 18 x eta + phi (frame coordinates) "
+                  "is at bits [10i+9:10i]. Bus word k of the BC is bits [%dk+%d:%dk]."
+                  % (model.FRAME_TOWERS * model.TOWER_BITS, model.FRAME_ROWS, bus, bus - 1, bus))
+    last_word_towers = model.FRAME_TOWERS - 3 * model.TOWERS_PER_WORD
+    if last_word_towers < model.TOWERS_PER_WORD:
+        frame_cell += (" Word 3 carries only the last %d towers, and the rest of it is zero on the bus."
+                       % last_word_towers)
+    frame_cell = textwrap.fill(frame_cell, 78, initial_indent="     - ", subsequent_indent="       ")
+    edge_map = textwrap.fill(
+        "Each case is a global tower map of two slices adjacent in eta, %d rows by 18 columns: global eta -1 to %d "
+        "and phi -1 to 16, where slice A's core holds global eta 0 to %d and slice B's core holds global eta "
+        "%d to %d. Slice A's frame is global eta -1 to %d and slice B's frame is global eta %d to %d, so each "
+        "slice's halo row is the other's edge row. Case k is line 2k (slice A) and line 2k+1 (slice B) of "
+        "``frames_edges.hex`` and ``jets_edges.hex``."
+        % (GLOBAL_ROWS, B_HALO, A_LAST, B_FIRST, B_LAST, B_FIRST, A_LAST, B_HALO), 78)
+    text = README_TEXT.format(rows=ROWS, frame_digits=FRAME_DIGITS, frame_cell=frame_cell, edge_map=edge_map,
+                              b_last=B_LAST, halo_line=halo_line, timeslice_words=model.TIMESLICE_WORDS,
+                              fragment_words=model.FRAGMENT_WORDS,
+                              threshold=SEED_THRESHOLD, random_count=RANDOM_FRAMES,
                               random_rows="\n".join(random_rows), edge_rows=edge_rows,
                               duplicate_rows=duplicate_rows, pileup_rows=pileup_rows,
                               fragment_rows=fragment_rows)

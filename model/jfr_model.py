@@ -1,10 +1,32 @@
 #!/usr/bin/env python3
 import argparse
+import os
+import re
 import zlib
 from dataclasses import dataclass
 
+PACKAGE = os.environ.get("JFR_PKG") or os.path.join(
+    os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "rtl", "jfr_pkg.sv")
+
+
+def package_eta_rows(path):
+    # the model takes its row count from the package, so that the two never disagree
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        raise RuntimeError("cannot read the package %s: %s" % (path, error))
+    found = re.findall(r"^\s*localparam\s+int\s+ETA_ROWS\s*=\s*(\d+)\s*;", text, re.MULTILINE)
+    if len(found) != 1:
+        raise RuntimeError("expected one 'localparam int ETA_ROWS = N;' in %s, found %d" % (path, len(found)))
+    rows = int(found[0])
+    if not 5 <= rows <= 8:
+        raise RuntimeError("ETA_ROWS = %d in %s is outside 5 to 8" % (rows, path))
+    return rows
+
+
 # geometry and widths, as in jfr_pkg
-ETA_ROWS = 8
+ETA_ROWS = package_eta_rows(PACKAGE)
 PHI_COLS = 16
 FRAME_ROWS = ETA_ROWS + 2
 FRAME_COLS = PHI_COLS + 2
@@ -13,6 +35,7 @@ CORE_TOWERS = ETA_ROWS * PHI_COLS
 WORDS_PER_BC = 4
 TOWERS_PER_WORD = (FRAME_TOWERS + WORDS_PER_BC - 1) // WORDS_PER_BC
 TOWER_BITS = 10
+TOWER_BUS_BITS = TOWER_BITS * TOWERS_PER_WORD
 TOWER_MAX = (1 << TOWER_BITS) - 1
 SUM_BITS = 14
 ENERGY_BITS = 13
@@ -21,6 +44,8 @@ POSITION_BITS = 7
 JET_BITS = ENERGY_BITS + POSITION_BITS
 JETS = 8
 JET_LIST_BITS = JETS * JET_BITS
+BLOCK_ROWS = (ETA_ROWS + 1) // 2
+CANDIDATES = BLOCK_ROWS * (PHI_COLS // 2)
 BC_ID_BITS = 12
 EVENT_BITS = 24
 
@@ -32,6 +57,8 @@ HISTORY_DEPTH = 84
 COPY_SLOTS = 9
 ACCEPT_SPACING = 4
 TOWERS_PER_READOUT_WORD = 6
+TIMESLICE_WORDS = (CORE_TOWERS + TOWERS_PER_READOUT_WORD - 1) // TOWERS_PER_READOUT_WORD
+FRAGMENT_WORDS = 1 + 3 * TIMESLICE_WORDS + 3 + 1
 HEADER_MARK = 0xA5
 TRAILER_MARK = 0x5A
 DROPPED_ACCEPTS_BITS = 32
@@ -166,11 +193,13 @@ def jet_phi(jet):
 
 
 def candidates(sums, threshold):
+    # with an odd row count the last block row holds one row
     blocks = []
-    for i in range(ETA_ROWS // 2):
+    for i in range(BLOCK_ROWS):
         for j in range(PHI_COLS // 2):
             found = [jet_value(e, p, sums[(e, p)])
-                     for e in (2 * i, 2 * i + 1) for p in (2 * j, 2 * j + 1)
+                     for e in (2 * i, 2 * i + 1) if e < ETA_ROWS
+                     for p in (2 * j, 2 * j + 1)
                      if is_seed(sums, e, p, threshold)]
             assert len(found) <= 1, "two seeds in one block"
             blocks.append(found[0] if found else 0)
@@ -277,7 +306,7 @@ def crc32_words(words):
 
 def build_fragment(slice_id, event, bc_id, timeslices, jets, suppress=False,
                    row_thresholds=(0,) * ETA_ROWS, pileup=False, dropped=0):
-    # timeslices: N-1, N, N+1 as 128 core towers each, None if not received;
+    # timeslices: N-1, N, N+1 as CORE_TOWERS core towers each, None if not received;
     # jets: the 8 jets of slot N, None if its history entry is invalid
     not_received = jets is None or any(t is None for t in timeslices)
     words = [header_word(slice_id, event, bc_id, suppress, pileup, dropped, not_received)]
@@ -481,12 +510,29 @@ def burst_report(count=DERAND_SLOTS):
     return "\n".join(lines)
 
 
+def size_report():
+    lines = [
+        "package: %s" % PACKAGE,
+        "eta rows: %d" % ETA_ROWS,
+        "frame: %d x %d = %d towers" % (FRAME_ROWS, FRAME_COLS, FRAME_TOWERS),
+        "tower bus: %d towers, %d bits per word" % (TOWERS_PER_WORD, TOWER_BUS_BITS),
+        "core towers: %d" % CORE_TOWERS,
+        "candidates: %d in %d block rows" % (CANDIDATES, BLOCK_ROWS),
+        "timeslice, suppression off: %d words" % TIMESLICE_WORDS,
+        "fragment, suppression off: %d words" % FRAGMENT_WORDS,
+    ]
+    return "\n".join(lines)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--derive-latency", action="store_true")
     parser.add_argument("--burst", type=int, default=DERAND_SLOTS)
+    parser.add_argument("--sizes", action="store_true")
     arguments = parser.parse_args()
-    if arguments.derive_latency:
+    if arguments.sizes:
+        print(size_report())
+    elif arguments.derive_latency:
         print(burst_report(arguments.burst))
     else:
         parser.print_help()
