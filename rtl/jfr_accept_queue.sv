@@ -84,6 +84,9 @@ module jfr_accept_queue
   logic [RING_SLOT_BITS-1:0] job_pointer [DERAND_SLOTS];
 
   logic [7:0]                drops_since_store;
+  logic                      store_q;
+  logic                      drop_q;
+  logic                      sent_q;
   logic [EVENT_BITS-1:0]     record_event;
   logic [7:0]                record_drops;
   logic [2:0]                record_received;
@@ -250,19 +253,31 @@ module jfr_accept_queue
   assign read_slot = copy_slot;
   assign read_chunk = copy_chunk;
 
-  // status counters
+  // status counters, one cycle behind the decision
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      store_q <= 1'b0;
+      drop_q <= 1'b0;
+      sent_q <= 1'b0;
+    end else begin
+      store_q <= store;
+      drop_q <= drop;
+      sent_q <= fragment_sent;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!sync_reset_n) begin
       occupancy <= '0;
       dropped_accepts <= '0;
       event_count <= '0;
     end else begin
-      if (store && !fragment_sent) begin
+      if (store_q && !sent_q) begin
         occupancy <= occupancy + 1'b1;
-      end else if (fragment_sent && !store) begin
+      end else if (sent_q && !store_q) begin
         occupancy <= occupancy - 1'b1;
       end
-      if (drop) begin
+      if (drop_q) begin
         dropped_accepts <= dropped_accepts + 1'b1;
       end
       if (accept_q) begin

@@ -153,7 +153,6 @@ module jfr_fragment_builder
 
   // push stage
   logic [31:0]                    crc;
-  logic [31:0]                    crc_seed;
   logic [31:0]                    crc_next;
   logic [15:0]                    word_count;
   logic                           push;
@@ -582,11 +581,10 @@ module jfr_fragment_builder
 
   // push with crc and word count; the trailer takes both
   assign push = advance && emit_valid;
-  assign crc_seed = emit_header ? 32'hFFFF_FFFF : crc;
   assign push_data = emit_trailer ? {8'h5A, 8'h00, word_count + 16'd1, ~crc} : emit_data;
 
   jfr_crc32 u_crc (
-    .crc_in  (crc_seed),
+    .crc_in  (crc),
     .data    (emit_data),
     .crc_out (crc_next)
   );
@@ -597,7 +595,11 @@ module jfr_fragment_builder
       word_count <= '0;
       fragment_active <= 1'b0;
     end else begin
-      if (push && !emit_trailer) begin
+      // The crc starts again after each trailer, so no seed select sits in
+      // front of the xor tree
+      if (push && emit_trailer) begin
+        crc <= 32'hFFFF_FFFF;
+      end else if (push) begin
         crc <= crc_next;
         word_count <= emit_header ? 16'd1 : word_count + 16'd1;
       end

@@ -131,8 +131,8 @@ module jfr_latency_ring
   end
 
   // sram control
-  // Writes fall in the cycles after slot_tick and after tick_d2, reads in the
-  // two cycles between them, so no sram is read on consecutive cycles.
+  // Writes fall one and three cycles after slot_tick and reads in the
+  // cycles between, so no sram is read on two consecutive cycles.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       sram_write <= 1'b0;

@@ -4,15 +4,23 @@ module jfr_readout_unit_tb;
   import jfr_pkg::*;
 
   localparam int MAX_SLOTS = 6000;
-  localparam int START_CYCLE = 40;
   localparam int JET_DELAY = 9;
 
   // clock and reset
   logic clk = 1'b0;
-  logic reset_n = 1'b0;
-  logic sync_reset_n = 1'b0;
+  logic reset_pin = 1'b0;
+  logic reset_n;
+  logic sync_reset_n;
 
   always #3.1185 clk = !clk;
+
+  jfr_reset_sync u_reset (
+    .clk           (clk),
+    .reset_n       (reset_pin),
+    .test_mode     (1'b0),
+    .local_reset_n (reset_n),
+    .sync_reset_n  (sync_reset_n)
+  );
 
   // unit under test
   logic                               l1_accept = 1'b0;
@@ -87,6 +95,7 @@ module jfr_readout_unit_tb;
 
   // accept model
   int  cycle = 0;
+  int  start_cycle = 40;
   bit  have_previous = 1'b0;
   int  previous_slot = 0;
   bit  have_copy = 1'b0;
@@ -108,6 +117,7 @@ module jfr_readout_unit_tb;
   // output checking
   logic [READOUT_BITS-1:0] expected [$];
   int  checked_fragments = 0;
+  int  total_fragments = 0;
   int  word_index = 0;
   int  errors = 0;
   int  last_trailer_cycle = 0;
@@ -223,10 +233,10 @@ module jfr_readout_unit_tb;
     int reason;
     setting = int'(cfg_latency);
     reason = 0;
-    if (port_cycle <= START_CYCLE) begin
+    if (port_cycle <= start_cycle) begin
       reason = 1;
     end else begin
-      slot = (port_cycle - START_CYCLE) / 4;
+      slot = (port_cycle - start_cycle) / 4;
       named = slot - setting;
       copy_start = have_copy && previous_copy_end + 1 > slot + 1 ? previous_copy_end + 1 : slot + 1;
       if (have_previous && slot - previous_slot < ACCEPT_SPACING) begin
@@ -287,17 +297,17 @@ module jfr_readout_unit_tb;
     int closing;
     cycle++;
 
-    slot = (cycle - START_CYCLE) / 4;
-    phase = (cycle - START_CYCLE) % 4;
-    slots_running <= reset_n && cycle > START_CYCLE;
-    slot_phase <= (reset_n && cycle > START_CYCLE) ? 2'(phase) : 2'd0;
-    current_pointer <= cycle >= START_CYCLE ? RING_SLOT_BITS'(slot) : '0;
-    current_bc_id <= cycle >= START_CYCLE ? slot_bc[slot] : '0;
+    slot = cycle >= start_cycle ? (cycle - start_cycle) / 4 : 0;
+    phase = cycle >= start_cycle ? (cycle - start_cycle) % 4 : 0;
+    slots_running <= reset_n && cycle > start_cycle;
+    slot_phase <= (reset_n && cycle > start_cycle) ? 2'(phase) : 2'd0;
+    current_pointer <= RING_SLOT_BITS'(slot);
+    current_bc_id <= slot_bc[slot];
 
     // slot close with its frame
     closing = slot - 1;
     slot_tick <= 1'b0;
-    if (cycle > START_CYCLE && phase == 0 && closing >= 0) begin
+    if (reset_n && cycle > start_cycle && phase == 0 && closing >= 0) begin
       logic [FRAME_TOWERS*TOWER_BITS-1:0] frame;
       slot_good[closing] = ($urandom % 100) < received_percent;
       for (int i = 0; i < FRAME_TOWERS; i++) begin
@@ -323,11 +333,11 @@ module jfr_readout_unit_tb;
     // jet list of a received slot
     jet_list_valid <= 1'b0;
     jet_list <= {(JET_LIST_BITS/32){$urandom}};
-    if (cycle > START_CYCLE + JET_DELAY) begin
+    if (reset_n && cycle > start_cycle + JET_DELAY) begin
       int jet_slot;
       int jet_phase;
-      jet_slot = (cycle - START_CYCLE - JET_DELAY) / 4 - 1;
-      jet_phase = (cycle - START_CYCLE - JET_DELAY) % 4;
+      jet_slot = (cycle - start_cycle - JET_DELAY) / 4 - 1;
+      jet_phase = (cycle - start_cycle - JET_DELAY) % 4;
       if (jet_phase == 0 && jet_slot >= 0 && slot_good[jet_slot]) begin
         jet_list_valid <= 1'b1;
         jet_list <= slot_jets[jet_slot];
@@ -360,6 +370,10 @@ module jfr_readout_unit_tb;
 
   // accepts and output words, taken at the edge that samples them
   always @(posedge clk) begin
+    if (!reset_n) begin
+      clear_model();
+    end
+
     // mode sampled by the builder at this edge
     if (dut.u_fragment_builder.start) begin
       mode_suppress.push_back(cfg_suppress);
@@ -391,6 +405,7 @@ module jfr_readout_unit_tb;
       word_index++;
       if (readout_last) begin
         checked_fragments++;
+        total_fragments++;
         word_index = 0;
         sent_count++;
         if (measure_gaps) begin
@@ -421,12 +436,35 @@ module jfr_readout_unit_tb;
 
   // accept in a given slot and phase, relative to the current cycle
   function automatic int slot_cycle(int slot, int phase);
-    return START_CYCLE + 4 * slot + phase;
+    return start_cycle + 4 * slot + phase;
   endfunction
 
   function automatic int current_slot();
-    return (cycle - START_CYCLE) / 4;
+    return (cycle - start_cycle) / 4;
   endfunction
+
+  // the model forgets everything the core reset clears
+  task automatic clear_model();
+    event_named.delete();
+    event_number.delete();
+    event_drops.delete();
+    mode_suppress.delete();
+    mode_thresholds.delete();
+    mode_slice_id.delete();
+    expected.delete();
+    have_previous = 1'b0;
+    have_copy = 1'b0;
+    pulses = 0;
+    drops_total = 0;
+    drops_pending = 0;
+    stored_count = 0;
+    sent_count = 0;
+    checked_fragments = 0;
+    word_index = 0;
+    for (int i = 0; i < 5; i++) begin
+      drop_reasons[i] = 0;
+    end
+  endtask
 
   task automatic drain_all(int limit);
     int waited;
@@ -451,8 +489,7 @@ module jfr_readout_unit_tb;
 
     // reset, one accept before the slots start
     wait_cycles(6);
-    reset_n = 1'b1;
-    sync_reset_n = 1'b1;
+    reset_pin = 1'b1;
     accept_at(20);
 
     // first slots: names slots before the start
@@ -540,6 +577,42 @@ module jfr_readout_unit_tb;
     end
     drain_all(30000);
 
+    // core reset while a fragment streams and copies wait
+    cfg_suppress = 1'b0;
+    cfg_latency = 7'd30;
+    ready_percent = 50;
+    received_percent = 100;
+    base = current_slot() + 2;
+    for (int k = 0; k < 6; k++) begin
+      accept_at(slot_cycle(base + 5 * k, k % 4));
+    end
+    base = checked_fragments;
+    while (!(checked_fragments == base + 2 && word_index > 20)) begin
+      @(negedge clk);
+    end
+    reset_pin = 1'b0;
+    @(negedge clk);
+    if (readout_valid) begin
+      $error("readout_valid high during the core reset");
+      errors++;
+    end
+    wait_cycles(4);
+    if (occupancy != 0 || dropped_accepts != 0 || event_count != 0) begin
+      $error("status not cleared in the core reset");
+      errors++;
+    end
+    accept_cycles.delete();
+    accept_at(cycle + 1);
+    wait_cycles(2);
+    start_cycle = cycle + 30;
+    reset_pin = 1'b1;
+    $display("core reset in fragment 2, word %0d; slots restart in cycle %0d", 20, start_cycle);
+    accept_at(slot_cycle(0, 0));
+    accept_at(slot_cycle(0, 1));
+    accept_at(slot_cycle(4, 3));
+    accept_at(slot_cycle(40, 2));
+    drain_all(4000);
+
     // latency outside the range
     cfg_suppress = 1'b0;
     ready_percent = 90;
@@ -574,10 +647,10 @@ module jfr_readout_unit_tb;
       errors++;
     end
 
-    $display("pulses %0d, stored %0d, dropped %0d (not running %0d, spacing %0d, full %0d, range or late %0d)",
+    $display("since the last reset: pulses %0d, stored %0d, dropped %0d (not running %0d, spacing %0d, full %0d, range or late %0d)",
              pulses, stored_count, drops_total, drop_reasons[1], drop_reasons[2], drop_reasons[3], drop_reasons[4]);
     if (errors == 0) begin
-      $display("PASS: %0d fragments checked word by word", checked_fragments);
+      $display("PASS: %0d fragments checked word by word", total_fragments);
     end else begin
       $display("FAIL: %0d errors", errors);
     end
