@@ -2,9 +2,10 @@ REVISION ?= base
 FLOW_WORK = build/flow/$(REVISION)
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/jfr_slice/$(REVISION)
 FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/jfr_slice/$(REVISION)
+KIT_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 FLOW_SETTINGS = flow/config.mk flow/flow.sdc $(wildcard flow/*.tcl)
 
-.PHONY: all synth floorplan place cts route final gds ci clean-flow
+.PHONY: all synth floorplan place cts route final gds ci check-layout early clean-flow
 all: final
 
 -include tools/tools.mk
@@ -26,10 +27,20 @@ route: $(FLOW_RESULTS)/5_route.odb
 
 final gds: $(FLOW_RESULTS)/6_final.gds
 
-ci: route
+ci: route check-layout early
+
+# floorplan, pin, scan and layer targets on the placed design
+check-layout: $(FLOW_RESULTS)/3_place.def
+	CHECK_LEFS="$(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(KIT_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef" \
+	CHECK_DEF=$< CHECK_CHAINS=$(FLOW_WORK)/jfr_slice.chains \
+	CHECK_MAX_UTILISATION=70 CHECK_HALO=10 CHECK_TOP_LAYER=Metal5 \
+	  openroad -no_init -exit scripts/check_layout.tcl
+
+# constraints on the placed design
+early: $(FLOW_RESULTS)/3_place.def
+	signoff run signoff/jfr_slice.toml -D revision=$(REVISION) --early $<
 
 # layout picture
-KIT_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 $(FLOW_REPORTS)/3_place.png: $(FLOW_RESULTS)/3_place.def flow/layout_image.tcl
 	IMAGE_LEFS="$(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(KIT_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef" \
 	IMAGE_DEF=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \

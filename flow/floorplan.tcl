@@ -58,8 +58,8 @@ set channel 98.28
 set gap [expr {($core_ux - $core_lx - 3 * $sram_width) / 2.0}]
 set columns [list \
   $core_lx \
-  [expr {$core_lx + $sram_width + $gap}] \
-  [expr {$core_ux - $sram_width}]]
+  [snap [expr {$core_lx + $sram_width + $gap}] $core_lx $site_width] \
+  [expr {$core_lx + floor(($core_ux - $core_lx - $sram_width) / $site_width) * $site_width}]]
 set rows [dict create \
   south_outer [list $core_ly MX] \
   south_inner [list [expr {$core_ly + $sram_height + $channel}] MX] \
@@ -87,7 +87,7 @@ lappend placements [list [lindex $derandomizers 1] north_inner 2]
 foreach placement $placements {
   lassign $placement inst row column
   lassign [dict get $rows $row] y orient
-  set x [snap [lindex $columns $column] $core_lx $site_width]
+  set x [lindex $columns $column]
   if {$orient eq "MX"} {
     set y [snap $y $core_ly $row_height]
   } else {
