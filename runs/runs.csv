@@ -5,3 +5,5 @@ place-03,place,0.23,0.00,-0.68,2337,,3931668
 place-04,place,-0.01,-0.01,-0.67,6648,,3931307
 place-05,place,0.16,0.00,-0.67,6698,,3931307
 place-06,place,0.25,0.00,-0.68,278,,3943398
+place-07,place,0.17,0.00,-0.67,221,,3924715
+cts-01,cts,0.00,0.00,0.00,,,4262168
