@@ -32,7 +32,7 @@ module jfr_accept_queue
   output logic [2:0]                read_slot,
   output logic [2:0]                read_chunk,
   input  logic                      drain_valid,
-  input  logic [2:0]                drain_step,
+  input  logic                      drain_last,
   input  logic [2:0]                drain_chunk,
 
   // fragment builder
@@ -54,7 +54,6 @@ module jfr_accept_queue
   localparam int LATE_LIMIT = RING_SLOTS - COPY_SLOTS + 1;
   localparam int COPY_CHUNKS = 6;
   localparam int CHUNK_CYCLES = 6;
-  localparam int DRAIN_LAST_STEP = 4;
 
   logic                      accept_q;
   logic                      running_q;
@@ -212,7 +211,7 @@ module jfr_accept_queue
   // reads for nine slots. Its six reads are six cycles apart and fall on the
   // ring's read cycles.
   assign copy_start = tick_d1 && !copy_active && copy_pointer != allocate_pointer;
-  assign copy_done = drain_valid && drain_step == 3'(DRAIN_LAST_STEP) && drain_chunk == 3'(COPY_CHUNKS - 1);
+  assign copy_done = drain_valid && drain_last && drain_chunk == 3'(COPY_CHUNKS - 1);
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin

@@ -32,11 +32,14 @@ module jfr_fragment_builder
 
   localparam int FETCH_DEPTH = 6;
   localparam int OUTPUT_DEPTH = 4;
-  localparam int TIMESLICE_WORDS = CORE_TOWERS * TOWER_BITS / SRAM_DATA_BITS;
-  localparam int LAST_CHUNK = CORE_TOWERS / TOWERS_PER_READOUT_WORD;
+  // A timeslice is stored from word 20 * n of its derandomizer slot,
+  // packed without gaps, whatever the row count.
+  localparam int TIMESLICE_STRIDE = 2 * RING_SRAMS;
+  localparam int TIMESLICE_WORDS = (CORE_TOWERS * TOWER_BITS + SRAM_DATA_BITS - 1) / SRAM_DATA_BITS;
+  localparam int LAST_CHUNK = (CORE_TOWERS + TOWERS_PER_READOUT_WORD - 1) / TOWERS_PER_READOUT_WORD - 1;
   localparam int CHUNK_BITS = TOWERS_PER_READOUT_WORD * TOWER_BITS;
   localparam int CHUNK_NIBBLES = CHUNK_BITS / 4;
-  localparam int LAST_TOWERS = CORE_TOWERS % TOWERS_PER_READOUT_WORD;
+  localparam int LAST_TOWERS = CORE_TOWERS - LAST_CHUNK * TOWERS_PER_READOUT_WORD;
   localparam int LAST_NIBBLES = LAST_TOWERS * TOWER_BITS / 4;
   localparam int HALF_NIBBLES = SRAM_DATA_BITS / 4;
   localparam int PACK_TOWERS = 2 * TOWERS_PER_READOUT_WORD - 1;
@@ -88,6 +91,9 @@ module jfr_fragment_builder
   logic [1:0]                     issue_jet;
   logic [2:0]                     issue_slot;
   logic [2:0]                     in_flight;
+  logic                           granted_q;
+  logic                           granted_odd_q;
+  logic                           same_sram;
   logic                           start;
 
   // fetched words
@@ -186,13 +192,16 @@ module jfr_fragment_builder
     end
   end
 
-  // read issue, one word a cycle at most, so the two srams alternate
-  assign read_request = issue_state != ISSUE_IDLE && (in_flight + fetch_count) < 3'(FETCH_DEPTH);
+  // read issue, one word a cycle at most
+  // With an odd number of words per timeslice the next word after the last
+  // one can sit in the same sram, so it waits one cycle.
+  assign same_sram = granted_q && granted_odd_q == read_word[0];
+  assign read_request = issue_state != ISSUE_IDLE && (in_flight + fetch_count) < 3'(FETCH_DEPTH) && !same_sram;
   assign read_slot = issue_slot;
 
   always_comb begin
     case (issue_state)
-      ISSUE_TOWERS: read_word = 6'(TIMESLICE_WORDS) * {4'b0000, issue_timeslice} + {1'b0, issue_word};
+      ISSUE_TOWERS: read_word = 6'(TIMESLICE_STRIDE) * {4'b0000, issue_timeslice} + {1'b0, issue_word};
       ISSUE_JETS: read_word = JET_WORD + {4'b0000, issue_jet};
       default: read_word = INFO_WORD;
     endcase
@@ -241,6 +250,18 @@ module jfr_fragment_builder
           issue_state <= ISSUE_IDLE;
         end
       endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      granted_q <= 1'b0;
+      granted_odd_q <= 1'b0;
+    end else begin
+      granted_q <= read_grant;
+      if (read_grant) begin
+        granted_odd_q <= read_word[0];
+      end
     end
   end
 
@@ -443,10 +464,15 @@ module jfr_fragment_builder
   // keep: row thresholds against each tower of the chunk
   always_comb begin
     for (int k = 0; k < TOWERS_PER_READOUT_WORD; k++) begin
-      logic [2:0] row;
+      logic [3:0] row;
       logic [TOWER_BITS-1:0] threshold;
-      row = 3'((unpack_base + 7'(k)) >> 4);
-      threshold = thresholds[row*TOWER_BITS +: TOWER_BITS];
+      row = 4'(({1'b0, unpack_base} + 8'(k)) >> 4);
+      threshold = '0;
+      for (int r = 0; r < ETA_ROWS; r++) begin
+        if (row == 4'(r)) begin
+          threshold = thresholds[r*TOWER_BITS +: TOWER_BITS];
+        end
+      end
       keep[k] = (k < LAST_TOWERS || !unpack_last)
                 && unpack_data[k*TOWER_BITS +: TOWER_BITS] >= threshold;
     end
@@ -565,7 +591,7 @@ module jfr_fragment_builder
       case (keep_kind)
         ITEM_HEADER: emit_data <= keep_data | {8'h00, slice_id, 36'd0, suppress, 11'd0};
         ITEM_MAP_LOW: emit_data <= presence[SRAM_DATA_BITS-1:0];
-        ITEM_MAP_HIGH: emit_data <= presence[CORE_TOWERS-1:SRAM_DATA_BITS];
+        ITEM_MAP_HIGH: emit_data <= READOUT_BITS'(presence[CORE_TOWERS-1:SRAM_DATA_BITS]);
         ITEM_PACK: emit_data <= {{(READOUT_BITS-CHUNK_BITS){1'b0}}, packed_word};
         ITEM_FLUSH: emit_data <= {{(READOUT_BITS-CHUNK_BITS){1'b0}}, flush_word};
         default: emit_data <= keep_data;

@@ -25,32 +25,39 @@ module jfr_latency_ring
   // towers towards the derandomizer, two words a cycle
   output logic                               drain_valid,
   output logic [2:0]                         drain_step,
+  output logic                               drain_last,
   output logic [2:0]                         drain_slot,
   output logic [2:0]                         drain_chunk,
   output logic [2*SRAM_DATA_BITS-1:0]        drain_data
 );
 
-  localparam int HALF_TOWERS = CORE_TOWERS / 2;
-  localparam int HALF_BITS = HALF_TOWERS * TOWER_BITS;
+  // Word 0 of a slot holds core towers 0 to 63 and word 1 the rest, so
+  // with fewer than 8 rows the upper part of word 1 is written as zero.
+  localparam int WORD_TOWERS = SRAM_DATA_BITS;
+  localparam int WORD_BITS = WORD_TOWERS * TOWER_BITS;
+  localparam int HIGH_TOWERS = CORE_TOWERS - WORD_TOWERS;
+  localparam int HIGH_BITS = HIGH_TOWERS * TOWER_BITS;
   localparam int DRAIN_BITS = 2 * SRAM_DATA_BITS;
-  localparam int DRAIN_STEPS = HALF_BITS / DRAIN_BITS;
+  localparam int LOW_STEPS = WORD_BITS / DRAIN_BITS;
+  localparam int HIGH_STEPS = (HIGH_BITS + DRAIN_BITS - 1) / DRAIN_BITS;
 
-  logic [HALF_BITS-1:0]        frame_low;
-  logic [HALF_BITS-1:0]        frame_high;
+  logic [WORD_BITS-1:0]        frame_low;
+  logic [HIGH_BITS-1:0]        frame_high;
   logic                        unused_halo;
 
   logic                        tick_d1;
   logic                        tick_d2;
   logic [RING_SLOT_BITS-1:0]   write_pointer;
   logic                        hold_clk;
-  logic [HALF_BITS-1:0]        hold_data;
+  logic [HIGH_BITS-1:0]        hold_data;
+  logic [WORD_BITS-1:0]        hold_word;
   logic                        write_data_clk;
-  logic [HALF_BITS-1:0]        write_data;
+  logic [WORD_BITS-1:0]        write_data;
 
   logic                        sram_write;
   logic                        sram_read;
   logic [SRAM_ADDR_BITS-1:0]   sram_address;
-  logic [HALF_BITS-1:0]        sram_read_data;
+  logic [WORD_BITS-1:0]        sram_read_data;
 
   logic [RING_SLOTS-1:0]       received;
 
@@ -60,23 +67,22 @@ module jfr_latency_ring
   logic [2:0]                  request_slot;
   logic [2:0]                  request_chunk;
   logic                        capture_clk;
-  logic [HALF_BITS-1:0]        capture;
+  logic [WORD_BITS-1:0]        capture;
   logic                        drain_received;
-  logic [HALF_BITS-1:0]        capture_by_tower;
+  logic [WORD_BITS-1:0]        capture_by_tower;
 
   // core towers of the frame, one bit plane per sram
   always_comb begin
-    for (int half = 0; half < 2; half++) begin
-      for (int k = 0; k < HALF_TOWERS; k++) begin
-        for (int b = 0; b < TOWER_BITS; b++) begin
-          if (half == 0) begin
-            frame_low[b*HALF_TOWERS+k] =
-              frame_towers[TOWER_BITS*(FRAME_COLS*(k/PHI_COLS+1)+k%PHI_COLS+1)+b];
-          end else begin
-            frame_high[b*HALF_TOWERS+k] =
-              frame_towers[TOWER_BITS*(FRAME_COLS*((HALF_TOWERS+k)/PHI_COLS+1)+k%PHI_COLS+1)+b];
-          end
-        end
+    for (int k = 0; k < WORD_TOWERS; k++) begin
+      for (int b = 0; b < TOWER_BITS; b++) begin
+        frame_low[b*WORD_TOWERS+k] =
+          frame_towers[TOWER_BITS*(FRAME_COLS*(k/PHI_COLS+1)+k%PHI_COLS+1)+b];
+      end
+    end
+    for (int k = 0; k < HIGH_TOWERS; k++) begin
+      for (int b = 0; b < TOWER_BITS; b++) begin
+        frame_high[b*HIGH_TOWERS+k] =
+          frame_towers[TOWER_BITS*(FRAME_COLS*((WORD_TOWERS+k)/PHI_COLS+1)+k%PHI_COLS+1)+b];
       end
     end
   end
@@ -118,6 +124,15 @@ module jfr_latency_ring
     hold_data <= frame_high;
   end
 
+  for (genvar b = 0; b < RING_SRAMS; b++) begin : g_hold_word
+    if (HIGH_TOWERS < WORD_TOWERS) begin : g_pad
+      assign hold_word[b*WORD_TOWERS +: WORD_TOWERS] =
+        {{(WORD_TOWERS-HIGH_TOWERS){1'b0}}, hold_data[b*HIGH_TOWERS +: HIGH_TOWERS]};
+    end else begin : g_full
+      assign hold_word[b*WORD_TOWERS +: WORD_TOWERS] = hold_data[b*HIGH_TOWERS +: HIGH_TOWERS];
+    end
+  end
+
   // write data beside the sram rows
   jfr_clock_gate u_write_data_gate (
     .clk         (clk),
@@ -127,7 +142,7 @@ module jfr_latency_ring
   );
 
   always_ff @(posedge write_data_clk) begin
-    write_data <= slot_tick ? frame_low : hold_data;
+    write_data <= slot_tick ? frame_low : hold_word;
   end
 
   // sram control
@@ -209,7 +224,9 @@ module jfr_latency_ring
     capture <= sram_read_data;
   end
 
-  // drain in five steps
+  // drain, two words a step; word 1 needs fewer steps below 8 rows
+  assign drain_last = drain_step == (drain_chunk[0] ? 3'(HIGH_STEPS - 1) : 3'(LOW_STEPS - 1));
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       drain_valid <= 1'b0;
@@ -224,22 +241,22 @@ module jfr_latency_ring
       drain_chunk <= request_chunk;
       drain_received <= request_received;
     end else if (drain_valid) begin
-      drain_valid <= drain_step != 3'(DRAIN_STEPS - 1);
+      drain_valid <= !drain_last;
       drain_step <= drain_step + 1'b1;
     end
   end
 
   always_comb begin
-    for (int k = 0; k < HALF_TOWERS; k++) begin
+    for (int k = 0; k < WORD_TOWERS; k++) begin
       for (int b = 0; b < TOWER_BITS; b++) begin
-        capture_by_tower[k*TOWER_BITS+b] = capture[b*HALF_TOWERS+k];
+        capture_by_tower[k*TOWER_BITS+b] = capture[b*WORD_TOWERS+k];
       end
     end
   end
 
   always_comb begin
     drain_data = '0;
-    for (int step = 0; step < DRAIN_STEPS; step++) begin
+    for (int step = 0; step < LOW_STEPS; step++) begin
       if (drain_step == 3'(step) && drain_received) begin
         drain_data = capture_by_tower[step*DRAIN_BITS +: DRAIN_BITS];
       end

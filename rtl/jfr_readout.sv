@@ -57,6 +57,7 @@ module jfr_readout
   logic [2:0]                  ring_read_chunk;
   logic                        drain_valid;
   logic [2:0]                  drain_step;
+  logic                        drain_last;
   logic [2:0]                  drain_slot;
   logic [2:0]                  drain_chunk;
   logic [2*SRAM_DATA_BITS-1:0] drain_data;
@@ -103,7 +104,7 @@ module jfr_readout
     .read_slot       (ring_read_slot),
     .read_chunk      (ring_read_chunk),
     .drain_valid     (drain_valid),
-    .drain_step      (drain_step),
+    .drain_last      (drain_last),
     .drain_chunk     (drain_chunk),
     .copy_busy       (copy_busy),
     .build_available (build_available),
@@ -154,6 +155,7 @@ module jfr_readout
     .read_chunk     (ring_read_chunk),
     .drain_valid    (drain_valid),
     .drain_step     (drain_step),
+    .drain_last     (drain_last),
     .drain_slot     (drain_slot),
     .drain_chunk    (drain_chunk),
     .drain_data     (drain_data)

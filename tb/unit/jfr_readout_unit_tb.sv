@@ -5,6 +5,8 @@ module jfr_readout_unit_tb;
 
   localparam int MAX_SLOTS = 6000;
   localparam int JET_DELAY = 9;
+  localparam int TIMESLICE_WORDS = (CORE_TOWERS + TOWERS_PER_READOUT_WORD - 1) / TOWERS_PER_READOUT_WORD;
+  localparam int FRAGMENT_WORDS = 1 + 3 * TIMESLICE_WORDS + 3 + 1;
 
   // clock and reset
   logic clk = 1'b0;
@@ -174,7 +176,7 @@ module jfr_readout_unit_tb;
     bit not_received;
     logic [READOUT_BITS-1:0] header;
     logic [JET_LIST_BITS-1:0] jets;
-    logic [CORE_TOWERS-1:0] presence;
+    logic [2*READOUT_BITS-1:0] presence;
     logic [31:0] crc;
     int kept [$];
     int count;
@@ -222,6 +224,10 @@ module jfr_readout_unit_tb;
     end
     count = expected.size() + 1;
     expected.push_back({8'h5A, 8'h00, 16'(count), ~crc});
+    if (!mode_suppress[index] && count != FRAGMENT_WORDS) begin
+      $error("expected fragment of %0d words, the format gives %0d", count, FRAGMENT_WORDS);
+      errors++;
+    end
   endtask
 
   // accept rules of the specification, evaluated in the accept's port cycle
@@ -650,7 +656,8 @@ module jfr_readout_unit_tb;
     $display("since the last reset: pulses %0d, stored %0d, dropped %0d (not running %0d, spacing %0d, full %0d, range or late %0d)",
              pulses, stored_count, drops_total, drop_reasons[1], drop_reasons[2], drop_reasons[3], drop_reasons[4]);
     if (errors == 0) begin
-      $display("PASS: %0d fragments checked word by word", total_fragments);
+      $display("PASS: %0d fragments checked word by word at %0d eta rows, %0d words without suppression",
+               total_fragments, ETA_ROWS, FRAGMENT_WORDS);
     end else begin
       $display("FAIL: %0d errors", errors);
     end
