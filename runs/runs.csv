@@ -7,3 +7,5 @@ place-05,place,0.16,0.00,-0.67,6698,,3931307
 place-06,place,0.25,0.00,-0.68,278,,3943398
 place-07,place,0.17,0.00,-0.67,221,,3924715
 cts-01,cts,0.00,0.00,0.00,,,4262168
+route-01,route,0.08,0.00,,719,0,4329907
+place-08,place,0.15,0.00,-0.68,266,,3940629
