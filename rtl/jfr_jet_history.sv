@@ -57,6 +57,7 @@ module jfr_jet_history
   logic [JET_LIST_BITS-1:0]  entry_jets [HISTORY_DEPTH];
 
   logic                      named_clk;
+  logic [JET_LIST_BITS-1:0]  named_entry_jets;
 
   // entry index of the current port slot, modulo the depth
   always_ff @(posedge clk or negedge reset_n) begin
@@ -173,6 +174,8 @@ module jfr_jet_history
   end
 
   // named entry register
+  // An invalid entry's jets are masked behind the register, so that the
+  // valid select does not fan out to 160 bits at the end of the read.
   jfr_clock_gate u_named_gate (
     .clk         (clk),
     .enable      (load),
@@ -184,12 +187,14 @@ module jfr_jet_history
     if (!reset_n) begin
       named_valid <= 1'b0;
       named_bc_id <= '0;
-      named_jets <= '0;
+      named_entry_jets <= '0;
     end else begin
       named_valid <= entry_valid[named_index];
       named_bc_id <= entry_bc_id[named_index];
-      named_jets <= entry_valid[named_index] ? entry_jets[named_index] : '0;
+      named_entry_jets <= entry_jets[named_index];
     end
   end
+
+  assign named_jets = named_valid ? named_entry_jets : '0;
 
 endmodule
