@@ -9,6 +9,11 @@ SRAM placement and power grid, so either can be dropped into the same place
 in the chip. The ports, registers and their behaviour are specified in the
 slice interface specification, and the layout in the implementation plan.
 
+The slice is built with 5 eta rows (``ETA_ROWS`` = 5), so it covers 5 eta by
+16 phi towers and takes a frame of 7 by 18 towers as four 320-bit words per
+BC. The outline above and the power figures below rest on the planning
+estimate for 8 rows and are to be re-derived for the 5-row netlist.
+
 Pins
 ----
 

@@ -1,9 +1,9 @@
 Jet finder and readout slice interface
 =======================================
 
-The block ``jfr_slice`` finds jets in 8 eta by 16 phi calorimeter towers once
+The block ``jfr_slice`` finds jets in 5 eta by 16 phi calorimeter towers once
 per bunch crossing (BC) and reads out the events that the level-1 trigger
-accepts. A BC lasts four ``core_clk`` cycles. Each BC brings a frame of 180
+accepts. A BC lasts four ``core_clk`` cycles. Each BC brings a frame of 126
 ten-bit tower energies (the core and a halo of one tower on every side), and
 11 cycles after the last tower word the slice sends the eight highest jets of
 that BC. On an
@@ -15,6 +15,53 @@ BC into a derandomizer of eight events and streams them as a fragment of
 This document states what is seen at the ports and registers. The block comes
 in two revisions, the base and the pile-up revision. Everything below applies
 to both unless a paragraph is marked as the pile-up revision.
+
+Eta rows
+--------
+
+The number of eta rows is the constant ``ETA_ROWS`` of the package
+``jfr_pkg``. It can be 5 to 8, and the block is built with ``ETA_ROWS`` = 5.
+The sizes below follow from it, and the rest of this document states their
+values at 5 rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Quantity
+     - Rule
+     - At 5 rows
+   * - Frame
+     - (``ETA_ROWS`` + 2) x 18 towers
+     - 7 x 18 = 126 towers
+   * - Towers per bus word
+     - ceil(18 x (``ETA_ROWS`` + 2) / 4)
+     - 32
+   * - ``tower_data`` width
+     - 10 bits per tower place
+     - 320 bits
+   * - Core towers
+     - 16 x ``ETA_ROWS``
+     - 80
+   * - Halo rows
+     - core rows -1 and ``ETA_ROWS``
+     - -1 and 5
+   * - Blocks and candidates
+     - 8 per block row, ceil(``ETA_ROWS`` / 2) block rows, the last one eta
+       row high when ``ETA_ROWS`` is odd
+     - 24 in 3 block rows
+   * - Timeslice words, suppression off
+     - ceil(16 x ``ETA_ROWS`` / 6)
+     - 14
+   * - Fragment words, suppression off
+     - 3 x timeslice words + 5
+     - 47
+   * - Row thresholds
+     - ``ROW_THRESHOLD`` 0 to ``ETA_ROWS`` - 1
+     - 0 to 4
+   * - ``ID[7:0]``
+     - ``ETA_ROWS``
+     - 5
 
 Ports
 -----
@@ -72,7 +119,7 @@ the hold enable of their output register.
      - 2.5 ns input delay
    * - ``tower_data``
      - in
-     - 450
+     - 320
      - ``core_clk``
      - west
      - 2.5 ns input delay
@@ -259,7 +306,7 @@ the hold enable of their output register.
 
 Chains 0 to 14 (``scan_in[14:0]``, ``scan_out[14:0]``) are clocked by
 ``core_clk`` and chain 15 by ``axi_clk``. In functional operation
-``scan_enable`` and ``test_mode`` are held at 0. The block has 707 pins.
+``scan_enable`` and ``test_mode`` are held at 0. The block has 577 pins.
 
 Clocks and resets
 -----------------
@@ -348,14 +395,17 @@ relative to each other. Each then acts on its own domain as above.
 Tower bus
 ---------
 
-A frame holds 10 by 18 towers. Tower index i = 18 x eta + phi counts in frame
-coordinates (eta 0 to 9, phi 0 to 17). The core tower (e, p), with e from 0 to
-7 and p from 0 to 15, is the frame tower (e + 1, p + 1). Frame rows 0 and 9
+A frame holds 7 by 18 towers. Tower index i = 18 x eta + phi counts in frame
+coordinates (eta 0 to 6, phi 0 to 17). The core tower (e, p), with e from 0 to
+4 and p from 0 to 15, is the frame tower (e + 1, p + 1). Frame rows 0 and 6
 and frame columns 0 and 17 are the halo.
 
 A frame arrives as four words on four consecutive cycles with ``tower_valid``
 high, and ``tower_first`` marks word 0. Word k (k from 0 to 3) carries towers
-45k to 45k + 44, and tower j of a word sits in ``tower_data[10j+9:10j]``.
+32k to 32k + 31, and tower j of a word sits in ``tower_data[10j+9:10j]``.
+Word 3 carries towers 96 to 125 in places 0 to 29. Its places 30 and 31
+(``tower_data[319:300]``) hold no tower. The source drives them to zero and
+the slice ignores them.
 
 Slots
 ~~~~~
@@ -401,13 +451,13 @@ For each core position (e, p) the window sum S(e, p) is the 14-bit sum of the
 9 x 1023 = 9207.
 
 The seed test compares S with its eight neighbours. A neighbour outside the
-core (core rows -1 and 8, core columns -1 and 16, and the four corners) is
+core (core rows -1 and 5, core columns -1 and 16, and the four corners) is
 compared by its partial sum, the sum of the towers of its window that the frame
 holds:
 
-* a neighbour in core row -1 or 8 at a core column from 0 to 15 has a partial
+* a neighbour in core row -1 or 5 at a core column from 0 to 15 has a partial
   sum over 2 rows by 3 columns (the halo row and the core row next to it),
-* a neighbour in core column -1 or 16 at a core row from 0 to 7 has a partial
+* a neighbour in core column -1 or 16 at a core row from 0 to 4 has a partial
   sum over 3 rows by 2 columns,
 * a corner neighbour, such as (-1, -1), has a partial sum over 2 by 2 towers.
 
@@ -421,18 +471,19 @@ Core position (e, p) is a seed when all of the following hold:
 * S(e, p) >= S(e-1, p-1), S(e-1, p), S(e-1, p+1) and S(e, p-1).
 
 For two neighbouring positions one of them is in the strict set of the other,
-so two neighbours are never both seeds. Each 2 x 2 block of positions (e in
-{2i, 2i+1}, p in {2j, 2j+1}, 32 blocks) therefore holds at most one seed.
+so two neighbours are never both seeds. Each block of positions therefore
+holds at most one seed. A block is p in {2j, 2j + 1} and e in {0, 1}, {2, 3}
+or {4}, so the last block row is one eta row high and there are 24 blocks.
 
 Candidates and ranking
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Each block gives one 20-bit candidate. It is 0 when the block holds no seed,
 and otherwise carries the energy min(S, 8191) in bits [19:7] and the position
-{e[2:0], p[3:0]} in bits [6:0]. The jet list is the eight highest candidates
-by energy, with equal energies ordered by the lower position value first.
-Ranks that find no seed are 0. Because the smallest legal seed threshold is 1,
-no real jet has energy 0.
+{e[2:0], p[3:0]} in bits [6:0]. The jet list is the eight highest of the 24
+candidates by energy, with equal energies ordered by the lower position value
+first. Ranks that find no seed are 0. Because the smallest legal seed
+threshold is 1, no real jet has energy 0.
 
 Jets at slice edges
 ~~~~~~~~~~~~~~~~~~~
@@ -680,21 +731,22 @@ reset) has identifier 0.
 Timeslices
 ~~~~~~~~~~
 
-A timeslice holds the 128 core towers of one slot in the order t = 16e + p.
+A timeslice holds the 80 core towers of one slot in the order t = 16e + p.
 A timeslice whose slot was not received, including a slot before slot 0,
-reads as 128 zero towers and sets header bit [8]. If slot N was not received
+reads as 80 zero towers and sets header bit [8]. If slot N was not received
 the jet words are 0 and bit [8] is set.
 
-With suppression off a timeslice is 22 words. Word w holds towers 6w to
-6w + 5, tower 6w + k in bits [10k+9:10k], and bits [63:60] are 0. Word 21
-holds towers 126 and 127 in bits [19:0], and the rest is 0.
+With suppression off a timeslice is 14 words. Word w holds towers 6w to
+6w + 5, tower 6w + k in bits [10k+9:10k], and bits [63:60] are 0. Word 13
+holds towers 78 and 79 in bits [19:0], and the rest is 0.
 
 With suppression on a tower is kept when its energy is at least the threshold
 of its eta row e (``ROW_THRESHOLD`` e). A threshold of 0 keeps every tower.
 The timeslice starts with two presence-map words. Bit t of map word 0 is set
 when tower t (0 to 63) is kept, and bit t - 64 of map word 1 when tower t (64
-to 127) is kept. The kept towers follow in order t, packed six to a word as
-above, and the last word is padded with zeros. A timeslice with no kept tower
+to 79) is kept. Bits [63:16] of map word 1 are 0. The kept towers follow in
+order t, packed six to a word as above, and the last word is padded with
+zeros. A timeslice with no kept tower
 is the two map words alone. Zero towers of an unreceived timeslice go through
 the same test.
 
@@ -717,13 +769,13 @@ enters as 8 bytes, least significant byte first, which in Python is
 Fragment length
 ~~~~~~~~~~~~~~~
 
-With suppression off a fragment is 1 + 3 x 22 + 3 + 1 = 71 words. With
-suppression on it is 1 + 3 x 2 + (kept-tower words) + 3 + 1, from 11 to 77
+With suppression off a fragment is 1 + 3 x 14 + 3 + 1 = 47 words. With
+suppression on it is 1 + 3 x 2 + (kept-tower words) + 3 + 1, from 11 to 53
 words.
 
 As an example, slice identifier 0x03, event number 5, BC identifier 0x123,
 suppression off, all towers 0 and no jets give the header
-0xA503000005123000, 69 zero words and the trailer 0x5A0000479A79A223.
+0xA503000005123000, 45 zero words and the trailer 0x5A00002FC599C6BD.
 
 Throughput
 ~~~~~~~~~~
@@ -752,8 +804,8 @@ word aligned and address bits [1:0] are ignored.
      - ``ID``
      - RO
      - [31:16] 16'h4A46, [15:8] revision (8'h01 base, 8'h02 pile-up),
-       [7:0] eta rows (8)
-     - 0x4A460108 (base), 0x4A460208 (pile-up)
+       [7:0] eta rows (5)
+     - 0x4A460105 (base), 0x4A460205 (pile-up)
    * - 0x004
      - ``CONTROL``
      - RW
@@ -776,9 +828,14 @@ word aligned and address bits [1:0] are ignored.
      - [7:0] slice identifier
      - 0x00000000
    * - 0x020 + 4r
-     - ``ROW_THRESHOLD`` r (r = 0 to 7)
+     - ``ROW_THRESHOLD`` r (r = 0 to 4)
      - RW
      - [9:0] suppression threshold of eta row r
+     - 0x00000000
+   * - 0x034 to 0x03C
+     - ``ROW_THRESHOLD`` 5 to 7
+     - RO
+     - none, as there is no such eta row
      - 0x00000000
    * - 0x040
      - ``OCCUPANCY``
@@ -915,10 +972,10 @@ row e in the previous slot (slot count minus one), and it is 0 when that slot
 was not received or does not exist. The multiplication comes before the
 division. For example R = 15 and S = 100 give 100 - floor(135 / 16) = 92.
 
-Partial sums of neighbours in core rows -1 and 8, corners included, lose the
-offset of the core row beside them (row 0 for row -1, row 7 for row 8),
+Partial sums of neighbours in core rows -1 and 5, corners included, lose the
+offset of the core row beside them (row 0 for row -1, row 4 for row 5),
 clamped at zero. The slice does not see the mean of a halo row, and an
-uncorrected partial sum would beat every corrected sum on core rows 0 and 7,
+uncorrected partial sum would beat every corrected sum on core rows 0 and 4,
 so an edge deposit would give a jet in neither slice. Partial sums of
 neighbours in core columns -1 and 16 at core row e lose the same
 floor(9 x R(e) / 16), clamped at zero. The candidate energy is

@@ -14,14 +14,16 @@ Structure
 
 Towers enter on the west edge and flow east through the trigger path in the
 middle of the die. ``jfr_tower_input`` registers the bus and collects the
-frame. ``jfr_window_sum`` forms the 128 window sums and the partial sums of
+frame. ``jfr_window_sum`` forms the 80 window sums and the partial sums of
 the halo, ``jfr_local_max`` applies the seed rule and passes one candidate per
-2 x 2 block, ``jfr_sort_top8`` keeps the top eight of 32, and
+block, ``jfr_sort_top8`` keeps the top eight of 24, and
 ``jfr_jet_output`` sends them east. ``jfr_bc_timing`` keeps the slot phase,
 the ring pointer and the BC identifier, and hands each closed slot to the
-readout path together with its 180 towers.
+readout path together with its 126 towers. Every size follows from
+``ETA_ROWS`` in the package ``jfr_pkg`` as the interface specification
+derives it, and the figures here are for ``ETA_ROWS`` = 5.
 
-The readout path stores the 128 core towers of each slot in
+The readout path stores the 80 core towers of each slot in
 ``jfr_latency_ring`` (ten SRAMs, 128 slots) and the jet list of each slot in
 ``jfr_jet_history`` (84 entries of flip-flops). ``jfr_accept_queue`` applies
 the drop rules, allocates derandomizer slots and runs the copy engine, which
@@ -52,10 +54,10 @@ register, which load in every cycle.
      - slot close (``slot_tick``, ``frame_towers``)
      - ``slot_tick`` is high in T + 1
    * - ``jfr_window_sum``
-     - 160 horizontal and 128 vertical 3-sums, halo partial sums
+     - 112 horizontal and 80 vertical 3-sums, halo partial sums
      - T + 1
    * - ``jfr_local_max``
-     - seed test, 2 x 2 block select, candidates
+     - seed test, block select, candidates
      - T + 2
    * - ``jfr_sort_top8``
      - 14 compare-exchange levels, two per stage
@@ -70,9 +72,10 @@ register, which load in every cycle.
 A compare-exchange level is about 1.75 ns at the slow corner (20-bit compare
 0.96 ns, select fan-out of 40 at 0.30 ns, multiplexer 0.30 ns, xnor 0.19 ns),
 so two levels fit a 6.237 ns cycle with the flip-flop overhead, 5% OCV and
-190 ps uncertainty, and three do not. The sorter takes 32 candidates in groups
-of eight, sorts each group, keeps the top eight of each pair of groups and
-merges the last pair, which gives the 14 levels. The planned latency is 11
+190 ps uncertainty, and three do not. The sorter pads the 24 candidates with
+8 zero candidates to four groups of eight, sorts each group, keeps the top eight
+of each pair of groups and merges the last pair, which gives the 14 levels.
+The group of zero candidates has no stage registers. The planned latency is 11
 cycles against the limit of 14. In ``jfr_local_max`` each pair of neighbours
 shares one strict compare, and the other side takes its complement as the
 non-strict result, which halves the comparators.
@@ -89,21 +92,27 @@ cycles that follow, before the next accept can be stored.
 
 Copies start in the cycle after ``slot_tick`` when a stored accept waits and
 no copy runs. A copy reads six chunks from the ring (three timeslices, two
-halves each, oldest first), six cycles apart. Each read gives 640 bits (64
-towers of 10 bits), which are drained into the derandomizer as two 64-bit
-words a cycle in five steps. The jet words are written in the free cycles.
-One copy therefore takes 36 cycles, or 9 slots, as the interface specifies.
-A chunk whose ring slot was not received is drained as zeros.
+ring words each, oldest first), six cycles apart. A read of ring word 0 gives
+640 bits (64 towers of 10 bits), which are drained into the derandomizer as
+two 64-bit words a cycle in five steps, and a read of word 1 gives the 160
+bits of towers 64 to 79, drained in two steps. The jet words are written in
+the free cycles. One copy therefore takes 36 cycles, or 9 slots, as the
+interface specifies. A chunk whose ring slot was not received is drained as
+zeros.
 
 The fragment builder reads the derandomizer only while no copy runs. It
 alternates between the two SRAMs, so each SRAM is read at most every second
-cycle and the builder gets one word a cycle. With suppression off it needs 64
-reads and sends 71 words, and a copy and a fragment together take about
-36 + 75 cycles, within the 160 cycles allowed per accept. The CRC-32 is
-computed over one 64-bit word per cycle in the builder's output stage.
-``readout_ready`` drives the hold enable of the output register directly. A
-skid buffer of three words sits behind it, so the builder and its two-cycle
-reads work from a registered count of free places.
+cycle and the builder gets one word a cycle. With suppression off it needs 43
+reads (the event record, 13 words of each timeslice and 3 jet words) and sends
+47 words. A timeslice takes an odd number of derandomizer words at 5 and 6
+rows (13 and 15), so the next word read after its last one lies in the same
+SRAM, and the builder leaves a one-cycle gap in its reads after each
+timeslice. A copy and a fragment together take about 36 + 51 cycles, within
+the 160 cycles allowed per accept. The CRC-32 is computed over one 64-bit word
+per cycle in the builder's output stage. ``readout_ready`` drives the hold
+enable of the output register directly. A skid buffer of three words sits
+behind it, so the builder and its two-cycle reads work from a registered count
+of free places.
 
 Clocks
 ------
@@ -155,9 +164,10 @@ Latency ring
 ~~~~~~~~~~~~
 
 SRAM b of the ring holds bit b of the towers. Address {pointer, 0} holds core
-rows 0 to 3 (64 towers) and {pointer, 1} rows 4 to 7 of one slot, so the ring
-holds 128 slots in 256 words. The write mask is tied high. A received bit per
-slot, in flip-flops, records whether the slot was received.
+towers 0 to 63 (rows 0 to 3) of one slot. Address {pointer, 1} holds towers
+64 to 79 (row 4) in its bits 0 to 15, and its bits 16 to 63 are written as
+zero. The ring holds 128 slots in 256 words. The write mask is tied high. A
+received bit per slot, in flip-flops, records whether the slot was received.
 
 .. list-table::
    :header-rows: 1
@@ -167,26 +177,28 @@ slot, in flip-flops, records whether the slot was received.
    * - phase 0
      - copy read
    * - phase 1
-     - write of rows 0 to 3 of the slot that closed at ``slot_tick``
+     - write of word 0 of the slot that closed at ``slot_tick``
    * - phase 2
      - copy read
    * - phase 3
-     - write of rows 4 to 7 of that slot
+     - write of word 1 of that slot
 
 Slot N is written during slot N + 1 and overwritten during slot N + 129. The
 interface's late rule ends every copy by slot N + 128, so the last row read
-(rows 4 to 7 of slot N + 1, overwritten during slot N + 130) is read two slots
+(word 1 of slot N + 1, overwritten during slot N + 130) is read two slots
 before it changes, and the first rows (slot N - 1, overwritten during slot
 N + 128) are read at least eight slots before.
 
 Derandomizer
 ~~~~~~~~~~~~
 
-Each of the eight slots holds 64 words: the event record, 60 tower words
-(three timeslices of 20 words, 6.4 towers a word) and 3 jet words. Even words
-are in one SRAM and odd words in the other, at address 32 x slot + word / 2.
-A copy writes both SRAMs in the same cycle, up to one word each, and the
-builder reads them alternately.
+Each of the eight slots holds 64 words: three timeslices of 20 words from
+words 0, 20 and 40, the jet words 60 to 62 and the event record in word 63.
+This layout holds 8 rows (6.4 towers a word) and is kept at every row count.
+At 5 rows a timeslice is packed without gaps into the first 13 words of its 20
+(800 bits). Even words are in one SRAM and odd words in the other, at address
+32 x slot + word / 2. A copy writes both SRAMs in the same cycle, up to one
+word each, and the builder reads them alternately.
 
 Two-cycle read paths
 ~~~~~~~~~~~~~~~~~~~~
@@ -231,54 +243,52 @@ supports.
 Sizes
 -----
 
-The planned cell counts below are estimates for 8 eta rows. The first
-synthesis fills in the synthesized column, and ``ETA_ROWS`` (5 to 8) is then
-set to come nearest 95,000 cells. The jet history, readout and registers do
-not scale with eta rows.
+The trigger path scales with the eta rows, and the jet history, the rest of
+the readout and the registers do not. The first synthesis, at 8 rows, gave
+120,661 cells (114,028 without buffers and ties), about 73,500 of them in the
+trigger path, 30,500 in the jet history, 17,700 in the rest of the readout
+and 1,400 in the registers. After an area pass the unit syntheses gave
+71,186, 66,119, 56,768 and 51,142 cells for the trigger path at 8, 7, 6 and
+5 rows, and 46,844 at 8 rows and 44,019 at 5 rows for the readout.
+``ETA_ROWS`` is the value from 5 to 8 whose synthesis comes nearest 95,000
+cells. The units add up to about 96,600 cells at 5 rows and to at least
+102,000 at 6 rows, so ``ETA_ROWS`` is 5.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 50 25 25
 
    * - Unit
-     - Planned cells
-     - Synthesized cells
-   * - Tower input and frame buffer
-     - 3,000
-     - not yet synthesized
-   * - Window sums
-     - 12,000
-     - not yet synthesized
-   * - Local maximum and block select
-     - 15,000
-     - not yet synthesized
-   * - Sort and jet output
-     - 14,000
-     - not yet synthesized
-   * - Edge partial sums and compares
-     - 3,000
-     - not yet synthesized
-   * - Jet history (84 entries)
-     - 28,000
-     - not yet synthesized
-   * - Ring, accept queue, derandomizer, fragment builder, CRC, skid buffer
-     - 11,000
-     - not yet synthesized
+     - Planned cells (8 rows)
+     - Synthesized cells (5 rows)
+   * - Trigger path (tower input, window sums, edge partial sums, local
+       maximum, sort, jet output)
+     - 47,000
+     - 51,142
+   * - Readout (jet history of 84 entries, ring, accept queue, derandomizer,
+       fragment builder, CRC, skid buffer)
+     - 39,000
+     - 44,019
    * - AXI4-Lite slave and registers
      - 3,000
-     - not yet synthesized
-   * - Total
+     - about 1,400
+   * - Sum of the units
      - 89,000
+     - about 96,600
+   * - Full synthesis
+     -
      - not yet synthesized
 
-About 27,700 of the cells are flip-flops: 14,500 in the jet history, 2,400 in
-the window sums, 2,200 in the sort stages, 1,800 in the tower input, 2,600 in
-the fragment builder and the rest in control, ring data and registers. With
-scan flip-flops of 63.5 um2 and about 67,000 other cells averaging 15 um2, the
-cell area is about 2.8 mm2 (estimate).
+At 5 rows the unit syntheses have 5,992 flip-flops and 0.73 mm2 of cells in
+the trigger path, and 18,279 flip-flops and 2.26 mm2 in the readout. The
+outline below was sized from the planning estimate of 2.8 mm2 of cells at
+8 rows.
 
 Floorplan
 ---------
+
+The outline, utilization, channel and power-grid figures below rest on the
+planning estimate for 8 rows and are to be re-derived for the 5-row netlist.
 
 Outline
 ~~~~~~~
@@ -390,9 +400,9 @@ pin order file, which both revisions share.
      - Layer
      - Span
    * - west
-     - tower bus, 452
+     - tower bus, 322
      - Metal3
-     - middle band less 20 um at each end, 1480 um (3.27 um pitch)
+     - middle band less 20 um at each end, 1480 um (4.60 um pitch)
    * - east
      - readout 67, jets 42
      - Metal3
@@ -505,7 +515,7 @@ Scan
 ----
 
 Full scan replaces every flip-flop. There are 16 chains: chains 0 to 14 on
-``core_clk`` with about 1,800 flip-flops each and chain 15 on ``axi_clk`` with
+``core_clk`` with about 1,600 flip-flops each and chain 15 on ``axi_clk`` with
 the AXI slave and the register file. The core is cut into 15 strips of equal
 flip-flop count, and each chain is stitched by location after global
 placement, in a serpentine that starts and ends near its pins in the south
@@ -548,7 +558,7 @@ The row sums R(e) of the 16 core towers of each row are formed from the frame
 in T + 1 and held for the next slot, with zero for an unreceived slot. The
 correction floor(9 x R / 16) is (8R + R) shifted right by 4, one add of 15
 bits. One stage is added after the window sums: it subtracts the correction
-from the 128 core sums, the 16 partial sums of the phi halo columns and the
+from the 80 core sums, the 10 partial sums of the phi halo columns and the
 36 partial sums of the two halo rows (each halo row with the offset of the
 core row beside it), and clamps at zero. The local maximum then registers in T + 3, the sort in T + 4
 to T + 10, and jet word 0 leaves in T + 12, within the limit of 14. The
