@@ -181,12 +181,16 @@ module jfr_slice_tb;
            || address[11:2] >= 10'h008 && address[11:2] < 10'h008 + ETA_ROWS;
   endfunction
 
+  function automatic bit spare_row(logic [11:0] address);
+    return address[11:2] >= 10'h008 + ETA_ROWS && address[11:2] < 10'h008 + ROW_REGISTERS;
+  endfunction
+
   function automatic bit status_register(logic [11:0] address);
     return address[11:2] >= 10'h010 && address[11:2] <= 10'h013;
   endfunction
 
   function automatic bit mapped(logic [11:0] address);
-    return address[11:2] == 10'h000 || writable(address) || status_register(address);
+    return address[11:2] == 10'h000 || writable(address) || spare_row(address) || status_register(address);
   endfunction
 
   function automatic regs_t register_write(regs_t regs, logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
@@ -249,7 +253,7 @@ module jfr_slice_tb;
   int slot_now = -1;
   bit word_valid[4];
   bit word_first[4];
-  frame_t building;
+  bus_frame_t building;
   bit bc_reset_pending = 0;
   frame_t slot_frame[int];
   bit slot_received[int];
@@ -416,6 +420,10 @@ module jfr_slice_tb;
         int count = CORE_TOWERS;
         if (header[11]) begin
           if (position + 1 >= size) break;
+          for (int t = CORE_TOWERS; t < 2 * READOUT_BITS; t++) begin
+            if (fragment_words[position + t / 64][t % 64]) fail($sformatf("presence map word %0d sets bit %0d past the core",
+                                                                          position + t / 64, t % 64));
+          end
           count = $countones(fragment_words[position]) + $countones(fragment_words[position + 1]);
           position += 2;
         end
@@ -531,7 +539,7 @@ module jfr_slice_tb;
     end
     word_valid[phase] = tower_valid;
     word_first[phase] = tower_first;
-    building[phase * TOWERS_PER_WORD * TOWER_BITS +: TOWERS_PER_WORD * TOWER_BITS] = tower_data;
+    building[phase * TOWER_BUS_BITS +: TOWER_BUS_BITS] = tower_data;
     if (phase == 3) begin
       bit received = word_valid[0] && word_valid[1] && word_valid[2] && word_valid[3]
                      && word_first[0] && !word_first[1] && !word_first[2] && !word_first[3];
@@ -539,7 +547,7 @@ module jfr_slice_tb;
       slot_received[slot_now] = received;
       if (verbose) $display("%0d slot %0d valid %b%b%b%b first %b%b%b%b", cycle, slot_now, word_valid[3], word_valid[2],
                             word_valid[1], word_valid[0], word_first[3], word_first[2], word_first[1], word_first[0]);
-      slot_frame[slot_now] = building;
+      slot_frame[slot_now] = building[FRAME_TOWERS*TOWER_BITS-1:0];
       slot_end[slot_now] = cycle;
       if (seen && !received) begin
         dropped_bcs = (dropped_bcs + 1) % 65536;
@@ -899,9 +907,20 @@ module jfr_slice_tb;
   endfunction
 
   function automatic logic [TOWER_BUS_BITS-1:0] junk();
-    logic [TOWER_BUS_BITS-1:0] value;
+    logic [TOWER_BUS_BITS+31:0] value;
     for (int k = 0; k < TOWER_BUS_BITS; k += 32) value[k +: 32] = random32();
-    return value;
+    return value[TOWER_BUS_BITS-1:0];
+  endfunction
+
+  // places in the last word past the frame carry no tower, so they get junk
+  function automatic logic [TOWER_BUS_BITS-1:0] bus_word(frame_t frame, int k);
+    bus_frame_t words = bus_frame_t'(frame);
+    logic [TOWER_BUS_BITS-1:0] word = words[k * TOWER_BUS_BITS +: TOWER_BUS_BITS];
+    if (k == WORDS_PER_BC - 1 && FRAME_TOWERS < WORDS_PER_BC * TOWERS_PER_WORD) begin
+      logic [TOWER_BUS_BITS-1:0] noise = junk();
+      for (int b = FRAME_TOWERS * TOWER_BITS - k * TOWER_BUS_BITS; b < TOWER_BUS_BITS; b++) word[b] = noise[b];
+    end
+    return word;
   endfunction
 
   // drive the inputs of the next cycle
@@ -935,7 +954,7 @@ module jfr_slice_tb;
       end
       tower_valid = !driven_idle;
       tower_first = !driven_idle && phase == 0;
-      tower_data = driven_idle ? junk() : driven_frame[phase * TOWER_BUS_BITS +: TOWER_BUS_BITS];
+      tower_data = driven_idle ? junk() : bus_word(driven_frame, phase);
     end else begin
       tower_valid = 0;
       tower_first = 0;
@@ -1135,7 +1154,7 @@ module jfr_slice_tb;
       fail($sformatf("read of 0x%03h answered %0d, expected %0d", address, item.resp, expect_resp));
     end
     address_cycle = item.first_cycle - 2;
-    if (!mapped(address) || address[11:2] == 10'h000) begin
+    if (!mapped(address) || address[11:2] == 10'h000 || spare_row(address)) begin
       good = item.data == register_value(REGS_RESET, address);
       what = $sformatf("0x%08h", register_value(REGS_RESET, address));
     end else if (writable(address)) begin
@@ -1295,7 +1314,7 @@ module jfr_slice_tb;
           case (pick(0, 5))
             0: address = ADDR_ID;
             1: address = 12'(pick(0, 4095));
-            2: address = ADDR_ROW + 12'(4 * pick(0, ETA_ROWS - 1));
+            2: address = ADDR_ROW + 12'(4 * pick(0, ROW_REGISTERS - 1));
             default: address = ADDR_OCCUPANCY + 12'(4 * pick(0, 3));
           endcase
           axi_read(address, data);
@@ -1386,13 +1405,16 @@ module jfr_slice_tb;
     logic [23:0] event_number;
     logic [11:0] bc_id;
     bit suppress;
-    logic [79:0] thresholds;
+    logic [ETA_ROWS*TOWER_BITS-1:0] thresholds;
     bit pileup;
     int dropped;
   } fragment_case_t;
 
-  function automatic logic [79:0] thresholds_of(int t0, int t1, int t2, int t3, int t4, int t5, int t6, int t7);
-    return {10'(t7), 10'(t6), 10'(t5), 10'(t4), 10'(t3), 10'(t2), 10'(t1), 10'(t0)};
+  // the cases list eight thresholds and use those of the rows that exist
+  function automatic logic [ETA_ROWS*TOWER_BITS-1:0] thresholds_of(int values[ROW_REGISTERS]);
+    logic [ETA_ROWS*TOWER_BITS-1:0] thresholds;
+    for (int r = 0; r < ETA_ROWS; r++) thresholds[r * TOWER_BITS +: TOWER_BITS] = TOWER_BITS'(values[r]);
+    return thresholds;
   endfunction
 
   function automatic void check_case_fragment(string name, fragment_case_t item);
@@ -1425,12 +1447,29 @@ module jfr_slice_tb;
     core_t zeros[3];
     bit received[3] = '{1, 1, 1};
     word_t words[$];
+    word_t example[$];
     zeros[0] = '0;
     zeros[1] = '0;
     zeros[2] = '0;
+
+    // the 8-row example fragment checks the crc at any row count
+    example.push_back(64'hA503000005123000);
+    for (int w = 0; w < 69; w++) example.push_back('0);
+    if (crc32(example, example.size()) != 32'h9A79A223) begin
+      fail($sformatf("crc of a header and 69 zero words is 0x%08h, expected 0x9A79A223", crc32(example, example.size())));
+    end
+
     build_fragment(8'h03, 24'd5, 12'h123, zeros, received, '0, 1, 0, '0, 0, 0, words);
-    if (words[0] != 64'hA503000005123000 || words[words.size() - 1] != 64'h5A0000479A79A223) begin
-      fail($sformatf("reference fragment example gives 0x%016h ... 0x%016h", words[0], words[words.size() - 1]));
+    example = {};
+    example.push_back(64'hA503000005123000);
+    for (int w = 0; w < 3 * TIMESLICE_WORDS + 3; w++) example.push_back('0);
+    example.push_back({8'h5A, 8'h00, 16'(FULL_FRAGMENT_WORDS), crc32(example, example.size())});
+    if (ETA_ROWS == 8 && example[example.size() - 1] != 64'h5A0000479A79A223) begin
+      fail($sformatf("example trailer at 8 rows is 0x%016h, expected 0x5A0000479A79A223", example[example.size() - 1]));
+    end
+    if (words != example) begin
+      fail($sformatf("reference fragment example gives %0d words, 0x%016h ... 0x%016h, expected %0d words ending 0x%016h",
+                     words.size(), words[0], words[words.size() - 1], example.size(), example[example.size() - 1]));
     end
     check_case_jets("tests/cases/frames_random.hex", "tests/cases/jets_random.hex", 20, 0, 0);
     check_case_jets("tests/cases/frames_random.hex", "tests/cases/jets_random_t1.hex", 1, 0, 0);
@@ -1442,11 +1481,11 @@ module jfr_slice_tb;
     check_case_fragment("tests/cases/fragments_off.hex",
                         '{9, 10, 11, 10, 8'h3C, 24'd5, 12'h123, 0, '0, 0, 0});
     check_case_fragment("tests/cases/fragments_on.hex",
-                        '{3, 4, 5, 4, 8'h01, 24'h00ABCD, 12'hFFF, 1, thresholds_of(0, 5, 10, 20, 40, 80, 160, 1023), 0, 3});
+                        '{3, 4, 5, 4, 8'h01, 24'h00ABCD, 12'hFFF, 1, thresholds_of('{0, 5, 10, 20, 40, 80, 160, 1023}), 0, 3});
     check_case_fragment("tests/cases/fragments_on_all.hex",
                         '{13, 14, 15, 14, 8'h80, 24'hFFFFFF, 12'h000, 1, '0, 1, 0});
     check_case_fragment("tests/cases/fragments_on_none.hex",
-                        '{2, 15, 2, 15, 8'h7E, 24'd77, 12'h800, 1, thresholds_of(1023, 1023, 1023, 1023, 1023, 1023, 1023, 1023), 0, 1});
+                        '{2, 15, 2, 15, 8'h7E, 24'd77, 12'h800, 1, thresholds_of('{default: 1023}), 0, 1});
     check_case_fragment("tests/cases/fragments_missing.hex",
                         '{16, 17, -1, -1, 8'h02, 24'd1000, 12'h456, 0, '0, 0, 300});
   endfunction

@@ -3,6 +3,7 @@ package jfr_slice_tb_pkg;
   import jfr_pkg::*;
 
   typedef logic [FRAME_TOWERS*TOWER_BITS-1:0] frame_t;
+  typedef logic [WORDS_PER_BC*TOWER_BUS_BITS-1:0] bus_frame_t;
   typedef logic [CORE_TOWERS*TOWER_BITS-1:0]  core_t;
   typedef logic [JET_LIST_BITS-1:0]           jets_t;
   typedef logic [READOUT_BITS-1:0]            word_t;
@@ -10,6 +11,7 @@ package jfr_slice_tb_pkg;
   localparam int ENERGY_MAX = (1 << ENERGY_BITS) - 1;
   localparam int TIMESLICE_WORDS = (CORE_TOWERS + TOWERS_PER_READOUT_WORD - 1) / TOWERS_PER_READOUT_WORD;
   localparam int FULL_FRAGMENT_WORDS = 1 + 3 * TIMESLICE_WORDS + 3 + 1;
+  localparam int ROW_REGISTERS = 8;
 
   // frame access
   function automatic int tower(frame_t frame, int eta, int phi);

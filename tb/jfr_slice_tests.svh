@@ -1,7 +1,7 @@
   // scripted tower words
   function automatic void script_frame(frame_t frame, bit [3:0] valid, bit [3:0] first);
     for (int k = 0; k < WORDS_PER_BC; k++) begin
-      tower_script.push_back('{valid[k], first[k], frame[k * TOWER_BUS_BITS +: TOWER_BUS_BITS]});
+      tower_script.push_back('{valid[k], first[k], bus_word(frame, k)});
     end
   endfunction
 
@@ -458,7 +458,7 @@
     all[2] = ADDR_SEED;
     all[3] = ADDR_LATENCY;
     all[4] = ADDR_SLICE;
-    for (int r = 0; r < ETA_ROWS; r++) all[5 + r] = ADDR_ROW + 12'(4 * r);
+    for (int r = 0; r < ROW_REGISTERS; r++) all[5 + r] = ADDR_ROW + 12'(4 * r);
     all[13] = ADDR_OCCUPANCY;
     all[14] = ADDR_DROPPED_ACCEPTS;
     all[15] = ADDR_EVENT_COUNT;
