@@ -1,7 +1,7 @@
 package jfr_pkg;
 
   // frame geometry
-  localparam int ETA_ROWS = 8;
+  localparam int ETA_ROWS = 5;
   localparam int PHI_COLS = 16;
   localparam int FRAME_ROWS = ETA_ROWS + 2;
   localparam int FRAME_COLS = PHI_COLS + 2;

@@ -171,8 +171,8 @@ module jfr_slice_xcheck_tb;
     if (traffic && !(bc_word == 0 && $urandom_range(15) == 0)) begin
       tower_valid <= 1'b1;
       tower_first <= (bc_word == 0);
-      for (int part = 0; part < TOWER_BUS_BITS / 30; part++) begin
-        tower_data[30*part +: 30] <= 30'($urandom);
+      for (int tower = 0; tower < TOWER_BUS_BITS / TOWER_BITS; tower++) begin
+        tower_data[TOWER_BITS*tower +: TOWER_BITS] <= TOWER_BITS'($urandom);
       end
       bc_word <= (bc_word + 1) % WORDS_PER_BC;
     end else begin
