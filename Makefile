@@ -5,7 +5,7 @@ FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/jfr_slice/$(REVISION)
 KIT_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 FLOW_SETTINGS = flow/config.mk flow/flow.sdc $(wildcard flow/*.tcl)
 
-.PHONY: all synth floorplan place cts route final gds ci check-layout early clean-flow
+.PHONY: all synth floorplan place cts route final gds ci ci-function check-route ci-equiv check-layout early clean-flow
 all: final
 
 -include tools/tools.mk
@@ -27,7 +27,23 @@ route: $(FLOW_RESULTS)/5_route.odb
 
 final gds: $(FLOW_RESULTS)/6_final.gds
 
-ci: route check-layout early
+FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/jfr_slice/$(REVISION)
+SIGNOFF_JOBS ?= 8
+
+# landing check: function, layout through detailed routing, equivalence
+ci: ci-function route check-layout early check-route ci-equiv
+
+ci-function:
+	signoff run signoff/jfr_slice.toml -D revision=$(REVISION) -j $(SIGNOFF_JOBS) \
+	  --only lock,design,bench$(CI_FUNCTION_EXTRA) --out build/signoff/ci-function
+
+# router violations and slack after routing, against signoff/pending
+check-route: $(FLOW_RESULTS)/5_route.odb
+	python3 scripts/check_route.py $(FLOW_LOGS) signoff/pending
+
+# the last netlist of the flow against the rtl
+ci-equiv: $(FLOW_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FLOW_RESULTS)/6_final.v EQUIV_DIR=build/equiv/$(REVISION)
 
 # floorplan, pin, scan and layer targets on the placed design
 check-layout: $(FLOW_RESULTS)/3_place.def
