@@ -983,6 +983,6 @@ min(S', 8191) of the corrected sum S'. Header bit [10] is set when the
 subtraction applied to slot N, so the jet history keeps the enable of each
 slot beside its jet list.
 
-In the pile-up revision word 0 of the jets is on the port in cycle T + 12, one
-cycle later than in the base, whether the enable is set or not. The jet
-latency is then 12 against the limit of 14.
+The pile-up revision keeps the base timing. Word 0 of the jets is on the port
+in cycle T + 11 whether the enable is set or not, and the jet list reaches the
+readout in the same cycle as in the base.

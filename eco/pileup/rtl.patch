@@ -9,7 +9,7 @@ diff -ruN a/rtl/jfr_accept_queue.sv b/rtl/jfr_accept_queue.sv
  
    // event record into the derandomizer
    output logic                      record_write,
-@@ -171,7 +172,7 @@
+@@ -173,7 +174,7 @@
  
    assign record_write = store;
    assign record_slot = allocate_pointer[SLOT_BITS-1:0];
@@ -80,7 +80,7 @@ diff -ruN a/rtl/jfr_jet_history.sv b/rtl/jfr_jet_history.sv
    logic [BC_ID_BITS-1:0]     entry_bc_id [HISTORY_DEPTH];
    logic [JET_LIST_BITS-1:0]  entry_jets [HISTORY_DEPTH];
  
-@@ -142,6 +145,7 @@
+@@ -143,6 +146,7 @@
    for (genvar i = 0; i < HISTORY_DEPTH; i++) begin : g_entry
      logic                     entry_clk;
      logic                     valid;
@@ -88,7 +88,7 @@ diff -ruN a/rtl/jfr_jet_history.sv b/rtl/jfr_jet_history.sv
      logic [BC_ID_BITS-1:0]    bc_id;
      logic [JET_LIST_BITS-1:0] jets;
  
-@@ -155,9 +159,11 @@
+@@ -156,9 +160,11 @@
      always_ff @(posedge entry_clk or negedge reset_n) begin
        if (!reset_n) begin
          valid <= 1'b0;
@@ -100,7 +100,7 @@ diff -ruN a/rtl/jfr_jet_history.sv b/rtl/jfr_jet_history.sv
          bc_id <= write_bc_id;
        end
      end
-@@ -168,6 +174,7 @@
+@@ -169,6 +175,7 @@
      end
  
      assign entry_valid[i] = valid;
@@ -108,187 +108,82 @@ diff -ruN a/rtl/jfr_jet_history.sv b/rtl/jfr_jet_history.sv
      assign entry_bc_id[i] = bc_id;
      assign entry_jets[i] = jets;
    end
-@@ -183,10 +190,12 @@
+@@ -186,10 +193,12 @@
    always_ff @(posedge named_clk or negedge reset_n) begin
      if (!reset_n) begin
        named_valid <= 1'b0;
 +      named_pileup <= 1'b0;
        named_bc_id <= '0;
-       named_jets <= '0;
+       named_entry_jets <= '0;
      end else begin
        named_valid <= entry_valid[named_index];
 +      named_pileup <= entry_pileup[named_index];
        named_bc_id <= entry_bc_id[named_index];
-       named_jets <= entry_valid[named_index] ? entry_jets[named_index] : '0;
+       named_entry_jets <= entry_jets[named_index];
      end
-diff -ruN a/rtl/jfr_jet_output.sv b/rtl/jfr_jet_output.sv
---- a/rtl/jfr_jet_output.sv
-+++ b/rtl/jfr_jet_output.sv
-@@ -19,20 +19,20 @@
-   output logic [RING_SLOT_BITS-1:0]         jet_list_pointer
- );
+diff -ruN a/rtl/jfr_local_max.sv b/rtl/jfr_local_max.sv
+--- a/rtl/jfr_local_max.sv
++++ b/rtl/jfr_local_max.sv
+@@ -8,9 +8,9 @@
+   input  logic                                             load,
+   input  logic [SUM_BITS-1:0]                              cfg_seed_threshold,
+   input  logic                                             sums_valid,
+-  input  logic [ETA_ROWS-1:0][PHI_COLS-1:0][SUM_BITS-1:0]  core_sums,
+-  input  logic [1:0][FRAME_COLS-1:0][SUM_BITS-2:0]         halo_row_sums,
+-  input  logic [1:0][ETA_ROWS-1:0][SUM_BITS-2:0]           halo_column_sums,
++  input  logic [ETA_ROWS-1:0][PHI_COLS-1:0][SUM_BITS:0]    core_sums,
++  input  logic [1:0][FRAME_COLS-1:0][SUM_BITS:0]           halo_row_sums,
++  input  logic [1:0][ETA_ROWS-1:0][SUM_BITS:0]             halo_column_sums,
  
--  // The list of slot n reaches the readout in phase 1 of slot n+3.
-+  // The list of slot n reaches the readout in phase 2 of slot n+3.
-   localparam int LIST_SLOT_LAG = 3;
+   output logic                                             candidates_valid,
+   output logic [CANDIDATES-1:0][JET_BITS-1:0]              candidates
+@@ -18,8 +18,8 @@
  
-   logic [1:0] word;
-   logic       gated_clk;
+   localparam int BLOCK_COLS = PHI_COLS / 2;
  
-   // jet list to the readout
--  assign jet_list_valid = jets_valid && (slot_phase == 2'd1);
-+  assign jet_list_valid = jets_valid && (slot_phase == 2'd2);
-   assign jet_list = jets;
-   assign jet_list_pointer = current_pointer - RING_SLOT_BITS'(LIST_SLOT_LAG);
+-  // sums in frame order, partial sums on the halo
+-  logic [FRAME_ROWS-1:0][FRAME_COLS-1:0][SUM_BITS-1:0] window;
++  // sums in frame order, partial sums on the halo, all less the row offset plus 2^14
++  logic [FRAME_ROWS-1:0][FRAME_COLS-1:0][SUM_BITS:0]   window;
  
--  // The sorted list is held from phase 1 to phase 0, so word w is taken in
--  // phase w+1 and leaves one cycle later.
--  assign word = slot_phase - 2'd1;
-+  // The sorted list is held from phase 2 to phase 1, so word w is taken in
-+  // phase w+2 and leaves one cycle later.
-+  assign word = slot_phase - 2'd2;
+   // strict compares of each core sum against its east and upper neighbours
+   logic [ETA_ROWS-1:0][PHI_COLS-1:0] beats_east;
+@@ -34,13 +34,13 @@
  
-   always_ff @(posedge clk or negedge reset_n) begin
-     if (!reset_n) begin
-diff -ruN a/rtl/jfr_pileup_subtract.sv b/rtl/jfr_pileup_subtract.sv
---- a/rtl/jfr_pileup_subtract.sv
-+++ b/rtl/jfr_pileup_subtract.sv
-@@ -0,0 +1,135 @@
-+module jfr_pileup_subtract
-+  import jfr_pkg::*;
-+(
-+  input  logic                                             clk,
-+  input  logic                                             reset_n,
-+  input  logic                                             test_enable,
-+
-+  // frame of the closing slot
-+  input  logic                                             slot_tick,
-+  input  logic                                             slot_received,
-+  input  logic [FRAME_TOWERS*TOWER_BITS-1:0]               frame,
-+  input  logic                                             cfg_pileup,
-+
-+  // window sums
-+  input  logic                                             load,
-+  input  logic                                             sums_valid,
-+  input  logic [ETA_ROWS-1:0][PHI_COLS-1:0][SUM_BITS-1:0]  core_sums,
-+  input  logic [1:0][FRAME_COLS-1:0][SUM_BITS-2:0]         halo_row_sums,
-+  input  logic [1:0][ETA_ROWS-1:0][SUM_BITS-2:0]           halo_column_sums,
-+
-+  // corrected sums
-+  output logic                                             corrected_valid,
-+  output logic [ETA_ROWS-1:0][PHI_COLS-1:0][SUM_BITS-1:0]  corrected_core_sums,
-+  output logic [1:0][FRAME_COLS-1:0][SUM_BITS-2:0]         corrected_halo_row_sums,
-+  output logic [1:0][ETA_ROWS-1:0][SUM_BITS-2:0]           corrected_halo_column_sums,
-+
-+  // enable of the slot whose jet list is on the list port
-+  output logic                                             list_pileup
-+);
-+
-+  localparam int PARTIAL_BITS = SUM_BITS - 1;
-+  localparam int PRODUCT_BITS = SUM_BITS + 4;
-+  localparam int LIST_SLOT_LAG = 3;
-+
-+  logic [FRAME_ROWS-1:0][FRAME_COLS-1:0][TOWER_BITS-1:0] towers;
-+  logic [ETA_ROWS-1:0][SUM_BITS-1:0]                     row_totals;
-+  logic [ETA_ROWS-1:0][SUM_BITS-1:0]                     row_sum_q;
-+  logic                                                  row_received_q;
-+  logic [ETA_ROWS-1:0][SUM_BITS-1:0]                     offset_q;
-+  logic [LIST_SLOT_LAG-1:0]                              enable_history_q;
-+  logic                                                  slot_clk;
-+  logic                                                  stage_clk;
-+
-+  // the borrow of the subtraction selects zero
-+  function automatic logic [SUM_BITS-1:0] clamped_difference(logic [SUM_BITS-1:0] sum, logic [SUM_BITS-1:0] offset);
-+    logic [SUM_BITS:0] difference;
-+    difference = {1'b0, sum} - {1'b0, offset};
-+    return difference[SUM_BITS] ? '0 : difference[SUM_BITS-1:0];
-+  endfunction
-+
-+  assign towers = frame;
-+
-+  // core row totals of the closing slot
-+  always_comb begin
-+    for (int eta = 0; eta < ETA_ROWS; eta++) begin
-+      row_totals[eta] = '0;
-+      for (int phi = 0; phi < PHI_COLS; phi++) begin
-+        row_totals[eta] = row_totals[eta] + SUM_BITS'(towers[eta+1][phi+1]);
-+      end
-+    end
-+  end
-+
-+  // row sums and offsets, one slot apart
-+  // Both load at the same slot tick, so the offsets always come from the row
-+  // sums of the slot before the one whose window sums load with them.
-+  jfr_clock_gate u_slot_gate (
-+    .clk         (clk),
-+    .enable      (slot_tick),
-+    .test_enable (test_enable),
-+    .gated_clk   (slot_clk)
-+  );
-+
-+  // The enable of a slot reaches the end of the history with that slot's jet
-+  // list, three slot ticks later, as the list pointer does.
-+  always_ff @(posedge slot_clk or negedge reset_n) begin
-+    if (!reset_n) begin
-+      row_received_q <= 1'b0;
-+      enable_history_q <= '0;
-+    end else begin
-+      row_received_q <= slot_received;
-+      enable_history_q <= {enable_history_q[LIST_SLOT_LAG-2:0], cfg_pileup};
-+    end
-+  end
-+
-+  // The enable is taken with the offsets rather than at the subtraction. The
-+  // shadow copy holds one value from phase 0 to phase 3, so both see the same.
-+  always_ff @(posedge slot_clk) begin
-+    row_sum_q <= row_totals;
-+    for (int eta = 0; eta < ETA_ROWS; eta++) begin
-+      if (cfg_pileup && row_received_q) begin
-+        offset_q[eta] <= SUM_BITS'((PRODUCT_BITS'(row_sum_q[eta]) * PRODUCT_BITS'(9)) >> 4);
-+      end else begin
-+        offset_q[eta] <= '0;
-+      end
-+    end
-+  end
-+
-+  // subtraction stage
-+  jfr_clock_gate u_stage_gate (
-+    .clk         (clk),
-+    .enable      (load),
-+    .test_enable (test_enable),
-+    .gated_clk   (stage_clk)
-+  );
-+
-+  always_ff @(posedge stage_clk or negedge reset_n) begin
-+    if (!reset_n) begin
-+      corrected_valid <= 1'b0;
-+    end else begin
-+      corrected_valid <= sums_valid;
-+    end
-+  end
-+
-+  // Halo rows take the offset of the core row beside them, so that their
-+  // partial sums stay lower bounds of the neighbouring slice's corrected sums.
-+  always_ff @(posedge stage_clk) begin
-+    for (int eta = 0; eta < ETA_ROWS; eta++) begin
-+      for (int phi = 0; phi < PHI_COLS; phi++) begin
-+        corrected_core_sums[eta][phi] <= clamped_difference(core_sums[eta][phi], offset_q[eta]);
-+      end
-+      for (int side = 0; side < 2; side++) begin
-+        corrected_halo_column_sums[side][eta] <= PARTIAL_BITS'(clamped_difference(SUM_BITS'(halo_column_sums[side][eta]), offset_q[eta]));
-+      end
-+    end
-+
-+    for (int side = 0; side < 2; side++) begin
-+      for (int col = 0; col < FRAME_COLS; col++) begin
-+        corrected_halo_row_sums[side][col] <= PARTIAL_BITS'(clamped_difference(SUM_BITS'(halo_row_sums[side][col]), offset_q[side*(ETA_ROWS-1)]));
-+      end
-+    end
-+  end
-+
-+  assign list_pileup = enable_history_q[LIST_SLOT_LAG-1];
-+
-+endmodule
+   // extended sum array
+   for (genvar col = 0; col < FRAME_COLS; col++) begin : g_halo_rows
+-    assign window[0][col] = SUM_BITS'(halo_row_sums[0][col]);
+-    assign window[FRAME_ROWS-1][col] = SUM_BITS'(halo_row_sums[1][col]);
++    assign window[0][col] = halo_row_sums[0][col];
++    assign window[FRAME_ROWS-1][col] = halo_row_sums[1][col];
+   end
+ 
+   for (genvar eta = 0; eta < ETA_ROWS; eta++) begin : g_window_rows
+-    assign window[eta+1][0] = SUM_BITS'(halo_column_sums[0][eta]);
+-    assign window[eta+1][FRAME_COLS-1] = SUM_BITS'(halo_column_sums[1][eta]);
++    assign window[eta+1][0] = halo_column_sums[0][eta];
++    assign window[eta+1][FRAME_COLS-1] = halo_column_sums[1][eta];
+     for (genvar phi = 0; phi < PHI_COLS; phi++) begin : g_core
+       assign window[eta+1][phi+1] = core_sums[eta][phi];
+     end
+@@ -51,7 +51,7 @@
+   // side takes its complement as the non-strict result.
+   for (genvar eta = 0; eta < ETA_ROWS; eta++) begin : g_eta
+     for (genvar phi = 0; phi < PHI_COLS; phi++) begin : g_phi
+-      logic [SUM_BITS-1:0] sum;
++      logic [SUM_BITS:0]   sum;
+       logic                above_threshold;
+       logic                beats_west;
+       logic                beats_south_west;
+@@ -59,7 +59,7 @@
+       logic                beats_south_east;
+ 
+       assign sum = core_sums[eta][phi];
+-      assign above_threshold = sum >= cfg_seed_threshold;
++      assign above_threshold = sum >= {1'b1, cfg_seed_threshold};
+ 
+       assign beats_east[eta][phi] = sum > window[eta+1][phi+2];
+       assign beats_north_west[eta][phi] = sum > window[eta+2][phi];
 diff -ruN a/rtl/jfr_readout.sv b/rtl/jfr_readout.sv
 --- a/rtl/jfr_readout.sv
 +++ b/rtl/jfr_readout.sv
@@ -308,7 +203,7 @@ diff -ruN a/rtl/jfr_readout.sv b/rtl/jfr_readout.sv
  
    logic                        record_write;
    logic [2:0]                  record_slot;
-@@ -94,6 +96,7 @@
+@@ -95,6 +97,7 @@
      .history_load    (history_load),
      .history_valid   (named_valid),
      .history_bc_id   (named_bc_id),
@@ -316,7 +211,7 @@ diff -ruN a/rtl/jfr_readout.sv b/rtl/jfr_readout.sv
      .record_write    (record_write),
      .record_slot     (record_slot),
      .record_info     (record_info),
-@@ -129,11 +132,13 @@
+@@ -130,11 +133,13 @@
      .jet_list_valid   (jet_list_valid),
      .jet_list         (jet_list),
      .jet_list_pointer (jet_list_pointer),
@@ -464,27 +359,6 @@ diff -ruN a/rtl/jfr_slice.sv b/rtl/jfr_slice.sv
      .cfg_row_thresholds     (cfg_row_thresholds),
      .cfg_slice_id           (cfg_slice_id)
    );
-diff -ruN a/rtl/jfr_sort_top8.sv b/rtl/jfr_sort_top8.sv
---- a/rtl/jfr_sort_top8.sv
-+++ b/rtl/jfr_sort_top8.sv
-@@ -101,7 +101,7 @@
-   assign stage_next[6] = exchange(merge(stage_value[5], INPUTS / 2), JETS, 4, 2 * JETS);
-   assign stage_next[7] = exchange(exchange(stage_value[6], JETS, 2, 2 * JETS), JETS, 1, 2 * JETS);
- 
--  // stage registers, loaded in the cycles T+3 to T+9
-+  // stage registers, loaded in the cycles T+4 to T+10
-   for (genvar stage = 1; stage <= STAGES; stage++) begin : g_stage
-     localparam int COUNT = (stage <= 3) ? FILLED : (stage <= 5) ? INPUTS / 2 : JETS;
- 
-@@ -111,7 +111,7 @@
- 
-     jfr_clock_gate u_gate (
-       .clk         (clk),
--      .enable      (phase_active[(stage + 1) % 4]),
-+      .enable      (phase_active[(stage + 2) % 4]),
-       .test_enable (test_enable),
-       .gated_clk   (gated_clk)
-     );
 diff -ruN a/rtl/jfr_trigger.sv b/rtl/jfr_trigger.sv
 --- a/rtl/jfr_trigger.sv
 +++ b/rtl/jfr_trigger.sv
@@ -504,57 +378,144 @@ diff -ruN a/rtl/jfr_trigger.sv b/rtl/jfr_trigger.sv
  
    // status
    output logic [15:0]                        dropped_bcs
-@@ -51,6 +53,11 @@
-   logic [1:0][FRAME_COLS-1:0][SUM_BITS-2:0]        halo_row_sums;
-   logic [1:0][ETA_ROWS-1:0][SUM_BITS-2:0]          halo_column_sums;
+@@ -47,9 +49,9 @@
+   logic [3:0]                                      phase_active;
  
-+  logic                                            corrected_valid;
-+  logic [ETA_ROWS-1:0][PHI_COLS-1:0][SUM_BITS-1:0] corrected_core_sums;
-+  logic [1:0][FRAME_COLS-1:0][SUM_BITS-2:0]        corrected_halo_row_sums;
-+  logic [1:0][ETA_ROWS-1:0][SUM_BITS-2:0]          corrected_halo_column_sums;
-+
+   logic                                            sums_valid;
+-  logic [ETA_ROWS-1:0][PHI_COLS-1:0][SUM_BITS-1:0] core_sums;
+-  logic [1:0][FRAME_COLS-1:0][SUM_BITS-2:0]        halo_row_sums;
+-  logic [1:0][ETA_ROWS-1:0][SUM_BITS-2:0]          halo_column_sums;
++  logic [ETA_ROWS-1:0][PHI_COLS-1:0][SUM_BITS:0]   core_sums;
++  logic [1:0][FRAME_COLS-1:0][SUM_BITS:0]          halo_row_sums;
++  logic [1:0][ETA_ROWS-1:0][SUM_BITS:0]            halo_column_sums;
+ 
    logic                                            candidates_valid;
    logic [CANDIDATES-1:0][JET_BITS-1:0]             candidates;
- 
-@@ -103,16 +110,36 @@
-     .halo_column_sums (halo_column_sums)
+@@ -97,10 +99,12 @@
+     .load             (slot_tick),
+     .frame_valid      (slot_received),
+     .frame            (frame_towers),
++    .cfg_pileup       (cfg_pileup),
+     .sums_valid       (sums_valid),
+     .core_sums        (core_sums),
+     .halo_row_sums    (halo_row_sums),
+-    .halo_column_sums (halo_column_sums)
++    .halo_column_sums (halo_column_sums),
++    .list_pileup      (jet_list_pileup)
    );
  
-+  jfr_pileup_subtract u_pileup (
-+    .clk                        (clk),
-+    .reset_n                    (reset_n),
-+    .test_enable                (test_enable),
-+    .slot_tick                  (slot_tick),
-+    .slot_received              (slot_received),
-+    .frame                      (frame_towers),
-+    .cfg_pileup                 (cfg_pileup),
-+    .load                       (phase_active[1]),
-+    .sums_valid                 (sums_valid),
-+    .core_sums                  (core_sums),
-+    .halo_row_sums              (halo_row_sums),
-+    .halo_column_sums           (halo_column_sums),
-+    .corrected_valid            (corrected_valid),
-+    .corrected_core_sums        (corrected_core_sums),
-+    .corrected_halo_row_sums    (corrected_halo_row_sums),
-+    .corrected_halo_column_sums (corrected_halo_column_sums),
-+    .list_pileup                (jet_list_pileup)
-+  );
-+
    jfr_local_max u_local_max (
-     .clk                (clk),
-     .reset_n            (reset_n),
-     .test_enable        (test_enable),
--    .load               (phase_active[1]),
-+    .load               (phase_active[2]),
-     .cfg_seed_threshold (cfg_seed_threshold),
--    .sums_valid         (sums_valid),
--    .core_sums          (core_sums),
--    .halo_row_sums      (halo_row_sums),
--    .halo_column_sums   (halo_column_sums),
-+    .sums_valid         (corrected_valid),
-+    .core_sums          (corrected_core_sums),
-+    .halo_row_sums      (corrected_halo_row_sums),
-+    .halo_column_sums   (corrected_halo_column_sums),
-     .candidates_valid   (candidates_valid),
-     .candidates         (candidates)
+diff -ruN a/rtl/jfr_window_sum.sv b/rtl/jfr_window_sum.sv
+--- a/rtl/jfr_window_sum.sv
++++ b/rtl/jfr_window_sum.sv
+@@ -8,20 +8,32 @@
+   input  logic                                                 load,
+   input  logic                                                 frame_valid,
+   input  logic [FRAME_TOWERS*TOWER_BITS-1:0]                   frame,
++  input  logic                                                 cfg_pileup,
+ 
+   output logic                                                 sums_valid,
+-  output logic [ETA_ROWS-1:0][PHI_COLS-1:0][SUM_BITS-1:0]      core_sums,
+-  output logic [1:0][FRAME_COLS-1:0][SUM_BITS-2:0]             halo_row_sums,
+-  output logic [1:0][ETA_ROWS-1:0][SUM_BITS-2:0]               halo_column_sums
++  output logic [ETA_ROWS-1:0][PHI_COLS-1:0][SUM_BITS:0]        core_sums,
++  output logic [1:0][FRAME_COLS-1:0][SUM_BITS:0]               halo_row_sums,
++  output logic [1:0][ETA_ROWS-1:0][SUM_BITS:0]                 halo_column_sums,
++
++  // enable of the slot whose jet list is on the list port
++  output logic                                                 list_pileup
+ );
+ 
+-  localparam int PARTIAL_BITS = SUM_BITS - 1;
+   localparam int ROW_BITS = TOWER_BITS + 2;
+   localparam int PAIR_BITS = TOWER_BITS + 1;
++  localparam int BIASED_BITS = SUM_BITS + 1;
++  localparam int PRODUCT_BITS = SUM_BITS + 4;
++  localparam logic [BIASED_BITS-1:0] BIAS = BIASED_BITS'(1) << SUM_BITS;
++  localparam int LIST_SLOT_LAG = 3;
+ 
+   logic [FRAME_ROWS-1:0][FRAME_COLS-1:0][TOWER_BITS-1:0] towers;
+   logic [FRAME_ROWS-1:0][PHI_COLS-1:0][ROW_BITS-1:0]     row_sums;
+   logic [FRAME_ROWS-1:0][1:0][PAIR_BITS-1:0]             edge_pairs;
++  logic [ETA_ROWS-1:0][SUM_BITS-1:0]                     row_totals;
++  logic [ETA_ROWS-1:0][BIASED_BITS-1:0]                  bias_less_offsets;
++  logic [ETA_ROWS-1:0][BIASED_BITS-1:0]                  bias_less_offset_q;
++  logic [ETA_ROWS-1:0][BIASED_BITS-1:0]                  row_bias;
++  logic [LIST_SLOT_LAG-1:0]                              pileup_history_q;
+   logic                                                  gated_clk;
+ 
+   assign towers = frame;
+@@ -37,6 +49,16 @@
+     assign edge_pairs[row][1] = PAIR_BITS'(towers[row][FRAME_COLS-2]) + PAIR_BITS'(towers[row][FRAME_COLS-1]);
+   end
+ 
++  // pile-up offsets of this slot, for the sums of the next one
++  // Five horizontal sums cover core columns 0 to 14 of a row, so only the
++  // last core tower is added on its own.
++  for (genvar eta = 0; eta < ETA_ROWS; eta++) begin : g_offset
++    assign row_totals[eta] = SUM_BITS'(row_sums[eta+1][1]) + SUM_BITS'(row_sums[eta+1][4]) + SUM_BITS'(row_sums[eta+1][7])
++                           + SUM_BITS'(row_sums[eta+1][10]) + SUM_BITS'(row_sums[eta+1][13]) + SUM_BITS'(towers[eta+1][PHI_COLS]);
++    assign bias_less_offsets[eta] = BIAS - BIASED_BITS'((PRODUCT_BITS'(row_totals[eta]) * PRODUCT_BITS'(9)) >> 4);
++    assign row_bias[eta] = cfg_pileup ? bias_less_offset_q[eta] : BIAS;
++  end
++
+   // vertical sums, loaded in the cycle after the last word
+   jfr_clock_gate u_gate (
+     .clk         (clk),
+@@ -45,36 +67,49 @@
+     .gated_clk   (gated_clk)
    );
+ 
++  // The offsets load with the sums, so the sums of a slot always meet the
++  // offsets of the slot before it, and an unreceived slot leaves none.
+   always_ff @(posedge gated_clk or negedge reset_n) begin
+     if (!reset_n) begin
+       sums_valid <= 1'b0;
++      bias_less_offset_q <= {ETA_ROWS{BIAS}};
++      pileup_history_q <= '0;
+     end else begin
+       sums_valid <= frame_valid;
++      bias_less_offset_q <= frame_valid ? bias_less_offsets : {ETA_ROWS{BIAS}};
++      pileup_history_q <= {pileup_history_q[LIST_SLOT_LAG-2:0], cfg_pileup};
+     end
+   end
+ 
++  // Every sum is kept as its difference with the row offset plus 2^14, which
++  // orders the differences as unsigned numbers. No clamp is needed, because a
++  // seed is above a threshold of at least 1 and so beats any sum that a clamp
++  // would have raised to zero in the same way.
+   always_ff @(posedge gated_clk) begin
+     for (int eta = 0; eta < ETA_ROWS; eta++) begin
+       for (int phi = 0; phi < PHI_COLS; phi++) begin
+-        core_sums[eta][phi] <= SUM_BITS'(row_sums[eta][phi]) + SUM_BITS'(row_sums[eta+1][phi]) + SUM_BITS'(row_sums[eta+2][phi]);
++        core_sums[eta][phi] <= BIASED_BITS'(row_sums[eta][phi]) + BIASED_BITS'(row_sums[eta+1][phi]) + BIASED_BITS'(row_sums[eta+2][phi]) + row_bias[eta];
+       end
+     end
+ 
+-    // partial sums of the halo rows, corners from the edge pairs
++    // halo rows take the offset of the core row beside them, corners from the edge pairs
+     for (int side = 0; side < 2; side++) begin
+-      halo_row_sums[side][0] <= PARTIAL_BITS'(edge_pairs[side*(FRAME_ROWS-2)][0]) + PARTIAL_BITS'(edge_pairs[side*(FRAME_ROWS-2)+1][0]);
+-      halo_row_sums[side][FRAME_COLS-1] <= PARTIAL_BITS'(edge_pairs[side*(FRAME_ROWS-2)][1]) + PARTIAL_BITS'(edge_pairs[side*(FRAME_ROWS-2)+1][1]);
++      halo_row_sums[side][0] <= BIASED_BITS'(edge_pairs[side*(FRAME_ROWS-2)][0]) + BIASED_BITS'(edge_pairs[side*(FRAME_ROWS-2)+1][0]) + row_bias[side*(ETA_ROWS-1)];
++      halo_row_sums[side][FRAME_COLS-1] <= BIASED_BITS'(edge_pairs[side*(FRAME_ROWS-2)][1]) + BIASED_BITS'(edge_pairs[side*(FRAME_ROWS-2)+1][1]) + row_bias[side*(ETA_ROWS-1)];
+       for (int phi = 0; phi < PHI_COLS; phi++) begin
+-        halo_row_sums[side][phi+1] <= PARTIAL_BITS'(row_sums[side*(FRAME_ROWS-2)][phi]) + PARTIAL_BITS'(row_sums[side*(FRAME_ROWS-2)+1][phi]);
++        halo_row_sums[side][phi+1] <= BIASED_BITS'(row_sums[side*(FRAME_ROWS-2)][phi]) + BIASED_BITS'(row_sums[side*(FRAME_ROWS-2)+1][phi]) + row_bias[side*(ETA_ROWS-1)];
+       end
+     end
+ 
+-    // partial sums of the halo columns
++    // halo columns take the offset of their own row
+     for (int side = 0; side < 2; side++) begin
+       for (int eta = 0; eta < ETA_ROWS; eta++) begin
+-        halo_column_sums[side][eta] <= PARTIAL_BITS'(edge_pairs[eta][side]) + PARTIAL_BITS'(edge_pairs[eta+1][side]) + PARTIAL_BITS'(edge_pairs[eta+2][side]);
++        halo_column_sums[side][eta] <= BIASED_BITS'(edge_pairs[eta][side]) + BIASED_BITS'(edge_pairs[eta+1][side]) + BIASED_BITS'(edge_pairs[eta+2][side]) + row_bias[eta];
+       end
+     end
+   end
+ 
++  // the enable of slot n meets its jet list three slot ticks later, as the list pointer does
++  assign list_pileup = pileup_history_q[LIST_SLOT_LAG-1];
++
+ endmodule

@@ -20,9 +20,9 @@ diff -ruN a/tb/jfr_slice_tb.sv b/tb/jfr_slice_tb.sv
 -  bit pileup_revision = 0;
 +  bit pileup_revision = 1;
    bit verbose = 0;
+   bit reset_checks = 0;
  
-   function automatic void fail(string text);
-@@ -290,6 +290,7 @@
+@@ -295,6 +295,7 @@
    int event_interval_count = 0;
    longint previous_end_cycle = -1;
    int suppressed_fragments = 0;
@@ -30,7 +30,7 @@ diff -ruN a/tb/jfr_slice_tb.sv b/tb/jfr_slice_tb.sv
    longint last_checked_accept_cycle = -1;
    int missing_fragments = 0;
    int flagged_fragments = 0;
-@@ -435,6 +436,7 @@
+@@ -444,6 +445,7 @@
      item = expected.pop_front();
      last_checked_accept_cycle = item.accept_cycle;
      if (header[11]) suppressed_fragments++;
@@ -38,7 +38,7 @@ diff -ruN a/tb/jfr_slice_tb.sv b/tb/jfr_slice_tb.sv
      if (header[8]) missing_fragments++;
      if (header[9]) flagged_fragments++;
  
-@@ -448,27 +450,39 @@
+@@ -457,27 +459,39 @@
          logic [BC_ID_BITS-1:0] bc_id;
          jets_t jets = '0;
          bit jets_valid = 0;
@@ -91,6 +91,15 @@ diff -ruN a/tb/jfr_slice_tb.sv b/tb/jfr_slice_tb.sv
        end
      end
      fragments_checked++;
+@@ -555,7 +569,7 @@
+       end
+       if (received) begin
+         received_count++;
+-        jet_queue.push_back('{slot_now, cycle + (pileup_revision ? BASE_JET_LATENCY + 1 : BASE_JET_LATENCY)});
++        jet_queue.push_back('{slot_now, cycle + BASE_JET_LATENCY});
+       end
+     end
+   endfunction
 diff -ruN a/tb/jfr_slice_tests.svh b/tb/jfr_slice_tests.svh
 --- a/tb/jfr_slice_tests.svh
 +++ b/tb/jfr_slice_tests.svh

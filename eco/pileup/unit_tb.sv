@@ -5,8 +5,8 @@ module jfr_pileup_unit_tb;
   import jfr_pkg::*;
 
   localparam real PERIOD = 6.237;
-  localparam int JET_WORD_DELAY = 12;
-  localparam int LIST_DELAY = 11;
+  localparam int JET_WORD_DELAY = 11;
+  localparam int LIST_DELAY = 10;
   localparam int CASE_FRAMES = 28;
   localparam int RANDOM_SLOTS = 600;
 
@@ -147,6 +147,10 @@ module jfr_pileup_unit_tb;
         logic seed;
         e = 2 * (block / (PHI_COLS / 2)) + k / 2;
         p = 2 * (block % (PHI_COLS / 2)) + k % 2;
+        // an odd row count leaves the last block row one row high
+        if (e >= ETA_ROWS) begin
+          continue;
+        end
         centre = sums[e+1][p+1];
         seed = centre >= threshold;
         seed &= centre > sums[e+2][p] && centre > sums[e+2][p+1] && centre > sums[e+2][p+2] && centre > sums[e+1][p+2];
@@ -183,7 +187,6 @@ module jfr_pileup_unit_tb;
   int checked_words;
   int jets_seen;
   int jets_changed;
-  int clamped_seeds;
   bit have_previous;
   row_sums_t previous_rows;
   logic next_pileup;
@@ -379,18 +382,18 @@ module jfr_pileup_unit_tb;
     reset_n = 1'b1;
     repeat (3) step(1'b0, 1'b0, '0);
 
-    // worked example: row sum 15 in core rows 3 to 5, one tower of 100 at
-    // core (4, 8), so the seed at (5, 9) has 100 - floor(135 / 16) = 92
+    // worked example: row sum 15 in core rows 1 to 3, one tower of 100 at
+    // core (2, 8), so the seed at (3, 9) has 100 - floor(135 / 16) = 92
     send_slot(SLOT_FRAME, zero, 1'b1, 20);
     frame = '0;
-    for (int e = 3; e <= 5; e++) begin
+    for (int e = 1; e <= 3; e++) begin
       set_tower(frame, e + 1, 1, 15);
     end
     send_slot(SLOT_FRAME, frame, 1'b1, 20);
     frame = '0;
-    set_tower(frame, 5, 9, 100);
+    set_tower(frame, 3, 9, 100);
     send_slot(SLOT_FRAME, frame, 1'b1, 20);
-    if (port_queue[$].jets != list_t'({ENERGY_BITS'(92), POSITION_BITS'(5 * PHI_COLS + 9)})) begin
+    if (port_queue[$].jets != list_t'({ENERGY_BITS'(92), POSITION_BITS'(3 * PHI_COLS + 9)})) begin
       fail($sformatf("reference gives %h for the worked example", port_queue[$].jets[JET_BITS-1:0]));
     end
 

@@ -13,8 +13,8 @@ eco/pileup/apply.sh "$build"
 
 files="$build/files.f"
 {
-  for module in jfr_pkg jfr_clock_gate jfr_bc_timing jfr_tower_input jfr_window_sum jfr_pileup_subtract \
-                jfr_local_max jfr_sort_top8 jfr_jet_output jfr_trigger; do
+  for module in jfr_pkg jfr_clock_gate jfr_bc_timing jfr_tower_input jfr_window_sum jfr_local_max \
+                jfr_sort_top8 jfr_jet_output jfr_trigger; do
     echo "$build/rtl/$module.sv"
   done
   echo "$build/tb/models/sg13g2_slgcp_1.sv"
