@@ -31,8 +31,10 @@ export ADDITIONAL_LEFS = $(KIT_DIR)/lef/$(SRAM).lef
 export ADDITIONAL_GDS = $(KIT_DIR)/gds/$(SRAM).gds
 
 # floorplan
-export DIE_AREA = 0 0 3037.44 2169.72
-export CORE_AREA = 10.08 11.34 3027.36 2158.38
+# 1.4 : 1, with 539 rows and 5,967 sites in the core, for 57.9% of it in
+# cells (scan flops counted) and SRAMs at 5 eta rows.
+export DIE_AREA = 0 0 2884.32 2060.10
+export CORE_AREA = 10.08 11.34 2874.24 2048.76
 export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
