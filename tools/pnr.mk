@@ -29,4 +29,9 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
 	$(PNR_FLOW) do-route
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
-	$(PNR_FLOW) do-finish
+	$(PNR_FLOW) do-finish do-gds
+
+$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/6_final.gds
+
+$(FLOW_REPORTS)/6_slack.rpt $(FLOW_REPORTS)/6_clocks.rpt: $(FLOW_RESULTS)/6_final.gds flow/final_report.tcl
+	$(PNR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/final_report.tcl RUN_LOG_NAME_STEM=6_final_report
