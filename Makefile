@@ -25,7 +25,7 @@ cts: $(FLOW_RESULTS)/4_cts.odb
 
 route: $(FLOW_RESULTS)/5_route.odb
 
-final gds: $(FLOW_RESULTS)/6_final.gds
+final gds: $(FLOW_RESULTS)/6_final.gds $(FLOW_REPORTS)/6_slack.rpt $(FLOW_REPORTS)/6_final.png
 
 FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/jfr_slice/$(REVISION)
 SIGNOFF_JOBS ?= 8
@@ -56,11 +56,11 @@ check-layout: $(FLOW_RESULTS)/3_place.def
 early: $(FLOW_RESULTS)/3_place.def
 	signoff run signoff/jfr_slice.toml -D revision=$(REVISION) --early $<
 
-# layout picture
-$(FLOW_REPORTS)/3_place.png: $(FLOW_RESULTS)/3_place.def flow/layout_image.tcl
+# layout pictures
+$(FLOW_REPORTS)/%.png: $(FLOW_RESULTS)/%.def flow/layout_image.tcl
 	IMAGE_LEFS="$(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(KIT_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef" \
 	IMAGE_DEF=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -gui -exit flow/layout_image.tcl > $(FLOW_REPORTS)/3_place_image.log 2>&1
+	  openroad -no_init -gui -exit flow/layout_image.tcl > $(FLOW_REPORTS)/$*_image.log 2>&1
 
 clean-flow:
 	rm -rf $(FLOW_WORK)
