@@ -445,9 +445,15 @@ module jfr_fragment_builder
     end
   end
 
+  // Each half has its own load. A single part-select at gear_half * 64
+  // comes out of synthesis as a negative shift, and the simulator then
+  // never loads the upper half in the flat netlist.
   always_ff @(posedge clk) begin
-    if (advance && pop_tower) begin
-      gear_data[gear_half*SRAM_DATA_BITS +: SRAM_DATA_BITS] <= fetch_word;
+    if (advance && pop_tower && !gear_half) begin
+      gear_data[SRAM_DATA_BITS-1:0] <= fetch_word;
+    end
+    if (advance && pop_tower && gear_half) begin
+      gear_data[2*SRAM_DATA_BITS-1:SRAM_DATA_BITS] <= fetch_word;
     end
   end
 
