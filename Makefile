@@ -35,7 +35,7 @@ ci: ci-function route check-layout early check-route ci-equiv
 
 ci-function:
 	signoff run signoff/jfr_slice.toml -D revision=$(REVISION) -j $(SIGNOFF_JOBS) \
-	  --only lock,design,bench$(CI_FUNCTION_EXTRA) --out build/signoff/ci-function
+	  --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 # router violations and slack after routing, against signoff/pending
 check-route: $(FLOW_RESULTS)/5_route.odb
