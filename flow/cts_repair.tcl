@@ -55,10 +55,15 @@ proc feed_stages {from to span} {
   return [expr {int((abs($to_x - $from_x) + abs($to_y - $from_y)) / $span)}]
 }
 
+# A tree buffer that already drives eight pins is passed over, to keep the
+# kit's fanout limit.
 proc choose_source {candidates buffer span wanted} {
   set best ""
   set best_error 1e9
   foreach inst $candidates {
+    if {[llength [[[$inst getFirstOutput] getNet] getITerms]] > 8} {
+      continue
+    }
     set estimate [expr {[output_arrival $inst] + 0.13 * [feed_stages $inst $buffer $span]}]
     set error [expr {abs($estimate - $wanted)}]
     if {$error < $best_error} {
