@@ -74,7 +74,7 @@ while {[llength $loads] > 8} {
   for {set first 0} {$first < [llength $loads]} {incr first 8} {
     set group [lrange $loads $first [expr {$first + 7}]]
     set name "scan_enable_tree_${level}_[expr {$first / 8}]"
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block "${name}_net"]
     set buffer [odb::dbInst_create $block $master $name]
     set sum_x 0
     set sum_y 0
@@ -99,7 +99,7 @@ while {[llength $loads] > 8} {
 
 # root buffer at the south corridor
 set root [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] scan_enable_tree_root]
-set root_net [odb::dbNet_create $block scan_enable_tree_root]
+set root_net [odb::dbNet_create $block scan_enable_tree_root_net]
 foreach load $loads {
   set iterm [lindex $load 1]
   $iterm disconnect

@@ -85,7 +85,7 @@ proc build_feed {block master buffer source span name} {
   for {set stage 1} {$stage <= $stages} {incr stage} {
     set share [expr {double($stage) / ($stages + 1)}]
     set repeater [odb::dbInst_create $block $master "${name}_$stage"]
-    set output [odb::dbNet_create $block "${name}_$stage"]
+    set output [odb::dbNet_create $block "${name}_${stage}_net"]
     $output setSigType CLOCK
     [$repeater findITerm A] connect $net
     [$repeater findITerm X] connect $output
@@ -119,7 +119,7 @@ foreach entry $::sram_clock_pins {
   lassign [$clock_pin getAvgXY] found pin_x pin_y
   set name "sram_clock_buffer_$index"
   set buffer [odb::dbInst_create $block $sram_buffer_master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block "${name}_net"]
   $net setSigType CLOCK
   [$buffer findITerm X] connect $net
   $clock_pin connect $net
