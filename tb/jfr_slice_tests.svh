@@ -490,6 +490,19 @@
     read_check(ADDR_SEED);
     axi_write(ADDR_SEED, 32'h0000_0000, 4'b0010);
     read_check(ADDR_SEED);
+
+    // row threshold bits 9:8 sit in byte 1 and keep their value while its strobe is low
+    for (int r = 0; r < ETA_ROWS; r++) begin
+      logic [11:0] address = ADDR_ROW + 12'(4 * r);
+      axi_write(address, 32'h0000_03FF);
+      axi_write(address, 32'h0000_0000, 4'b1101);
+      read_check(address);
+      axi_write(address, 32'h0000_0000);
+      axi_write(address, 32'h0000_03FF, 4'b1101);
+      read_check(address);
+      axi_write(address, 32'h0000_0300, 4'b0010);
+      read_check(address);
+    end
     foreach (unmapped[k]) begin
       axi_write(unmapped[k], random32());
     end
