@@ -9,3 +9,10 @@ place-07,place,0.17,0.00,-0.67,221,,3924715
 cts-01,cts,0.00,0.00,0.00,,,4262168
 route-01,route,0.08,0.00,,719,0,4329907
 place-08,place,0.15,0.00,-0.68,266,,3940629
+cts-02,cts,,,,,,
+cts-03,cts,0.00,0.00,0.10,,,
+cts-05,cts,0.08,0.00,0.10,,,4091077
+route-02,route,0.01,0.00,0.07,298,0,4145812
+place-09,place,0.00,0.00,,,,3533732
+route-03,route,0.29,0.00,0.05,734,0,3706539
+route-04,route,0.27,0.00,0.06,641,0,3710868
