@@ -593,7 +593,7 @@ module jfr_slice_tb;
       history_occupancy.push_back('{cycle, occupancy, 0});
       copy_end = start + COPY_SLOTS - 1;
     end
-    if (running && cycle >= start_cycle) begin
+    if (running && cycle > start_cycle) begin
       have_last_pulse = 1;
       last_pulse_slot = slot_of(cycle);
     end

@@ -605,11 +605,14 @@
       run_script(2);
       accept_burst(1, ACCEPT_SPACING);
     end
-    write_latency(80);
     wait_idle_readout();
     cycles(4 * 130);
+
+    // a latency out of range written before the reset drops the first pulse that finds slots running
+    write_latency(LATENCY_MIN - 1);
     core_reset_pulse(6);
     accept_force.push_back(core_release_cycle + 3);
+    accept_force.push_back(core_release_cycle + 4);
     bc_reset_force.push_back(core_release_cycle + 3);
     wait_running();
     cycles(8);
@@ -617,9 +620,16 @@
       fail($sformatf("slots started in cycle %0d after the release in %0d, bench expected the third edge",
                      start_cycle, core_release_cycle));
     end
+
+    // slot 12 idle, so the accept naming slot 11 misses its third timeslice
+    while (slot_of(cycle) < 11) cycles(1);
+    script_idle(4);
+    run_script(0);
+    write_latency(80);
     accept_at_phase(pick(0, 3), 10, 0);
     accept_at_phase(0, 80, 0);
     accept_at_phase(0, 84, 0);
+    accept_at_phase(pick(0, 3), 91, 0);
     wait_idle_readout();
 
     // event numbers go on through dropped accepts
