@@ -24,7 +24,7 @@ pins. The feed now passes over tree buffers with eight loads, and route-04
 has no net over eight loads. The nets that the hooks create were then renamed
 apart from their cells, since a cell and a net of one name stop the netlist
 reader of sign-off's logic checks; the layout rebuilt with the new names gave
-the same figures as route-04.
+the same figures as route-04, in the flow and at sign-off.
 
 Results
 -------
