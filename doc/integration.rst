@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``jfr_slice`` is a hard block of 3100.32 um by 2214.36 um in IHP SG13G2, the
+``jfr_slice`` is a hard block of 2815.20 um by 2018.52 um in IHP SG13G2, the
 long side east-west. The chip carries two of them. It uses Metal1 to Metal5
 and TopMetal1, and TopMetal2 over the block belongs to the chip. Both
 revisions, the base and the pile-up revision, have the same outline, pins,
@@ -11,8 +11,9 @@ slice interface specification, and the layout in the implementation plan.
 
 The slice is built with 5 eta rows (``ETA_ROWS`` = 5), so it covers 5 eta by
 16 phi towers and takes a frame of 7 by 18 towers as four 320-bit words per
-BC. The outline above and the power figures below rest on the planning
-estimate for 8 rows and are to be re-derived for the 5-row netlist.
+BC. The outline was fixed at RTL freeze from the synthesized areas of both
+revisions. The power figures below are planning estimates until the
+sign-off run measures them.
 
 Pins
 ----

@@ -281,23 +281,17 @@ cells. The units add up to about 96,600 cells at 5 rows and to at least
        the SRAMs)
 
 At 5 rows the unit syntheses have 5,992 flip-flops and 0.73 mm2 of cells in
-the trigger path, and 18,279 flip-flops and 2.26 mm2 in the readout. The
-outline below was sized from the planning estimate of 2.8 mm2 of cells at
-8 rows.
+the trigger path, and 18,279 flip-flops and 2.26 mm2 in the readout.
 
 Floorplan
 ---------
 
-The outline, utilization, channel and power-grid figures below rest on the
-planning estimate for 8 rows and are to be re-derived for the 5-row netlist.
-
 Outline
 ~~~~~~~
 
-The die is the first estimate of 3.1 mm by 2.2 mm on the placement grid,
-3100.32 um by 2214.36 um (ratio 1.40, long side east-west), with
-the core about 10 um inside it, 3080.16 um by 2191.68 um or 6.751 mm2. Utilization
-counts cells and SRAMs over the core:
+The outline is fixed at RTL freeze from the synthesized areas of both
+revisions. Scan replaces every flip-flop (sg13g2_dfrbpq_1, 48.99 um2) by its
+scan twin (sg13g2_sdfrbpq_1, 63.50 um2), which adds 14.52 um2 a flip-flop.
 
 .. list-table::
    :header-rows: 1
@@ -305,86 +299,84 @@ counts cells and SRAMs over the core:
    * - Quantity
      - Base
      - Pile-up
-   * - SRAM area, 12 x 784.48 um x 118.78 um
-     - 1.118 mm2
-     - 1.118 mm2
-   * - Utilization target
-     - 58%
-     - 63%
-   * - Cells and SRAMs, target x 6.751 mm2
-     - 3.916 mm2
-     - 4.253 mm2
-   * - Cell area this allows
-     - 2.80 mm2
-     - 3.14 mm2
+   * - Synthesized area, SRAMs included
+     - 3.022 mm2
+     - 3.152 mm2
+   * - Flip-flops
+     - 24,606
+     - 24,943
+   * - Scan, 14.52 um2 a flip-flop
+     - 0.357 mm2
+     - 0.362 mm2
+   * - Cells with scan, and SRAMs
+     - 3.379 mm2
+     - 3.514 mm2
+   * - Utilization of the 5.578 mm2 core
+     - 60.6%
+     - 63.0%
 
-The base's estimated 2.8 mm2 of cells sets the outline, and the pile-up
-revision has 0.34 mm2 (12%) more room for its subtractors, its extra stage and
-the hold and repair cells that come with them. The outline is fixed at RTL
-freeze from the synthesized areas of both revisions, using the same
-calculation.
+The requirement sets 63% for the final netlist, so the core is sized for the
+pile-up revision: 3.514 / 0.63 = 5.578 mm2, or 528 rows (1995.84 um) of 5,823
+sites (2795.04 um). The die adds 10.08 um at the east and west and 11.34 um at
+the north and south, so it is 2815.20 um by 2018.52 um (ratio 1.39, long side
+east-west). The pile-up subtraction adds 4.4% to the area rather than the 8%
+that the plan assumed, so the base starts at 60.6% instead of 58%. The base
+reached 64% after the clock tree and hold repair and routed with no router
+violation (runs/route-05-outline.rst).
 
 SRAM placement
 ~~~~~~~~~~~~~~
 
 The twelve SRAMs lie in four rows of three. Two rows run along the north edge
 and two along the south, leaving the middle band to the trigger path. The
-macro's signal pins are on its south edge in R0. The north rows are placed in
-R0 and the south rows in MX, so the inner rows face their pins to the middle
-band and the outer rows face theirs to the channel between the two rows of
-their band. The gaps in the inner rows carry the outer rows' signals to the
-middle band. All four rows use the same x positions, and the rows are placed
-by query on the SRAM master, the derandomizer instances being told apart by
-name.
+macro's signal pins are on one long edge. The rows are oriented so that the
+inner rows face their pins to the middle band and the outer rows face theirs
+to the channel between the two rows of their band. The gaps in the inner rows
+carry the outer rows' signals to the middle band. All four rows use the same x
+positions, and the rows are placed by query on the SRAM master, the
+derandomizer instances being told apart by name.
 
 .. list-table::
    :header-rows: 1
 
    * - Row
      - y of lower edge (um)
-     - Orientation
      - Contents, west to east
    * - north outer
-     - 2084.2
-     - R0
+     - 1888.40
      - ring, ring, ring
    * - north inner
-     - 1867.2
-     - R0
+     - 1672.94
      - ring, ring, derandomizer
    * - south inner
-     - 228.4
-     - MX
+     - 226.80
      - ring, ring, derandomizer
    * - south outer
-     - 11.3
-     - MX
+     - 11.34
      - ring, ring, ring
 
-The columns start at x = 173.4, 1157.9 and 2142.4 um. The gap between the
-first and second column is 200 um. The 200 um between the second and third
-column is the north corridor for the clock, reset, AXI, accept and BC reset
-pins in the north band and the scan corridor in the south band. It lies east
-of the centre, near the accept queue and the jet history. The margins beside
-the rows are 163.4 um on each side. The figures are snapped to the 0.48 um
-site and 3.78 um row grid in the floorplan.
+The columns start at x = 10.08, 1015.20 and 2020.32 um, flush with the core's
+west and east ends, which leaves two gaps of 220.64 um. The gap east of the
+centre is the north corridor for the clock, reset, AXI, accept and BC reset
+pins in the north band and the scan corridor in the south band. The channel
+between the rows of a band is 96.7 um, and the middle band between the inner
+rows is 1327.4 um high.
 
 Main sizes
 ~~~~~~~~~~
 
-* Channel between the rows of a band, 98.28 um (26 rows), with placement
-  density held to 50%. An outer SRAM has about 139 active signal pins (64 data
-  in, 64 data out, 8 address, 3 control), so a row has 417. At most about 210
-  of them pass one point of the channel on their way to a gap, against 468
-  horizontal tracks on Metal3 and Metal5 (0.42 um pitch), which is 45%. The
-  channel also holds the outer row's write data registers (192 flip-flops)
-  and the hold cells of its pins.
-* Gap and corridor in the inner rows, 200 um each. They offer 1,666 vertical
-  tracks on Metal2 and Metal4 (0.48 um pitch) to the 417 outer-row signals and,
-  in the north, the 112 corridor pins, which is 32%.
-* Middle band, 1520 um high between the inner rows, 4.68 mm2.
-* Area left for cells, 6.751 - 1.118 = 5.63 mm2, so 2.8 mm2 of cells fill it to
-  50% in the base and 56% in the pile-up revision.
+* Channel between the rows of a band, 96.7 um, with placement density held
+  to 50%. An outer SRAM has about 139 active signal pins (64 data in, 64 data
+  out, 8 address, 3 control), so a row has 417. At most about 210 of them pass
+  one point of the channel on their way to a gap, against 460 horizontal
+  tracks on Metal3 and Metal5 (0.42 um pitch), which is 46%.
+* Gap and corridor in the inner rows, 220.64 um each. They offer 1,838
+  vertical tracks on Metal2 and Metal4 (0.48 um pitch) to the 417 outer-row
+  signals and, in the north, the corridor pins, which is under 30%.
+* Middle band, 1327.4 um high between the inner rows and 2795 um wide,
+  3.71 mm2.
+* Area left for cells, 5.578 - 1.118 = 4.46 mm2, filled by 2.26 mm2 of cells
+  with scan in the base (51%) and 2.40 mm2 in the pile-up revision (54%).
 
 Pins
 ~~~~

@@ -31,10 +31,11 @@ export ADDITIONAL_LEFS = $(KIT_DIR)/lef/$(SRAM).lef
 export ADDITIONAL_GDS = $(KIT_DIR)/gds/$(SRAM).gds
 
 # floorplan
-# 1.4 : 1, with 539 rows and 5,967 sites in the core, for 57.9% of it in
-# cells (scan flops counted) and SRAMs at 5 eta rows.
-export DIE_AREA = 0 0 2884.32 2060.10
-export CORE_AREA = 10.08 11.34 2874.24 2048.76
+# 1.4 : 1, with 528 rows and 5,823 sites in the core: the pile-up netlist
+# (3.514 mm2 of cells with scan flops, and SRAMs) fills 63.0% of it, and the
+# base (3.379 mm2) 60.6%.
+export DIE_AREA = 0 0 2815.20 2018.52
+export CORE_AREA = 10.08 11.34 2805.12 2007.18
 export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
