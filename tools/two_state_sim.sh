@@ -1,0 +1,27 @@
+#!/usr/bin/env bash
+# usage: tools/two_state_sim.sh WORK_DIR FILELIST TOP [PLUSARGS...]
+# Builds a two-state simulation of the listed files in WORK_DIR, with every
+# register starting from a random value, and runs it with the plusargs given.
+set -euo pipefail
+
+if ! command -v poppy > /dev/null 2>&1; then
+  echo "two_state_sim: the simulator (poppy) is not on PATH" >&2
+  exit 2
+fi
+if [ $# -lt 3 ]; then
+  echo "usage: tools/two_state_sim.sh WORK_DIR FILELIST TOP [PLUSARGS...]" >&2
+  exit 2
+fi
+
+work=$1
+filelist=$2
+top=$3
+shift 3
+
+rm -rf "$work"
+mkdir -p "$work"
+poppy verilate --binary --timing --top-module "$top" -f "$filelist" -Mdir "$work" \
+  --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+  --build-jobs "${SIM_JOBS:-8}" > "$work/build.log" 2>&1 \
+  || { tail -n 20 "$work/build.log" >&2; exit 1; }
+exec "$work/V$top" +verilator+rand+reset+2 +verilator+seed+1 "$@"
