@@ -1,0 +1,36 @@
+# the project's own checks beside sign-off
+
+.PHONY: own-checks scan-shift clock-report xcheck
+
+own-checks: scan-shift clock-report xcheck check-layout
+
+# scan shift through every chain of the final netlist
+scan-shift: $(FLOW_RESULTS)/6_final.v
+	scripts/scan_shift.sh $< $(FLOW_WORK)/jfr_slice.chains
+
+# insertion delay, port register skew and SRAM clocks, one corner a session
+CLOCK_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CLOCK_LIBS_slow = $(CLOCK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                  $(CLOCK_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+CLOCK_LIBS_fast = $(CLOCK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                  $(CLOCK_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
+CLOCK_DIR = build/clock_report/$(REVISION)
+CLOCK_PORT_SKEW_NS ?=
+
+clock-report: clock-report-slow clock-report-fast
+
+clock-report-%: $(FLOW_RESULTS)/6_final.def
+	mkdir -p $(CLOCK_DIR)
+	status=0; \
+	CLOCK_CORNER=$* CLOCK_WORK=$(CLOCK_DIR) CLOCK_LIBS="$(CLOCK_LIBS_$*)" \
+	CLOCK_LEFS="$(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(KIT_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef" \
+	CLOCK_DEF=$< CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef CLOCK_SDC=$(FLOW_RESULTS)/6_final.sdc \
+	CLOCK_PORT_SKEW_NS=$(CLOCK_PORT_SKEW_NS) \
+	  openroad -no_init -no_splash -exit scripts/clock_report.tcl > $(CLOCK_DIR)/$*.log 2>&1 || status=$$?; \
+	grep -v '^\[INFO' $(CLOCK_DIR)/$*.log; \
+	[ $$status -eq 0 ] && grep -q '^clock report: passed' $(CLOCK_DIR)/$*.log \
+	  || { echo "clock report: FAIL at the $* corner, see $(CLOCK_DIR)/$*.log"; exit 1; }
+
+# no control output unknown after reset
+xcheck:
+	scripts/xcheck.sh
