@@ -8,6 +8,19 @@ FLOW_SETTINGS = flow/config.mk flow/flow.sdc $(wildcard flow/*.tcl)
 .PHONY: all synth floorplan place cts route final gds ci ci-function check-route ci-equiv check-layout early clean-flow
 all: final
 
+# pile-up revision
+# The patch is applied to a copy of the rtl and testbench, which is
+# synthesized into a netlist of its own.
+PILEUP_DIR = build/pileup
+PILEUP_RTL = $(patsubst rtl/%,$(PILEUP_DIR)/rtl/%,$(sort $(wildcard rtl/*.sv)))
+ifeq ($(REVISION),pileup)
+SYNTH_RTL ?= $(PILEUP_DIR)/rtl/jfr_pkg.sv $(filter-out $(PILEUP_DIR)/rtl/jfr_pkg.sv,$(PILEUP_RTL))
+SYNTH_DIR ?= build/synth_pileup
+endif
+
+$(PILEUP_RTL) &: eco/pileup/apply.sh eco/pileup/rtl.patch eco/pileup/tb.patch $(wildcard rtl/*.sv)
+	eco/pileup/apply.sh $(PILEUP_DIR)
+
 -include tools/tools.mk
 
 NETLIST ?= $(or $(SYNTH_NETLIST),build/synth/jfr_slice.v)
@@ -29,12 +42,13 @@ final gds: $(FLOW_RESULTS)/6_final.gds $(FLOW_REPORTS)/6_slack.rpt $(FLOW_REPORT
 
 FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/jfr_slice/$(REVISION)
 SIGNOFF_JOBS ?= 8
+SIGNOFF_VARS = -D revision=$(REVISION) -D rtl=$(REVISION)
 
 # landing check: function, layout through detailed routing, equivalence
 ci: ci-function route check-layout early check-route ci-equiv
 
 ci-function:
-	signoff run signoff/jfr_slice.toml -D revision=$(REVISION) -j $(SIGNOFF_JOBS) \
+	signoff run signoff/jfr_slice.toml $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) \
 	  --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 # router violations and slack after routing, against signoff/pending
@@ -54,7 +68,7 @@ check-layout: $(FLOW_RESULTS)/3_place.def
 
 # constraints on the placed design
 early: $(FLOW_RESULTS)/3_place.def
-	signoff run signoff/jfr_slice.toml -D revision=$(REVISION) --early $<
+	signoff run signoff/jfr_slice.toml $(SIGNOFF_VARS) --early $<
 
 # layout pictures
 $(FLOW_REPORTS)/%.png: $(FLOW_RESULTS)/%.def flow/layout_image.tcl

@@ -1,14 +1,14 @@
-include = "signoff/jfr_slice.limits.toml"
+include = ["signoff/jfr_slice.limits.toml", "signoff/jfr_slice.$rtl.toml"]
 name = "jfr_slice-$revision"
-design = "design.json"
 related_clocks = [["core_clk", "axi_clk"]]
 patience = 2
 
+# revision names the layout's folder, rtl the design and netlist it was built from
 [vars]
 revision = "base"
+rtl = "base"
 
 [files]
-synth = "build/synth/jfr_slice.v"
 def = "build/flow/$revision/results/ihp-sg13g2/jfr_slice/$revision/6_final.def"
 gds = "build/flow/$revision/results/ihp-sg13g2/jfr_slice/$revision/6_final.gds"
 

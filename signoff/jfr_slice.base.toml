@@ -1,0 +1,4 @@
+design = "design.json"
+
+[files]
+synth = "build/synth/jfr_slice.v"
