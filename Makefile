@@ -5,7 +5,7 @@ FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/jfr_slice/$(REVISION)
 KIT_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 FLOW_SETTINGS = flow/config.mk flow/flow.sdc $(wildcard flow/*.tcl)
 
-.PHONY: all synth floorplan place cts route final gds ci ci-function check-route ci-equiv check-layout early clean-flow
+.PHONY: all synth floorplan place cts route final gds signoff ci ci-function check-route ci-equiv check-layout early clean-flow
 all: final
 
 # pile-up revision
@@ -27,6 +27,7 @@ NETLIST ?= $(or $(SYNTH_NETLIST),build/synth/jfr_slice.v)
 FUNC_SDC ?= constraints/jfr_slice_func.sdc
 
 include tools/pnr.mk
+-include scripts/checks.mk
 
 synth: $(NETLIST)
 
@@ -78,3 +79,8 @@ $(FLOW_REPORTS)/%.png: $(FLOW_RESULTS)/%.def flow/layout_image.tcl
 
 clean-flow:
 	rm -rf $(FLOW_WORK)
+
+# whole sign-off of the routed layout, then the project's own checks
+signoff: $(FLOW_RESULTS)/6_final.gds
+	signoff run signoff/jfr_slice.toml $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --out build/signoff/$(REVISION)
+	$(MAKE) --no-print-directory own-checks

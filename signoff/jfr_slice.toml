@@ -57,6 +57,13 @@ reason = "under test_mode the reset ports clear every register directly, bypassi
 [power]
 mode = "func"
 workload = "test=workload"
-# feed points on TopMetal1 under the chip's TopMetal2 rails; placeholders until the grid is drawn
-sources.VDD = [["TopMetal1", 775.0, 553.0], ["TopMetal1", 2325.0, 553.0], ["TopMetal1", 775.0, 1660.0], ["TopMetal1", 2325.0, 1660.0]]
-sources.VSS = [["TopMetal1", 800.0, 553.0], ["TopMetal1", 2350.0, 553.0], ["TopMetal1", 800.0, 1660.0], ["TopMetal1", 2350.0, 1660.0]]
+# the chip feeds the TopMetal1 straps from TopMetal2 rails 400 um apart, VDD and VSS
+# alternating, which meet every second strap of each net
+sources.VDD = [["TopMetal1", 35.28, 200.0], ["TopMetal1", 35.28, 600.0], ["TopMetal1", 35.28, 1000.0], ["TopMetal1", 35.28, 1400.0], ["TopMetal1", 35.28, 1800.0], ["TopMetal1", 236.88, 200.0], ["TopMetal1", 236.88, 600.0], ["TopMetal1", 236.88, 1000.0], ["TopMetal1", 236.88, 1400.0], ["TopMetal1", 236.88, 1800.0], ["TopMetal1", 438.48, 200.0], ["TopMetal1", 438.48, 600.0], ["TopMetal1", 438.48, 1000.0], ["TopMetal1", 438.48, 1400.0], ["TopMetal1", 438.48, 1800.0], ["TopMetal1", 640.08, 200.0], ["TopMetal1", 640.08, 600.0], ["TopMetal1", 640.08, 1000.0], ["TopMetal1", 640.08, 1400.0], ["TopMetal1", 640.08, 1800.0], ["TopMetal1", 841.68, 200.0], ["TopMetal1", 841.68, 600.0], ["TopMetal1", 841.68, 1000.0], ["TopMetal1", 841.68, 1400.0], ["TopMetal1", 841.68, 1800.0], ["TopMetal1", 1043.28, 200.0], ["TopMetal1", 1043.28, 600.0], ["TopMetal1", 1043.28, 1000.0], ["TopMetal1", 1043.28, 1400.0], ["TopMetal1", 1043.28, 1800.0], ["TopMetal1", 1244.88, 200.0], ["TopMetal1", 1244.88, 600.0], ["TopMetal1", 1244.88, 1000.0], ["TopMetal1", 1244.88, 1400.0], ["TopMetal1", 1244.88, 1800.0], ["TopMetal1", 1446.48, 200.0], ["TopMetal1", 1446.48, 600.0], ["TopMetal1", 1446.48, 1000.0], ["TopMetal1", 1446.48, 1400.0], ["TopMetal1", 1446.48, 1800.0], ["TopMetal1", 1648.08, 200.0], ["TopMetal1", 1648.08, 600.0], ["TopMetal1", 1648.08, 1000.0], ["TopMetal1", 1648.08, 1400.0], ["TopMetal1", 1648.08, 1800.0], ["TopMetal1", 1849.68, 200.0], ["TopMetal1", 1849.68, 600.0], ["TopMetal1", 1849.68, 1000.0], ["TopMetal1", 1849.68, 1400.0], ["TopMetal1", 1849.68, 1800.0], ["TopMetal1", 2051.28, 200.0], ["TopMetal1", 2051.28, 600.0], ["TopMetal1", 2051.28, 1000.0], ["TopMetal1", 2051.28, 1400.0], ["TopMetal1", 2051.28, 1800.0], ["TopMetal1", 2252.88, 200.0], ["TopMetal1", 2252.88, 600.0], ["TopMetal1", 2252.88, 1000.0], ["TopMetal1", 2252.88, 1400.0], ["TopMetal1", 2252.88, 1800.0], ["TopMetal1", 2454.48, 200.0], ["TopMetal1", 2454.48, 600.0], ["TopMetal1", 2454.48, 1000.0], ["TopMetal1", 2454.48, 1400.0], ["TopMetal1", 2454.48, 1800.0], ["TopMetal1", 2656.08, 200.0], ["TopMetal1", 2656.08, 600.0], ["TopMetal1", 2656.08, 1000.0], ["TopMetal1", 2656.08, 1400.0], ["TopMetal1", 2656.08, 1800.0]]
+sources.VSS = [["TopMetal1", 85.68, 400.0], ["TopMetal1", 85.68, 800.0], ["TopMetal1", 85.68, 1200.0], ["TopMetal1", 85.68, 1600.0], ["TopMetal1", 287.28, 400.0], ["TopMetal1", 287.28, 800.0], ["TopMetal1", 287.28, 1200.0], ["TopMetal1", 287.28, 1600.0], ["TopMetal1", 488.88, 400.0], ["TopMetal1", 488.88, 800.0], ["TopMetal1", 488.88, 1200.0], ["TopMetal1", 488.88, 1600.0], ["TopMetal1", 690.48, 400.0], ["TopMetal1", 690.48, 800.0], ["TopMetal1", 690.48, 1200.0], ["TopMetal1", 690.48, 1600.0], ["TopMetal1", 892.08, 400.0], ["TopMetal1", 892.08, 800.0], ["TopMetal1", 892.08, 1200.0], ["TopMetal1", 892.08, 1600.0], ["TopMetal1", 1093.68, 400.0], ["TopMetal1", 1093.68, 800.0], ["TopMetal1", 1093.68, 1200.0], ["TopMetal1", 1093.68, 1600.0], ["TopMetal1", 1295.28, 400.0], ["TopMetal1", 1295.28, 800.0], ["TopMetal1", 1295.28, 1200.0], ["TopMetal1", 1295.28, 1600.0], ["TopMetal1", 1496.88, 400.0], ["TopMetal1", 1496.88, 800.0], ["TopMetal1", 1496.88, 1200.0], ["TopMetal1", 1496.88, 1600.0], ["TopMetal1", 1698.48, 400.0], ["TopMetal1", 1698.48, 800.0], ["TopMetal1", 1698.48, 1200.0], ["TopMetal1", 1698.48, 1600.0], ["TopMetal1", 1900.08, 400.0], ["TopMetal1", 1900.08, 800.0], ["TopMetal1", 1900.08, 1200.0], ["TopMetal1", 1900.08, 1600.0], ["TopMetal1", 2101.68, 400.0], ["TopMetal1", 2101.68, 800.0], ["TopMetal1", 2101.68, 1200.0], ["TopMetal1", 2101.68, 1600.0], ["TopMetal1", 2303.28, 400.0], ["TopMetal1", 2303.28, 800.0], ["TopMetal1", 2303.28, 1200.0], ["TopMetal1", 2303.28, 1600.0], ["TopMetal1", 2504.88, 400.0], ["TopMetal1", 2504.88, 800.0], ["TopMetal1", 2504.88, 1200.0], ["TopMetal1", 2504.88, 1600.0], ["TopMetal1", 2706.48, 400.0], ["TopMetal1", 2706.48, 800.0], ["TopMetal1", 2706.48, 1200.0], ["TopMetal1", 2706.48, 1600.0]]
+
+# inputs that the register map leaves unused
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "registers are word aligned, so the two low address bits are ignored, and no writable field reaches above bit 13, so data bits 31:14 and the strobes of bytes 2 and 3 write nothing"
