@@ -286,6 +286,14 @@ the trigger path, and 18,279 flip-flops and 2.26 mm2 in the readout.
 Floorplan
 ---------
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL of the base is frozen from commit 23c008e on, with ``ETA_ROWS`` = 5.
+The pile-up revision is the patch in ``eco/pileup`` to a copy of it. A later
+change to the frozen RTL needs a reason from a report, a review or a failing
+test, named in its commit.
+
 Outline
 ~~~~~~~
 
