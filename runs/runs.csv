@@ -18,3 +18,4 @@ route-03,route,0.29,0.00,0.05,734,0,3706539
 route-04,route,0.27,0.00,0.06,641,0,3710868
 route-05,route,0.28,0.00,0.04,928,0,3714630
 route-06,route,0.02,0.00,0.06,808,0,3881755
+signoff-01,signoff,0.04,0.00,0.05,,0,2596463

@@ -67,3 +67,8 @@ sources.VSS = [["TopMetal1", 85.68, 400.0], ["TopMetal1", 85.68, 800.0], ["TopMe
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
 reason = "registers are word aligned, so the two low address bits are ignored, and no writable field reaches above bit 13, so data bits 31:14 and the strobes of bytes 2 and 3 write nothing"
+
+# the kit's main rules on every run, and its extra rules as at a release of a
+# block this size
+[decks]
+extra_rules = false
