@@ -437,8 +437,8 @@ TopMetal2 is left to the chip.
 Power grid
 ----------
 
-The grid has Metal1 follow-pins (0.44 um rails every 3.78 um), horizontal
-Metal5 straps and vertical TopMetal1 straps. The block's supply pins are the
+The grid has Metal1 follow-pins (0.44 um rails every 3.78 um), vertical
+TopMetal1 straps, and horizontal Metal5 straps over the SRAMs. The block's supply pins are the
 TopMetal1 straps, which the chip feeds from TopMetal2. The Metal1 rails connect
 to TopMetal1 through via stacks where they cross. Over each SRAM a grid of its
 own places Metal5 straps on a 27.72 um pitch, so that at least two straps of
@@ -466,10 +466,10 @@ Strap sizes
 
 The limit is 3% of 1.2 V, 36 mV on each rail. The TopMetal1 straps are sized
 for the worst case in which the chip feeds them only at the north and south
-ends. For a strap of length L = 2192 um fed from both ends and a uniform load,
+ends. For a strap of length L = 1996 um fed from both ends and a uniform load,
 the drop is J x p x R x L^2 / (8 x w), with the average current density
-J = 85 mA / 6.751 mm2 = 12.6 nA/um2, the pitch p of one net and
-R = 0.021 ohm per square.
+J = 85 mA / 5.578 mm2 = 15.2 nA/um2 (estimate), the pitch p of one net and
+R = 0.021 ohm per square. That gives 3.2 mV for the TopMetal1 straps below.
 
 .. list-table::
    :header-rows: 1
@@ -484,11 +484,6 @@ R = 0.021 ohm per square.
      - 100.8 um
      - 3.2 mV
      - 13%
-   * - Metal5 over the core, horizontal
-     - 2.2 um
-     - 100.8 um
-     - ties the TopMetal1 straps together
-     - 5%
    * - Metal5 over the SRAMs, horizontal
      - 3.0 um
      - 27.72 um
@@ -507,10 +502,14 @@ would draw with an access in every cycle (57 pJ on average at 160.32 MHz and
 three times the average logic density (20 nA/um2), between via stacks 100.8 um
 apart. The drops add to under 4 mV per rail with the feed at the edges only,
 which leaves room for the via stacks, for hot spots and for the chip's own
-TopMetal2. Over the core Metal5 keeps 95% of its tracks for the ring's write
-path. The static IR drop of the routed layout is measured with the workload's
+TopMetal2. Over the core the Metal1 rails reach TopMetal1 through via
+stacks, and Metal5 carries no strap there: straps parallel to the rails
+would cut the via stacks beside them, so Metal5 keeps all its tracks over the
+core for the ring's write path and the west-to-east trigger path. The static IR drop of the routed layout is measured with the workload's
 power, with sources on the TopMetal1 straps where the chip's TopMetal2 crosses
-them.
+them. The sign-off run of the routed base (runs/signoff-01.rst) measured
+107.0 mW on the workload and a static drop of 1.57 mV (0.13%) on the worse
+rail, with feed rails 400 um apart at every second strap of each net.
 
 Scan
 ----
