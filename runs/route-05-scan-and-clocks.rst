@@ -95,3 +95,14 @@ not only the groups named above.
 ``make check-layout`` would rebuild ``3_place.def``, which is older than the
 placement of this run, so the layout check was run on the final DEF instead.
 It passed at 66.6% utilization, with 24,606 scan flops in 16 chains.
+
+Layout check on a bad bound
+---------------------------
+
+``scripts/check_layout.tcl`` on the final DEF of route-05 with
+``CHECK_MAX_UTILISATION=50`` in place of 70 stops with::
+
+    FAIL utilisation over 50%
+    layout check: 1 failed
+
+and exit code 1. With the committed bound it passes.
