@@ -10,10 +10,12 @@ PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_NETLIST=$(abspath $(NETLIST)) \
   FUNC_SDC=$(abspath $(FUNC_SDC))
 
-$(FLOW_RESULTS)/1_synth.odb: $(NETLIST) $(FUNC_SDC) flow/flow.sdc
+$(eval $(call stamp_rule,netlist,$(NETLIST) $(FUNC_SDC) flow/flow.sdc))
+$(FLOW_RESULTS)/1_synth.odb: $(call content_stamp,netlist)
 	$(PNR_FLOW) do-yosys do-1_synth
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_SETTINGS)
+$(eval $(call stamp_rule,flow-settings,$(FLOW_SETTINGS)))
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(call content_stamp,flow-settings)
 	$(PNR_FLOW) do-floorplan
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb

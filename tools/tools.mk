@@ -22,7 +22,8 @@ SYNTH_DONT_USE ?= sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(SYNTH_RTL) $(wildcard constraints/*.sdc) tools/synth.tcl
+$(eval $(call stamp_rule,synth-inputs,$(SYNTH_RTL) $(wildcard constraints/*.sdc) tools/synth.tcl))
+$(SYNTH_NETLIST): $(call content_stamp,synth-inputs)
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) DESIGN_TOP=$(SYNTH_TOP) \
