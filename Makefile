@@ -5,6 +5,18 @@ FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/jfr_slice/$(REVISION)
 KIT_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 FLOW_SETTINGS = flow/config.mk flow/flow.sdc $(wildcard flow/*.tcl)
 
+# content stamps
+# A stamp is rewritten only when the hash of its inputs changes, so the stage
+# behind it is redone on a change of content, not of date.
+STAMPS = build/stamps/$(REVISION)
+content_stamp = $(STAMPS)/$(1).sha256
+define stamp_rule
+$(call content_stamp,$(1)): $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
 .PHONY: all synth floorplan place cts route final gds signoff ci ci-function check-route ci-equiv check-layout early clean-flow
 all: final
 
@@ -84,3 +96,6 @@ clean-flow:
 signoff: $(FLOW_RESULTS)/6_final.gds
 	signoff run signoff/jfr_slice.toml $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --out build/signoff/$(REVISION)
 	$(MAKE) --no-print-directory own-checks
+
+.PHONY: FORCE
+FORCE:
