@@ -65,7 +65,7 @@ ci-function:
 	  --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 # router violations and slack after routing, against signoff/pending
-check-route: $(FLOW_RESULTS)/5_route.odb
+check-route: $(FLOW_RESULTS)/6_final.gds
 	python3 scripts/check_route.py $(FLOW_LOGS) signoff/pending
 
 # the last netlist of the flow against the rtl
