@@ -53,8 +53,9 @@ Open:
   but misses setup by 0.037 ns at the slow corner (`signoff/pending`) and has
   not had a whole sign-off run.
 - The kit's extra DRC rules and the density rules are not run.
-- Hand-off views (LEF, Liberty) and the measured pin order document are not
-  yet built by the Makefile.
+- The hand-off views (`make handoff`: GDS, LEF, Liberty at the slow, typical
+  and fast corners, netlist, SPEF, SDC and pin order) are built but were not
+  checked against a chip-level run.
 
 ## Building and testing
 
@@ -68,7 +69,8 @@ placed layout to the floorplan and scan targets, runs the early constraint
 check, checks the routed layout for router violations and slack against
 `signoff/pending`, and proves the final netlist equal to the RTL.
 `make signoff` runs the whole sign-off on the routed layout and then the
-project's own checks. `make REVISION=pileup final` builds the pile-up
+project's own checks, and `make handoff` writes the hand-off views to
+`build/handoff/`. `make REVISION=pileup final` builds the pile-up
 revision.
 
 The project needs the machine's `signoff` command (version 1.6d), which is the
