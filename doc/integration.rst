@@ -140,7 +140,7 @@ For each revision the Makefile builds the following from a clean checkout:
      - the pin order file of the floorplan
    * - Jet latency
      - the measured latency from the last tower word to the first jet word
-       (11 cycles in the base, 12 in the pile-up revision)
+       (11 cycles in both revisions)
 
 Power
 -----
