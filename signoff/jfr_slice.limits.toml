@@ -79,3 +79,8 @@ max = 14
 [[goal]]
 figure = "bench_event_cycles"
 max = 160
+
+# outline fixed at RTL freeze, 2815.20 um x 2018.52 um, both revisions
+[[goal]]
+figure = "die_area_um2"
+max = 5682540

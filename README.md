@@ -28,6 +28,7 @@ Figures of the base, from the layout built at commit `935ffee` (RTL frozen at
 | Accept rate, suppression off | one per 160 cycles | 59 cycles a fragment (bench `workload`) |
 | Cells | about 95,000 planned | 96,624 synthesized |
 | Outline | about 1.4 : 1, long side east-west | 2815.20 um x 2018.52 um (1.39 : 1) |
+| Die area, fixed at RTL freeze | at most 5,682,540 um2 | 5,682,540 um2 (both revisions) |
 | Utilization at start | 63% final netlist, base near 58% | pile-up 63.0%, base 60.6% |
 | Static IR drop per rail | 3% | 0.13% |
 | Router violations, DRC, LVS | none | none (kit's main DRC rules) |
