@@ -9,7 +9,7 @@ export PLATFORM = ihp-sg13g2
 export REVISION ?= base
 export FLOW_VARIANT = $(REVISION)
 export WORK_HOME = $(PROJECT_DIR)/build/flow/$(REVISION)
-export NUM_CORES = 8
+export NUM_CORES = 4
 
 # netlist and constraints
 FLOW_NETLIST ?= $(PROJECT_DIR)/build/synth/jfr_slice.v
