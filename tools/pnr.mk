@@ -30,10 +30,20 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
 	$(PNR_FLOW) do-route
 
-$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
-	$(PNR_FLOW) do-finish do-gds
+$(FLOW_RESULTS)/5_route.def: $(FLOW_RESULTS)/5_route.odb flow/write_def.tcl
+	$(PNR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl RUN_LOG_NAME_STEM=5_4_route_def DEF_STAGE=5_route
 
-$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/6_final.gds
+# timing repair on the routed layout, with incremental routing
+$(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_PARASITICS)/5_route_slow.spef flow/eco.tcl
+	$(PNR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco \
+	  ECO_SPEF_DIR=$(abspath $(FLOW_PARASITICS))
+	@grep -q '^\[INFO FLW-097[12]\]' $(FLOW_LOGS)/5_5_eco.log
 
-$(FLOW_REPORTS)/6_slack.rpt $(FLOW_REPORTS)/6_clocks.rpt: $(FLOW_RESULTS)/6_final.gds flow/final_report.tcl
-	$(PNR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/final_report.tcl RUN_LOG_NAME_STEM=6_final_report
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_1_fill.odb
+	$(PNR_FLOW) do-6_final.sdc do-6_report elapsed do-gds
+
+$(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v: $(FLOW_RESULTS)/6_final.gds
+
+$(FLOW_REPORTS)/6_slack.rpt $(FLOW_REPORTS)/6_clocks.rpt: $(FLOW_RESULTS)/6_final.gds $(FLOW_PARASITICS)/6_final_slow.spef flow/final_report.tcl
+	$(PNR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/final_report.tcl RUN_LOG_NAME_STEM=6_final_report \
+	  FINAL_SPEF_DIR=$(abspath $(FLOW_PARASITICS))
