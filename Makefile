@@ -3,7 +3,10 @@ FLOW_WORK = build/flow/$(REVISION)
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/jfr_slice/$(REVISION)
 FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/jfr_slice/$(REVISION)
 KIT_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
-FLOW_SETTINGS = flow/config.mk flow/flow.sdc $(filter-out flow/handoff.tcl,$(wildcard flow/*.tcl))
+FLOW_PARASITICS = $(FLOW_WORK)/parasitics
+FLOW_STAGE_SCRIPTS = flow/eco.tcl flow/extract.tcl flow/write_def.tcl flow/final_report.tcl \
+  flow/place_report.tcl flow/layout_image.tcl flow/handoff%
+FLOW_SETTINGS = flow/config.mk flow/flow.sdc $(filter-out $(FLOW_STAGE_SCRIPTS),$(wildcard flow/*.tcl))
 
 # content stamps
 # A stamp is rewritten only when the hash of its inputs changes, so the stage
@@ -82,6 +85,17 @@ check-layout: $(FLOW_RESULTS)/3_place.def
 # constraints on the placed design
 early: $(FLOW_RESULTS)/3_place.def
 	signoff run signoff/jfr_slice.toml $(SIGNOFF_VARS) --early $<
+
+# parasitics as sign-off extracts them
+# The router's own extraction has a fraction of the via resistance that
+# sign-off finds, so each routed stage is extracted again for its timing.
+EXTRACT_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+$(FLOW_PARASITICS)/%_slow.spef $(FLOW_PARASITICS)/%_typ.spef $(FLOW_PARASITICS)/%_fast.spef &: $(FLOW_RESULTS)/%.def flow/extract.tcl
+	mkdir -p $(@D)
+	EXTRACT_LEFS="$(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(KIT_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef" \
+	EXTRACT_DEF=$< EXTRACT_RULES=$(EXTRACT_RULES) EXTRACT_PREFIX=$(FLOW_PARASITICS)/$* \
+	  openroad -no_init -exit flow/extract.tcl > $(FLOW_PARASITICS)/$*.log 2>&1 \
+	  || { tail -20 $(FLOW_PARASITICS)/$*.log; exit 1; }
 
 # layout pictures
 $(FLOW_REPORTS)/%.png: $(FLOW_RESULTS)/%.def flow/layout_image.tcl

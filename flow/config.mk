@@ -46,6 +46,7 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export SRAM_MASTER = $(SRAM)
 export PIN_ORDER_FILE = $(WORK_HOME)/jfr_slice.pins
 export SCAN_CHAIN_FILE = $(WORK_HOME)/jfr_slice.chains
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
@@ -66,6 +67,9 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 0.1
+# The estimates before routing read up to 0.06 ns better than sign-off's
+# extraction of the routed layout (runs/route-07-correlation.rst).
+export SETUP_SLACK_MARGIN = 0.06
 
 # routing and finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

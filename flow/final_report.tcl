@@ -1,6 +1,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
-read_spef $::env(RESULTS_DIR)/6_final.spef
+
+# parasitics as sign-off extracts them, one file a corner
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(FINAL_SPEF_DIR)/6_final_$corner.spef
+}
 set block [ord::get_db_block]
 
 # slack by corner
