@@ -20,7 +20,7 @@ $(call content_stamp,$(1)): $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-.PHONY: all synth floorplan place cts route final gds signoff ci ci-function check-route ci-equiv check-layout early clean-flow
+.PHONY: all synth floorplan place cts route final gds signoff signoff-revision ci ci-revision ci-function check-route ci-equiv check-layout early clean-flow
 all: final
 
 # pile-up revision
@@ -60,16 +60,26 @@ FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/jfr_slice/$(REVISION)
 SIGNOFF_JOBS ?= 8
 SIGNOFF_VARS = -D revision=$(REVISION) -D rtl=$(REVISION)
 
-# landing check: function, layout through detailed routing, equivalence
-ci: ci-function route check-layout early check-route ci-equiv
+REVISIONS = base pileup
 
-ci-function:
+# landing check
+# Both revisions run side by side, each with its function checks beside its
+# layout, four threads apiece.
+ci:
+	$(MAKE) --no-print-directory --output-sync=recurse -j 4 $(addprefix ci-,$(REVISIONS))
+
+$(addprefix ci-,$(REVISIONS)): ci-%:
+	$(MAKE) --no-print-directory REVISION=$* SIGNOFF_JOBS=4 ci-revision
+
+ci-revision: ci-function route check-layout early check-route ci-equiv
+
+ci-function: $(if $(filter pileup,$(REVISION)),$(PILEUP_RTL))
 	signoff run signoff/jfr_slice.toml $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) \
-	  --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+	  --only lock,design,bench,coverage,mutants --out build/signoff/ci-function-$(REVISION)
 
 # router violations and slack after routing, against signoff/pending
-check-route: $(FLOW_RESULTS)/6_final.gds
-	python3 scripts/check_route.py $(FLOW_LOGS) signoff/pending
+check-route: $(FLOW_REPORTS)/6_slack.rpt
+	python3 scripts/check_route.py $(FLOW_LOGS) $(FLOW_REPORTS) signoff/pending
 
 # the last netlist of the flow against the rtl
 ci-equiv: $(FLOW_RESULTS)/6_final.gds
@@ -84,7 +94,7 @@ check-layout: $(FLOW_RESULTS)/3_place.def
 
 # constraints on the placed design
 early: $(FLOW_RESULTS)/3_place.def
-	signoff run signoff/jfr_slice.toml $(SIGNOFF_VARS) --early $<
+	signoff run signoff/jfr_slice.toml $(SIGNOFF_VARS) --early $< --out build/signoff/early-$(REVISION)
 
 # parasitics as sign-off extracts them
 # The router's own extraction has a fraction of the via resistance that
@@ -107,9 +117,27 @@ clean-flow:
 	rm -rf $(FLOW_WORK)
 
 # whole sign-off of the routed layout, then the project's own checks
-signoff: $(FLOW_RESULTS)/6_final.gds
+# Both layouts are built side by side, then signed off one after the other,
+# since a whole run takes most of the memory. Every step runs, and the target
+# fails at the end if any of them failed.
+signoff:
+	$(MAKE) --no-print-directory --output-sync=recurse -j 2 $(addprefix layout-,$(REVISIONS))
+	status=0; \
+	for revision in $(REVISIONS); do \
+	  $(MAKE) --no-print-directory REVISION=$$revision signoff-revision || status=1; \
+	done; \
+	for revision in $(REVISIONS); do \
+	  $(MAKE) --no-print-directory -k REVISION=$$revision own-checks || status=1; \
+	done; \
+	$(MAKE) --no-print-directory check-pins-both || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: FAIL, see the lines above"; fi; \
+	exit $$status
+
+$(addprefix layout-,$(REVISIONS)): layout-%:
+	$(MAKE) --no-print-directory REVISION=$* final
+
+signoff-revision: $(FLOW_RESULTS)/6_final.gds $(FLOW_REPORTS)/6_slack.rpt
 	signoff run signoff/jfr_slice.toml $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --out build/signoff/$(REVISION)
-	$(MAKE) --no-print-directory own-checks
 
 # hand-off views of the routed block
 HANDOFF = build/handoff/$(REVISION)

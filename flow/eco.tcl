@@ -17,9 +17,17 @@ proc worst_slacks {} {
   foreach corner {slow fast} {
     foreach {delay check} {max setup min hold} {
       with_output_to_variable text {
-        report_worst_slack -corner $corner -$delay -digits 4
+        report_checks -corner $corner -path_delay $delay -format end -digits 4
       }
-      regexp {worst slack\s+(\S+)} $text -> slack
+      set slack ""
+      foreach line [split $text \n] {
+        if {[regexp {(-?[0-9.]+) \((MET|VIOLATED)\)} $line -> value]} {
+          set slack [expr {$slack eq "" ? $value : min($slack, $value)}]
+        }
+      }
+      if {$slack eq ""} {
+        utl::error FLW 973 "no $check slack at the $corner corner"
+      }
       lappend figures $corner $check $slack
     }
   }
@@ -35,15 +43,23 @@ report_slacks "before the eco"
 
 # margins
 # The rerouted nets are judged on estimates, so the repair keeps a little
-# more setup than the rest of the layout needs.
+# more setup than the rest of the layout needs. Hold repair also pads every
+# end that meets hold narrowly, thousands of buffers on a routed layout, so it
+# runs only where an end comes near a miss.
 set setup_margin 0.04
 set hold_margin 0.05
-set needed 0
+set hold_trigger 0.02
+set repair_setup 0
+set repair_hold 0
 foreach {corner check slack} [worst_slacks] {
-  if {($check eq "setup" && $slack < $setup_margin) || ($check eq "hold" && $slack < $hold_margin)} {
-    set needed 1
+  if {$check eq "setup" && $slack < $setup_margin} {
+    set repair_setup 1
+  }
+  if {$check eq "hold" && $slack < $hold_trigger} {
+    set repair_hold 1
   }
 }
+set needed [expr {$repair_setup || $repair_hold}]
 
 # cell state before the edits
 proc cell_state {inst} {
@@ -65,8 +81,12 @@ if {$needed} {
   }
 
   global_route -start_incremental
-  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
-  repair_timing -hold -setup_margin 0.0 -hold_margin $hold_margin -skip_buffer_removal -verbose
+  if {$repair_setup} {
+    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
+  }
+  if {$repair_hold} {
+    repair_timing -hold -setup_margin 0.0 -hold_margin $hold_margin -skip_buffer_removal -verbose
+  }
 
   # only new and resized cells move
   set changed {}
@@ -137,14 +157,31 @@ if {$needed} {
     detailed_route {*}$route_args
     incr rounds
   }
+  set antenna_nets [check_antennas]
+  set violations 0
+  if {[file exists $::env(REPORTS_DIR)/5_4_eco_drc.rpt]} {
+    set drc [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+    foreach line [split [read $drc] \n] {
+      if {[string match "violation type:*" $line]} {
+        incr violations
+      }
+    }
+    close $drc
+  }
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement
 
   report_slacks "after the eco, estimated"
+  set summary [list "eco cells [llength $changed]" "router violations $violations" "antenna nets $antenna_nets"]
 } else {
   utl::info FLW 972 "no end below the eco margins, the routed layout is kept"
+  set summary [list "eco cells 0" "router violations 0" "antenna nets 0"]
 }
+
+set stream [open $::env(REPORTS_DIR)/5_5_eco.rpt w]
+puts $stream [join $summary \n]
+close $stream
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -1,17 +1,19 @@
 #!/usr/bin/env python3
 """Hold a routed layout to zero router violations and non-negative slack.
 
-usage: scripts/check_route.py LOG_DIR [PENDING]
+usage: scripts/check_route.py LOG_DIR REPORT_DIR [PENDING]
 
-LOG_DIR holds the flow's stage metrics (5_2_route.json, and 6_report.json or
-5_1_grt.json for timing). A miss passes only when signoff/pending lists its key
-(route_drc, route_antenna, route_setup, route_hold). To see it fail, copy
-5_2_route.json to a scratch folder, set detailedroute__route__drc_errors to 3
-there and run the script on that folder.
+LOG_DIR holds the flow's stage metrics (5_2_route.json), REPORT_DIR the ECO
+stage's summary (5_5_eco.rpt) and the final slack table (6_slack.rpt, timed on
+the parasitics that sign-off extracts). A miss passes only when
+signoff/pending lists its key (route_drc, route_antenna, route_setup,
+route_hold). To see it fail, copy the reports to a scratch folder, make a
+slack negative in 6_slack.rpt there and run the script on that folder.
 """
 
 import json
 import math
+import re
 import sys
 from pathlib import Path
 
@@ -19,16 +21,6 @@ from pathlib import Path
 def fail(message):
     print(f"check_route: FAIL: {message}")
     sys.exit(1)
-
-
-def metrics(folder, name):
-    path = folder / name
-    if not path.is_file():
-        return None
-    try:
-        return json.loads(path.read_text())
-    except ValueError as error:
-        fail(f"{path} is not JSON ({error})")
 
 
 def number(table, key, source):
@@ -50,34 +42,80 @@ def pending_keys(path):
     return keys
 
 
+def route_metrics(folder):
+    path = folder / "5_2_route.json"
+    if not path.is_file():
+        fail(f"no {path}: detailed routing did not run")
+    try:
+        table = json.loads(path.read_text())
+    except ValueError as error:
+        fail(f"{path} is not JSON ({error})")
+    return (number(table, "detailedroute__route__drc_errors", path.name),
+            number(table, "detailedroute__antenna__violating__nets", path.name))
+
+
+def eco_summary(folder):
+    path = folder / "5_5_eco.rpt"
+    if not path.is_file():
+        fail(f"no {path}: the ECO stage did not run")
+    figures = {}
+    for line in path.read_text().splitlines():
+        match = re.fullmatch(r"(eco cells|router violations|antenna nets) (\d+)", line.strip())
+        if not match:
+            fail(f"{path}: unparsed line {line!r}")
+        figures[match.group(1)] = int(match.group(2))
+    for key in ("eco cells", "router violations", "antenna nets"):
+        if key not in figures:
+            fail(f"{path} has no '{key}'")
+    return figures
+
+
+def slack_table(folder):
+    path = folder / "6_slack.rpt"
+    if not path.is_file():
+        fail(f"no {path}: the final report did not run")
+    lines = path.read_text().splitlines()
+    if not lines or lines[0].split()[:2] != ["corner", "check"]:
+        fail(f"{path} has no header")
+    worst = {}
+    for line in lines[1:]:
+        words = line.split()
+        if len(words) != 6 or words[1] not in ("setup", "hold"):
+            fail(f"{path}: unparsed line {line!r}")
+        try:
+            slack = float(words[2])
+        except ValueError:
+            fail(f"{path}: no slack in {line!r}")
+        if math.isnan(slack):
+            fail(f"{path}: no slack in {line!r}")
+        worst[(words[0], words[1])] = slack
+    for corner in ("slow", "fast"):
+        for check in ("setup", "hold"):
+            if (corner, check) not in worst:
+                fail(f"{path} has no {check} row at the {corner} corner")
+    return (min(worst[(corner, "setup")] for corner in ("slow", "fast")),
+            min(worst[(corner, "hold")] for corner in ("slow", "fast")))
+
+
 def main():
-    if len(sys.argv) not in (2, 3):
+    if len(sys.argv) not in (3, 4):
         fail(__doc__.strip().splitlines()[2])
-    folder = Path(sys.argv[1])
-    pending = pending_keys(Path(sys.argv[2] if len(sys.argv) == 3 else "signoff/pending"))
-    if not folder.is_dir():
-        fail(f"no folder {folder}")
+    logs = Path(sys.argv[1])
+    reports = Path(sys.argv[2])
+    pending = pending_keys(Path(sys.argv[3] if len(sys.argv) == 4 else "signoff/pending"))
 
-    route = metrics(folder, "5_2_route.json")
-    if route is None:
-        fail(f"no 5_2_route.json in {folder}: detailed routing did not run")
-
-    # timing after routing, else at global route
-    timing_source = next((name for name in ("6_report.json", "5_1_grt.json") if metrics(folder, name) is not None), None)
-    if timing_source is None:
-        fail(f"no timing metrics (6_report.json or 5_1_grt.json) in {folder}")
-    timing = metrics(folder, timing_source)
-    prefix = "finish" if timing_source == "6_report.json" else "globalroute"
-
+    drc, antenna = route_metrics(logs)
+    eco = eco_summary(reports)
+    setup, hold = slack_table(reports)
     figures = {
-        "route_drc": (number(route, "detailedroute__route__drc_errors", "5_2_route.json"), lambda value: value == 0),
-        "route_antenna": (number(route, "detailedroute__antenna__violating__nets", "5_2_route.json"), lambda value: value == 0),
-        "route_setup": (number(timing, f"{prefix}__timing__setup__ws", timing_source), lambda value: value >= 0),
-        "route_hold": (number(timing, f"{prefix}__timing__hold__ws", timing_source), lambda value: value >= 0),
+        "route_drc": (drc + eco["router violations"], "5_2_route.json and 5_5_eco.rpt", lambda value: value == 0),
+        "route_antenna": (eco["antenna nets"] if eco["eco cells"] else antenna, "5_2_route.json and 5_5_eco.rpt", lambda value: value == 0),
+        "route_setup": (setup, "6_slack.rpt", lambda value: value >= 0),
+        "route_hold": (hold, "6_slack.rpt", lambda value: value >= 0),
     }
 
     failed = False
-    for key, (value, good) in figures.items():
+    for key, (value, source, good) in figures.items():
         if good(value):
             verdict = "pass"
         elif key in pending:
@@ -85,7 +123,8 @@ def main():
         else:
             verdict = "FAIL"
             failed = True
-        print(f"check_route: {key} = {value:g} from {timing_source if key in ('route_setup', 'route_hold') else '5_2_route.json'}: {verdict}")
+        print(f"check_route: {key} = {value:g} from {source}: {verdict}")
+    print(f"check_route: the ECO stage changed {eco['eco cells']} cells")
     if failed:
         fail("a routed figure misses and is not listed in signoff/pending")
     print("check_route: PASS")
