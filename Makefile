@@ -73,10 +73,16 @@ ci-equiv: $(FLOW_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FLOW_RESULTS)/6_final.v EQUIV_DIR=build/equiv/$(REVISION)
 
 # floorplan, pin, scan and layer targets on the placed design
+# The planned utilisation is the outline's basis for each revision, and the
+# bounds around it are derived in the plan's Outline section.
+CHECK_PLANNED_UTILISATION_base = 60.6
+CHECK_PLANNED_UTILISATION_pileup = 63.0
 check-layout: $(FLOW_RESULTS)/3_place.def
 	CHECK_LEFS="$(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(KIT_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef" \
 	CHECK_DEF=$< CHECK_CHAINS=$(FLOW_WORK)/jfr_slice.chains \
-	CHECK_MAX_UTILISATION=70 CHECK_HALO=10 CHECK_TOP_LAYER=Metal5 \
+	CHECK_PLANNED_UTILISATION=$(CHECK_PLANNED_UTILISATION_$(REVISION)) CHECK_UTILISATION_TOLERANCE=1.2 \
+	CHECK_MAX_ADDED_UTILISATION=5.0 CHECK_ASPECT=1.4 CHECK_ASPECT_TOLERANCE=0.01 \
+	CHECK_HALO=10 CHECK_TOP_LAYER=Metal5 \
 	  openroad -no_init -exit scripts/check_layout.tcl
 
 # constraints on the placed design

@@ -326,11 +326,65 @@ scan twin (sg13g2_sdfrbpq_1, 63.50 um2), which adds 14.52 um2 a flip-flop.
 The requirement sets 63% for the final netlist, so the core is sized for the
 pile-up revision: 3.514 / 0.63 = 5.578 mm2, or 528 rows (1995.84 um) of 5,823
 sites (2795.04 um). The die adds 10.08 um at the east and west and 11.34 um at
-the north and south, so it is 2815.20 um by 2018.52 um (ratio 1.39, long side
+the north and south, so it is 2815.20 um by 2018.52 um (ratio 1.395, long side
 east-west). The pile-up subtraction adds 4.4% to the area rather than the 8%
 that the plan assumed, so the base starts at 60.6% instead of 58%. The base
 reached 64% after the clock tree and hold repair and routed with no router
 violation (runs/route-05-outline.rst).
+
+The layout check holds the placed design to this basis. It sums the placed
+cells that come from the synthesized netlist, with their scan flops, and the
+SRAMs, and divides by the core area. A gate that repair remaps replaces one of
+the netlist's and is counted with it. The flow's own cells are counted apart:
+the tie cells, the port buffers and the buffers of repair. The kit has no tap
+cells. A cell that is neither from the netlist nor one of these fails the
+check. The figures below were measured on the placed base layout in the
+outline of route-05 and on the placed pile-up layout of route-06
+(runs/layout-check-bounds.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area in mm2 by LEF sizes, share of the 5.578 mm2 core
+     - Base
+     - Pile-up
+   * - Synthesized cells with scan, and SRAMs
+     - 3.380 (60.6%)
+     - 3.515 (63.0%)
+   * - Synthesis buffers taken out by the flow
+     - -0.049
+     - -0.049
+   * - Resizing and remapping in repair
+     - +0.003
+     - +0.016
+   * - Netlist cells and SRAMs as placed
+     - 3.334 (59.76%)
+     - 3.482 (62.43%)
+   * - Tie cells
+     - 0.040
+     - 0.041
+   * - Port buffers
+     - 0.004
+     - 0.004
+   * - Repair buffers
+     - 0.153
+     - 0.186
+   * - Cells added by the flow
+     - 0.197 (3.54%)
+     - 0.231 (4.14%)
+   * - Placed in all
+     - 3.531 (63.30%)
+     - 3.713 (66.57%)
+
+The netlist's share must lie within 1.2 points of the planned figure, 60.6%
+for the base and 63.0% for the pile-up revision. That tolerance is the buffers
+taken out (0.88 points) and the largest growth in repair (0.29 points),
+rounded up. Each revision falls outside the other's bound. The flow's own
+cells may take at most 5.0% of the core, which leaves 0.86 points (about
+48,000 um2, or 6,600 buffers of sg13g2_buf_1) above the pile-up revision for
+further repair. The placed pile-up layout can thus reach at most 69.2% of the
+core. The die must lie within 0.01 of 1.4 : 1. One row changes the ratio by
+0.0026, so the bound allows about four rows of height or 20 um of width.
 
 SRAM placement
 ~~~~~~~~~~~~~~

@@ -1,3 +1,14 @@
+# bounds
+# Each revision has its own planned utilisation, so an unset bound stops the
+# check rather than letting it pass.
+foreach name {CHECK_PLANNED_UTILISATION CHECK_UTILISATION_TOLERANCE CHECK_MAX_ADDED_UTILISATION CHECK_ASPECT CHECK_ASPECT_TOLERANCE} {
+  if {![info exists ::env($name)] || ![string is double -strict $::env($name)]} {
+    puts "FAIL $name is not a number"
+    puts "layout check: 1 failed"
+    exit 1
+  }
+}
+
 foreach lef $::env(CHECK_LEFS) {
   read_lef $lef
 }
@@ -21,29 +32,74 @@ proc microns {value} {
 }
 
 # utilisation
-set cell_area 0.0
-set macro_area 0.0
+# The outline was sized on the synthesized cells with scan flops and the
+# SRAMs, so the check sums the same cells from the placed netlist. Tie cells,
+# port buffers and repair buffers come from the flow and are held apart, by
+# master or by the names the flow gives them. A remapped gate replaces one of
+# the netlist's and is counted with it.
+set areas [dict create netlist 0.0 sram 0.0 tie 0.0 port 0.0 repair 0.0]
 set srams {}
+set unknown 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  set cell [$master getName]
+  set name [$inst getName]
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {[$master getType] eq "BLOCK"} {
-    set macro_area [expr {$macro_area + $area}]
+    set group sram
     lappend srams $inst
-  } elseif {![string match sg13g2_fill* [$master getName]] && ![string match sg13g2_decap* [$master getName]]} {
-    set cell_area [expr {$cell_area + $area}]
+  } elseif {[string match sg13g2_fill* $cell] || [string match sg13g2_decap* $cell]} {
+    continue
+  } elseif {[string match sg13g2_tie* $cell]} {
+    set group tie
+  } elseif {[regexp {^_[0-9]+_$|[.$\\/]|^remap[0-9]+$} $name]} {
+    set group netlist
+  } elseif {[regexp {^(input|output)[0-9]+$} $name]} {
+    set group port
+  } elseif {[regexp {^(rebuffer|fanout|load_slew|max_cap|max_length|split|wire|hold)[0-9]+$} $name]} {
+    set group repair
+  } else {
+    incr unknown
+    if {$unknown <= 5} {
+      puts "  $name ($cell) is neither from the netlist nor a known insertion"
+    }
+    continue
   }
+  dict set areas $group [expr {[dict get $areas $group] + $area}]
 }
+if {$unknown > 0} {
+  fail "$unknown cells of unknown origin"
+}
+
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
-set utilisation [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-puts [format "utilisation %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
-  $utilisation $cell_area $macro_area $core_area]
-if {$utilisation > $::env(CHECK_MAX_UTILISATION)} {
-  fail "utilisation over $::env(CHECK_MAX_UTILISATION)%"
+set netlist_share [expr {100.0 * ([dict get $areas netlist] + [dict get $areas sram]) / $core_area}]
+set added [expr {[dict get $areas tie] + [dict get $areas port] + [dict get $areas repair]}]
+set added_share [expr {100.0 * $added / $core_area}]
+set planned $::env(CHECK_PLANNED_UTILISATION)
+set tolerance $::env(CHECK_UTILISATION_TOLERANCE)
+set allowance $::env(CHECK_MAX_ADDED_UTILISATION)
+puts [format "netlist cells and SRAMs %.2f%% of the core (cells %.0f um2, SRAMs %.0f um2, core %.0f um2), planned %s%% within %s" \
+  $netlist_share [dict get $areas netlist] [dict get $areas sram] $core_area $planned $tolerance]
+puts [format "added by the flow %.2f%% (ties %.0f um2, port buffers %.0f um2, repair buffers %.0f um2), at most %s" \
+  $added_share [dict get $areas tie] [dict get $areas port] [dict get $areas repair] $allowance]
+puts [format "placed %.2f%%" [expr {$netlist_share + $added_share}]]
+if {abs($netlist_share - $planned) > $tolerance} {
+  fail [format "netlist cells and SRAMs at %.2f%%, not %s%% within %s" $netlist_share $planned $tolerance]
 }
-set aspect [expr {double([$die dx]) / [$die dy]}]
-if {$aspect < 1.35 || $aspect > 1.45} {
-  fail [format "die aspect %.3f, not about 1.4" $aspect]
+if {$added_share > $allowance} {
+  fail [format "flow's cells at %.2f%%, over %s%%" $added_share $allowance]
+}
+
+# outline
+set width [microns [$die dx]]
+set height [microns [$die dy]]
+set aspect [expr {$width / $height}]
+set planned_aspect $::env(CHECK_ASPECT)
+set aspect_tolerance $::env(CHECK_ASPECT_TOLERANCE)
+puts [format "die %.2f um by %.2f um, %.4f : 1, planned %s : 1 within %s" \
+  $width $height $aspect $planned_aspect $aspect_tolerance]
+if {abs($aspect - $planned_aspect) > $aspect_tolerance} {
+  fail [format "die aspect %.4f, not %s within %s" $aspect $planned_aspect $aspect_tolerance]
 }
 
 # sram rows
