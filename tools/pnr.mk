@@ -34,9 +34,9 @@ $(FLOW_RESULTS)/5_route.def: $(FLOW_RESULTS)/5_route.odb flow/write_def.tcl
 	$(PNR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl RUN_LOG_NAME_STEM=5_4_route_def DEF_STAGE=5_route
 
 # timing repair on the routed layout, with incremental routing
-$(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_PARASITICS)/5_route_slow.spef flow/eco.tcl
+$(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_PARASITICS)/5_route_slow.spef flow/eco.tcl tools/eco_options.tcl
 	$(PNR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco \
-	  ECO_SPEF_DIR=$(abspath $(FLOW_PARASITICS))
+	  ECO_SPEF_DIR=$(abspath $(FLOW_PARASITICS)) ECO_TOOL_TCL=$(CURDIR)/tools/eco_options.tcl
 	@grep -q '^\[INFO FLW-097[12]\]' $(FLOW_LOGS)/5_5_eco.log
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_1_fill.odb
