@@ -80,6 +80,9 @@ if {$needed} {
     dict set before [$inst getName] [cell_state $inst]
   }
 
+  if {[info exists ::env(ECO_TOOL_TCL)] && $::env(ECO_TOOL_TCL) ne ""} {
+    source $::env(ECO_TOOL_TCL)
+  }
   global_route -start_incremental
   if {$repair_setup} {
     repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose

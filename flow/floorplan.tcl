@@ -144,19 +144,13 @@ foreach layer {Metal2 Metal4} {
 # pin sides
 # The tower and readout pins face the middle band between the inner rows, and
 # the control and scan pins use the gap between the second and third SRAM of
-# the north and south bands. The tower pins take the middle 406 um of the west
-# edge, three tracks apart: their first registers feed the whole band and sit
-# near its middle, and pins spread along the whole edge overflowed Metal2 and
-# Metal4 beside it.
+# the north and south bands.
 set middle_ly [expr {$core_ly + 2 * $sram_height + $channel + 20.0}]
 set middle_uy [expr {$core_uy - 2 * $sram_height - $channel - 20.0}]
-set tower_span 406.0
-set tower_ly [expr {($middle_ly + $middle_uy - $tower_span) / 2}]
-set tower_uy [expr {$tower_ly + $tower_span}]
 set corridor_lx [expr {[lindex $columns 1] + $sram_width + 10.0}]
 set corridor_ux [expr {[lindex $columns 2] - 10.0}]
 set sides [list \
-  west Metal3 $tower_ly $tower_uy {tower_valid tower_first tower_data*} \
+  west Metal3 $middle_ly $middle_uy {tower_valid tower_first tower_data*} \
   east Metal3 $middle_ly $middle_uy {readout_data* readout_valid readout_last readout_ready jet_first jet_valid jet_data*} \
   north Metal2 $corridor_lx $corridor_ux {s_axi_aw* s_axi_w* s_axi_b* axi_clk axi_reset_n core_clk core_reset_n l1_accept bc_reset s_axi_ar* s_axi_r*} \
   south Metal2 $corridor_lx $corridor_ux {scan_enable test_mode scan_in* scan_out*}]
