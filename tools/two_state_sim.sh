@@ -2,6 +2,8 @@
 # usage: tools/two_state_sim.sh WORK_DIR FILELIST TOP [PLUSARGS...]
 # Builds a two-state simulation of the listed files in WORK_DIR, with every
 # register starting from a random value, and runs it with the plusargs given.
+# SIM_START=zero starts every register from 0 instead, as sign-off's bench
+# does, for benches whose assertions hold only from a known start.
 set -euo pipefail
 
 if ! command -v poppy > /dev/null 2>&1; then
@@ -24,4 +26,9 @@ poppy verilate --binary --timing --top-module "$top" -f "$filelist" -Mdir "$work
   --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
   --build-jobs "${SIM_JOBS:-8}" > "$work/build.log" 2>&1 \
   || { tail -n 20 "$work/build.log" >&2; exit 1; }
-exec "$work/V$top" +verilator+rand+reset+2 +verilator+seed+1 "$@"
+case "${SIM_START:-random}" in
+  random) start=2 ;;
+  zero) start=0 ;;
+  *) echo "two_state_sim: SIM_START must be random or zero" >&2; exit 2 ;;
+esac
+exec "$work/V$top" +verilator+rand+reset+$start +verilator+seed+1 "$@"
