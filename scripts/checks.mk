@@ -5,8 +5,10 @@
 own-checks: scan-shift clock-report xcheck check-layout
 
 # scan shift through every chain of the final netlist
+SCAN_SHIFT_DIR = build/scan_shift/$(REVISION)
+
 scan-shift: $(FLOW_RESULTS)/6_final.v
-	scripts/scan_shift.sh $< $(FLOW_WORK)/jfr_slice.chains
+	SCAN_SHIFT_WORK=$(SCAN_SHIFT_DIR) scripts/scan_shift.sh $< $(FLOW_WORK)/jfr_slice.chains
 
 # insertion delay, port register skew and SRAM clocks, one corner a session
 CLOCK_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -32,5 +34,14 @@ clock-report-%: $(FLOW_RESULTS)/6_final.def
 	  || { echo "clock report: FAIL at the $* corner, see $(CLOCK_DIR)/$*.log"; exit 1; }
 
 # no control output unknown after reset
-xcheck:
-	scripts/xcheck.sh
+# The pile-up revision runs on its patched copy of the rtl and testbench.
+XCHECK_RTL_base = rtl
+XCHECK_RTL_pileup = $(PILEUP_DIR)/rtl
+XCHECK_BENCH_base = tb/jfr_slice_xcheck_tb.sv
+XCHECK_BENCH_pileup = $(PILEUP_DIR)/tb/jfr_slice_xcheck_tb.sv
+XCHECK_INPUTS_pileup = $(PILEUP_RTL)
+XCHECK_WORK_DIR = build/xcheck/$(REVISION)
+
+xcheck: $(XCHECK_INPUTS_$(REVISION))
+	XCHECK_BENCH=$(XCHECK_BENCH_$(REVISION)) XCHECK_WORK=$(XCHECK_WORK_DIR) \
+	  scripts/xcheck.sh $(XCHECK_RTL_$(REVISION))

@@ -2,7 +2,8 @@
 # usage: scripts/scan_shift.sh [NETLIST] [CHAIN_LIST]
 #   Shifts a pseudo-random pattern through every scan chain of the final netlist in scan mode and
 #   fails unless each scan_out repeats its scan_in delayed by the chain's length from CHAIN_LIST.
-#   Both default to the final layout of build/flow/base. To see it fail, give a copy of the
+#   Both default to the final layout of build/flow/base, and SCAN_SHIFT_WORK (default build/scan_shift)
+#   holds the models and the simulation. To see it fail, give a copy of the
 #   netlist with two chains' scan inputs swapped:
 #     sed 's/scan_in\[3\]/scan_in@/; s/scan_in\[4\]/scan_in[3]/; s/scan_in@/scan_in[4]/' NETLIST > bad.v
 #   or a copy of the chain list with the last flop of chain 5 listed at the end of chain 6.
@@ -53,7 +54,7 @@ plusargs=$(echo "$summary" | awk '{ printf "+length%d=%d ", $1, $3 }')
 # Liberty gives the clock gate no function, so its model is written here.
 # Its functional enable is left out, so a register behind a gate shifts only
 # if the gate's test enable follows scan_enable.
-work=build/scan_shift
+work=${SCAN_SHIFT_WORK:-build/scan_shift}
 mkdir -p "$work"
 yosys -q -p "read_liberty -ignore_miss_func $cell_lib; read_liberty -lib $sram_lib; \
   write_verilog -noattr $work/cells.v; write_verilog -noattr -blackboxes $work/sram.v" \

@@ -1,7 +1,10 @@
 #!/usr/bin/env bash
 # usage: scripts/xcheck.sh [RTL_DIR] [CYCLES]
 #   Runs jfr_slice from an unknown state through both resets at their minimum length and fails if a
-#   control output is unknown on any clock edge after reset has acted. RTL_DIR defaults to rtl.
+#   control output is unknown on any clock edge after reset has acted. RTL_DIR defaults to rtl, the
+#   bench to tb/jfr_slice_xcheck_tb.sv (XCHECK_BENCH) and the work folder to build/xcheck (XCHECK_WORK),
+#   so the pile-up revision runs as XCHECK_BENCH=build/pileup/tb/jfr_slice_xcheck_tb.sv
+#   XCHECK_WORK=build/xcheck/pileup scripts/xcheck.sh build/pileup/rtl.
 #   To see it fail, copy rtl/ to build/xcheck/bad_rtl, delete the reset of one control register
 #   there (b_valid in jfr_axi_slave.sv, say) and run scripts/xcheck.sh build/xcheck/bad_rtl.
 set -euo pipefail
@@ -16,7 +19,7 @@ fail() {
 
 rtl=${1:-rtl}
 cycles=${2:-2000}
-bench=tb/jfr_slice_xcheck_tb.sv
+bench=${XCHECK_BENCH:-tb/jfr_slice_xcheck_tb.sv}
 simulate=tools/four_state_sim.sh
 kit=${PDK_ROOT:-}/ihp-sg13g2/libs.ref
 
@@ -39,7 +42,7 @@ for model in "${models[@]}"; do
 done
 
 # file list, packages first
-work=build/xcheck
+work=${XCHECK_WORK:-build/xcheck}
 mkdir -p "$work"
 files=$work/files.f
 {
