@@ -845,6 +845,7 @@ module jfr_slice_tb;
   bit hold_trailer = 0;
   longint ready_release_cycle = -1;
   bit accept_request = 0;
+  bit accept_every_cycle = 0;
   bit accept_any_outcome = 0;
   int accept_min_slot = 0;
   int accept_phase = -1;
@@ -983,6 +984,7 @@ module jfr_slice_tb;
       l1_accept = 1;
       void'(accept_force.pop_front());
     end
+    if (accept_every_cycle) l1_accept = 1;
 
     // bunch-counter resets
     bc_reset = 0;

@@ -710,6 +710,29 @@
     drain();
   endtask
 
+  // event numbers across bit 21 of the counter, from 2^21 pulses with no slot
+  // running and then one stored accept
+  task automatic test_event_count();
+    int pulses = 1 << 21;
+    watchdog_cycles = pulses + 20000;
+    start_bench();
+    read_check(ADDR_EVENT_COUNT);
+    accept_every_cycle = 1;
+    cycles(pulses);
+    accept_every_cycle = 0;
+    cycles(STATUS_LAG + 2);
+    expect_count("accept pulses", event_count, pulses, pulses);
+    read_check(ADDR_EVENT_COUNT);
+    read_check(ADDR_DROPPED_ACCEPTS);
+
+    tower_mode = TOWERS_CONTINUOUS;
+    wait_running();
+    cycles(4 * 45);
+    accept_burst(2, ACCEPT_SPACING);
+    drain();
+    expect_count("fragments with an event number past bit 21", fragments_checked, 2, 2);
+  endtask
+
   // address and data phases only, the response is collected by the caller
   task automatic axi_post_write(logic [11:0] address, logic [31:0] data);
     bit address_done = 0;
@@ -736,6 +759,7 @@
 
   task automatic run_test();
     case (test_name)
+      "event_count": test_event_count();
       "workload": test_workload();
       "burst_latency": test_burst_latency();
       "late_accept": test_late_accept();

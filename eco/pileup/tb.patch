@@ -150,7 +150,7 @@ diff -ruN a/tb/jfr_slice_tests.svh b/tb/jfr_slice_tests.svh
    // each reset alone and together, at the minimum length, around crossings
    task automatic test_resets();
      logic [31:0] data;
-@@ -724,6 +764,7 @@
+@@ -771,6 +811,7 @@
        "registers": test_registers();
        "review_cases": test_review_cases();
        "random": test_random();
