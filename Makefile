@@ -103,34 +103,7 @@ signoff: $(FLOW_RESULTS)/6_final.gds
 	signoff run signoff/jfr_slice.toml $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --out build/signoff/$(REVISION)
 	$(MAKE) --no-print-directory own-checks
 
-# hand-off views of the routed block
-HANDOFF = build/handoff/$(REVISION)
-KIT_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
-SRAM_NAME = RM_IHPSG13_1P_256x64_c2_bm_bist
-HANDOFF_LEFS = $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(KIT_LEF)/$(SRAM_NAME).lef
-LIBS_slow = $(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT_LIB)/$(SRAM_NAME)_slow_1p08V_125C.lib
-LIBS_typ = $(KIT_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT_LIB)/$(SRAM_NAME)_typ_1p20V_25C.lib
-LIBS_fast = $(KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(KIT_LIB)/$(SRAM_NAME)_fast_1p32V_m55C.lib
-
-.PHONY: handoff
-handoff: $(HANDOFF)/jfr_slice.lef $(foreach corner,slow typ fast,$(HANDOFF)/jfr_slice_$(corner).lib)
-	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/jfr_slice.gds
-	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/jfr_slice.v
-	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/jfr_slice.spef
-	cp constraints/jfr_slice_func.sdc constraints/jfr_slice_shift.sdc constraints/jfr_slice_common.sdc $(HANDOFF)/
-	cp $(FLOW_WORK)/jfr_slice.pins $(HANDOFF)/jfr_slice.pins
-
-$(HANDOFF)/jfr_slice.lef: $(FLOW_RESULTS)/6_final.gds flow/handoff.tcl
-	mkdir -p $(@D)
-	HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_LIBS="$(LIBS_slow)" HANDOFF_DEF=$(FLOW_RESULTS)/6_final.def \
-	HANDOFF_VIEW=lef HANDOFF_OUT=$@ openroad -no_init -exit flow/handoff.tcl > $@.log 2>&1
-
-# one corner a session, so that no view takes another corner's delays
-$(HANDOFF)/jfr_slice_%.lib: $(FLOW_RESULTS)/6_final.gds flow/handoff.tcl
-	mkdir -p $(@D)
-	HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_LIBS="$(LIBS_$*)" HANDOFF_DEF=$(FLOW_RESULTS)/6_final.def \
-	HANDOFF_VIEW=lib HANDOFF_SDC=$(FUNC_SDC) HANDOFF_SPEF=$(FLOW_RESULTS)/6_final.spef HANDOFF_CORNER=$* \
-	HANDOFF_OUT=$@ openroad -no_init -exit flow/handoff.tcl > $@.log 2>&1
+include scripts/handoff.mk
 
 .PHONY: FORCE
 FORCE:

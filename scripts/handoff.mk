@@ -1,0 +1,181 @@
+# hand-off views of the routed block
+
+HANDOFF = build/handoff/$(REVISION)
+HANDOFF_WORK = $(HANDOFF)-work
+SIGNOFF_DIR = build/signoff/$(REVISION)
+HANDOFF_CPUS ?=
+HANDOFF_TASKSET = $(if $(HANDOFF_CPUS),taskset -c $(HANDOFF_CPUS))
+HANDOFF_OPENROAD = $(HANDOFF_TASKSET) openroad -no_init -no_splash -threads 1 -exit
+HANDOFF_STA = $(HANDOFF_TASKSET) sta -no_init -no_splash -exit
+
+KIT_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+SRAM_NAME = RM_IHPSG13_1P_256x64_c2_bm_bist
+HANDOFF_LEFS = $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(KIT_LEF)/$(SRAM_NAME).lef
+HANDOFF_LAYERS = Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1
+SUPPLY_LAYER = TopMetal1
+
+# corners, named as sign-off names its parasitics
+CORNERS = slow typ fast
+CORNER_slow = slow_1p08V_125C
+CORNER_typ = typ_1p20V_25C
+CORNER_fast = fast_1p32V_m40C
+LIBS_slow = $(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT_LIB)/$(SRAM_NAME)_slow_1p08V_125C.lib
+LIBS_typ = $(KIT_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT_LIB)/$(SRAM_NAME)_typ_1p20V_25C.lib
+LIBS_fast = $(KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(KIT_LIB)/$(SRAM_NAME)_fast_1p32V_m55C.lib
+signoff_spef = $(SIGNOFF_DIR)/parasitics/$(CORNER_$(1)).spef
+
+MODES = func shift
+PIN_ORDER = doc/jfr_slice.pins
+
+HANDOFF_FILES = jfr_slice.gds jfr_slice.lef jfr_slice.v jfr_slice.pins \
+  $(foreach corner,$(CORNERS),jfr_slice_$(corner).lib jfr_slice_$(corner).spef) \
+  $(foreach mode,$(MODES),jfr_slice_$(mode).sdc)
+
+.PHONY: handoff pin-order check-pins check-pins-revisions check-liberty
+handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
+	cd $(HANDOFF) && sha256sum $(HANDOFF_FILES) > SHA256SUMS
+
+$(HANDOFF)/jfr_slice.gds: $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/jfr_slice.v: $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $(FLOW_RESULTS)/6_final.v $@
+
+# A view is written into the work folder and copied into the hand-off
+# folder only once its check has passed.
+$(HANDOFF)/jfr_slice.lef: $(FLOW_RESULTS)/6_final.def flow/handoff.tcl scripts/check_abstract.py
+	mkdir -p $(@D) $(HANDOFF_WORK)
+	HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_LIBS="" HANDOFF_DEF=$< HANDOFF_VIEW=lef \
+	HANDOFF_OUT=$(HANDOFF_WORK)/jfr_slice.lef \
+	  $(HANDOFF_OPENROAD) flow/handoff.tcl > $(HANDOFF_WORK)/jfr_slice.lef.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/jfr_slice.lef.log; exit 1; }
+	python3 scripts/check_abstract.py $(HANDOFF_WORK)/jfr_slice.lef $< $(HANDOFF_LAYERS) $(SUPPLY_LAYER)
+	cp $(HANDOFF_WORK)/jfr_slice.lef $@
+
+# Sign-off's parasitics are the only source: a missing file stops the
+# hand-off rather than letting the flow's own extraction stand in.
+$(SIGNOFF_DIR)/parasitics/%.spef:
+	@echo "hand-off: $@ is missing. Run make signoff REVISION=$(REVISION), or name a sign-off folder of this layout with SIGNOFF_DIR."
+	@exit 1
+
+# constraints of each mode, resolved at the slow corner and read back alone
+# on the hand-off netlist
+$(HANDOFF)/jfr_slice_%.sdc: constraints/jfr_slice_%.sdc constraints/jfr_slice_common.sdc $(FLOW_RESULTS)/6_final.def \
+    $(call signoff_spef,slow) $(HANDOFF)/jfr_slice.v flow/handoff.tcl scripts/check_sdc.tcl
+	mkdir -p $(@D) $(HANDOFF_WORK)
+	HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_LIBS="$(LIBS_slow)" HANDOFF_DEF=$(FLOW_RESULTS)/6_final.def \
+	HANDOFF_VIEW=sdc HANDOFF_SDC=$< HANDOFF_SPEF=$(call signoff_spef,slow) \
+	HANDOFF_OUT=$(HANDOFF_WORK)/jfr_slice_$*.sdc \
+	  $(HANDOFF_OPENROAD) flow/handoff.tcl > $(HANDOFF_WORK)/jfr_slice_$*.sdc.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/jfr_slice_$*.sdc.log; exit 1; }
+	CHECK_LIBS="$(LIBS_slow)" CHECK_NETLIST=$(HANDOFF)/jfr_slice.v CHECK_TOP=jfr_slice \
+	CHECK_SDC=$(HANDOFF_WORK)/jfr_slice_$*.sdc CHECK_CLOCKS="core_clk axi_clk" \
+	  $(HANDOFF_STA) scripts/check_sdc.tcl > $(HANDOFF_WORK)/jfr_slice_$*.sdc.check.log 2>&1 \
+	  || { grep -v '^\[INFO' $(HANDOFF_WORK)/jfr_slice_$*.sdc.check.log | tail -20; exit 1; }
+	grep '^sdc check' $(HANDOFF_WORK)/jfr_slice_$*.sdc.check.log
+	cp $(HANDOFF_WORK)/jfr_slice_$*.sdc $@
+
+# The timing views take the chip's drivers from the chip, so their
+# constraints leave out set_driving_cell, whose cell would be timed into
+# every arc. Each input keeps the slew that the budgets' driver gives it at
+# that corner, because the view's checks do not vary with the input slew.
+$(HANDOFF_WORK)/jfr_slice_func_model.sdc: $(HANDOFF)/jfr_slice_func.sdc
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+# one corner a session, so that no view takes another corner's delays
+define handoff_corner
+$(HANDOFF)/jfr_slice_$(1).spef: $(call signoff_spef,$(1))
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF_WORK)/slews_$(1).tcl: $(FLOW_RESULTS)/6_final.def $(call signoff_spef,$(1)) $(HANDOFF)/jfr_slice_func.sdc flow/handoff.tcl
+	mkdir -p $$(@D)
+	HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_LIBS="$(LIBS_$(1))" HANDOFF_DEF=$$< \
+	HANDOFF_VIEW=slews HANDOFF_SDC=$(HANDOFF)/jfr_slice_func.sdc HANDOFF_SPEF=$(call signoff_spef,$(1)) \
+	HANDOFF_OUT=$$@ \
+	  $(HANDOFF_OPENROAD) flow/handoff.tcl > $$@.log 2>&1 || { rm -f $$@; tail -20 $$@.log; exit 1; }
+
+$(HANDOFF)/jfr_slice_$(1).lib: $(FLOW_RESULTS)/6_final.def $(call signoff_spef,$(1)) \
+    $(HANDOFF_WORK)/jfr_slice_func_model.sdc $(HANDOFF_WORK)/slews_$(1).tcl flow/handoff.tcl
+	mkdir -p $$(@D)
+	HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_LIBS="$(LIBS_$(1))" HANDOFF_DEF=$$< \
+	HANDOFF_VIEW=lib HANDOFF_SDC=$(HANDOFF_WORK)/jfr_slice_func_model.sdc HANDOFF_SPEF=$(call signoff_spef,$(1)) \
+	HANDOFF_SLEWS=$(HANDOFF_WORK)/slews_$(1).tcl HANDOFF_CORNER=$(1) HANDOFF_OUT=$$@ \
+	  $(HANDOFF_OPENROAD) flow/handoff.tcl > $(HANDOFF_WORK)/jfr_slice_$(1).lib.log 2>&1 \
+	  || { rm -f $$@; tail -20 $(HANDOFF_WORK)/jfr_slice_$(1).lib.log; exit 1; }
+endef
+$(foreach corner,$(CORNERS),$(eval $(call handoff_corner,$(corner))))
+
+# pin order
+# The floorplan writes the pin order of both revisions. The committed copy is
+# rewritten from it, and a change fails until it is reviewed and committed.
+$(HANDOFF)/jfr_slice.pins: $(PIN_ORDER)
+	mkdir -p $(@D)
+	cp $< $@
+
+pin-order: $(FLOW_RESULTS)/2_floorplan.odb
+	{ echo "# generated by flow/floorplan.tcl in the floorplan step, copied by make pin-order"; \
+	  cat $(FLOW_WORK)/jfr_slice.pins; } > $(PIN_ORDER).new
+	@if cmp -s $(PIN_ORDER).new $(PIN_ORDER); then \
+	  rm $(PIN_ORDER).new; echo "pin order: $(PIN_ORDER) is what the floorplan writes"; \
+	else \
+	  mv $(PIN_ORDER).new $(PIN_ORDER); echo "pin order: $(PIN_ORDER) changed, review and commit it"; exit 1; \
+	fi
+
+check-pins: $(FLOW_RESULTS)/6_final.def
+	python3 scripts/check_pin_order.py $(PIN_ORDER) $<
+
+final_def = build/flow/$(1)/results/ihp-sg13g2/jfr_slice/$(1)/6_final.def
+
+check-pins-revisions: $(call final_def,base) $(call final_def,pileup)
+	python3 scripts/check_pin_order.py $(PIN_ORDER) $(call final_def,base)
+	python3 scripts/check_pin_order.py $(PIN_ORDER) $(call final_def,pileup)
+	python3 scripts/compare_pins.py $(call final_def,base) $(call final_def,pileup)
+
+# Liberty views against flat timing
+# The view is written from the routed block with no derate, so it is judged
+# against nominal flat timing under the constraints that it was written
+# with (no driver, each input at the budgets' driver slew): every port's
+# setup and hold slack must agree within the tolerance. Two figures are
+# reported and not judged: the same under the hand-off constraints, where
+# the chip's driver sees the pin as one lumped load, and with the
+# constraints' derates, which the view leaves to the chip. The clocks' own
+# slacks are those of inner paths, and the reset ports are bounded by
+# set_max_delay from an unclocked port, which the view turns into a check
+# against the clock, so they are printed and not judged.
+LIBERTY_TOLERANCE_NS = 0.010
+LIBERTY_EXCLUDED = core_clk axi_clk core_reset_n axi_reset_n
+liberty_work = $(HANDOFF_WORK)/liberty_$(1)
+
+check-liberty: $(foreach corner,$(CORNERS),check-liberty-$(corner))
+
+check-liberty-%: $(HANDOFF)/jfr_slice_%.lib $(HANDOFF)/jfr_slice_func.sdc $(HANDOFF_WORK)/jfr_slice_func_model.sdc $(HANDOFF_WORK)/slews_%.tcl \
+    scripts/check_liberty_flat.tcl scripts/check_liberty_model.tcl scripts/compare_port_slacks.py
+	mkdir -p $(call liberty_work,$*)
+	set -e; \
+	for name in view budget; do \
+	  if [ $$name = view ]; then sdc=$(HANDOFF_WORK)/jfr_slice_func_model.sdc; slews=$(HANDOFF_WORK)/slews_$*.tcl; \
+	  else sdc=$(HANDOFF)/jfr_slice_func.sdc; slews=; fi; \
+	  CHECK_LEFS="$(HANDOFF_LEFS)" CHECK_LIBS="$(LIBS_$*)" CHECK_DEF=$(FLOW_RESULTS)/6_final.def \
+	  CHECK_SPEF=$(call signoff_spef,$*) CHECK_SDC=$$sdc CHECK_SLEWS=$$slews CHECK_NAME=$$name \
+	  CHECK_WORK=$(call liberty_work,$*) \
+	    $(HANDOFF_OPENROAD) scripts/check_liberty_flat.tcl > $(call liberty_work,$*)/$$name.log 2>&1 \
+	    || { tail -20 $(call liberty_work,$*)/$$name.log; exit 1; }; \
+	done; \
+	for timing in view_nominal budget_nominal budget_ocv; do \
+	  CHECK_LIBS="$(firstword $(LIBS_$*)) $<" CHECK_TOP=jfr_slice CHECK_WORK=$(call liberty_work,$*) CHECK_TIMING=$$timing \
+	    $(HANDOFF_STA) scripts/check_liberty_model.tcl > $(call liberty_work,$*)/$${timing}_view.log 2>&1 \
+	    || { tail -20 $(call liberty_work,$*)/$${timing}_view.log; exit 1; }; \
+	done
+	@echo "liberty check, $* corner, driver and derates left out as the view is written:"
+	@python3 scripts/compare_port_slacks.py $(call liberty_work,$*)/view_nominal_flat.tsv \
+	  $(call liberty_work,$*)/view_nominal_view.tsv $(LIBERTY_TOLERANCE_NS) $(LIBERTY_EXCLUDED)
+	@echo "liberty check, $* corner, the budgets' driver at the top (not judged):"
+	@python3 scripts/compare_port_slacks.py --report $(call liberty_work,$*)/budget_nominal_flat.tsv \
+	  $(call liberty_work,$*)/budget_nominal_view.tsv $(LIBERTY_TOLERANCE_NS) $(LIBERTY_EXCLUDED)
+	@echo "liberty check, $* corner, the budgets' driver and the derates at the top (not judged):"
+	@python3 scripts/compare_port_slacks.py --report $(call liberty_work,$*)/budget_ocv_flat.tsv \
+	  $(call liberty_work,$*)/budget_ocv_view.tsv $(LIBERTY_TOLERANCE_NS) $(LIBERTY_EXCLUDED)
