@@ -124,23 +124,119 @@ For each revision the Makefile builds the following from a clean checkout:
    * - View
      - Contents
    * - GDS
-     - the block with the SRAM layouts merged, TopMetal1 supply pins
+     - the signed-off layout with the SRAM layouts merged, TopMetal1 supply
+       pins
    * - LEF
-     - abstract with pins, obstructions on Metal1 to TopMetal1, supply pins
-       ``VDD`` and ``VSS`` on the TopMetal1 straps
+     - abstract with the outline, every signal pin as placed, supply pins
+       ``VDD`` and ``VSS`` on the TopMetal1 straps, obstructions on Metal1 to
+       TopMetal1
    * - Liberty
-     - timing views at the slow, typical and fast corners
+     - timing views of the ``func`` mode at the slow, typical and fast
+       corners, with port arcs and the insertion delay of both clocks
    * - Netlist
      - the routed Verilog netlist with the scan chains stitched
    * - SPEF
-     - parasitics of the routed block
+     - sign-off's parasitics at each corner
    * - SDC
-     - the ``func`` and ``shift`` constraints
+     - the ``func`` and ``shift`` constraints with every number resolved
    * - Pin order
-     - the pin order file of the floorplan
+     - the committed pin order file, the same for both revisions
    * - Jet latency
      - the measured latency from the last tower word to the first jet word
        (11 cycles in both revisions)
+
+Hand-off views
+--------------
+
+``make handoff REVISION=base`` (or ``pileup``) writes the views of the routed
+layout into ``build/handoff/REVISION``. Each view is written and checked in
+``build/handoff/REVISION-work`` and copied into the hand-off folder only once
+its check has passed, and the folder closes with a SHA256SUMS file. The
+parasitics come from the revision's sign-off folder ``build/signoff/REVISION``,
+which ``make signoff`` fills, or from the folder named by ``SIGNOFF_DIR``. A
+missing file stops the hand-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Source
+     - Check
+   * - ``jfr_slice.gds``
+     - the flow's 6_final.gds
+     - sign-off's DRC and LVS
+   * - ``jfr_slice.lef``
+     - abstract of the final DEF
+     - pins (name, direction, use, layer, shape), size and obstructions
+       against the final DEF
+   * - ``jfr_slice.v``
+     - the flow's 6_final.v
+     - sign-off's equivalence check
+   * - ``jfr_slice_slow.spef``, ``_typ``, ``_fast``
+     - sign-off's extraction: maximum RC at slow, minimum RC at fast
+     - none beyond sign-off
+   * - ``jfr_slice_slow.lib``, ``_typ``, ``_fast``
+     - the final DEF with that corner's SPEF, one corner a session
+     - port slacks against flat timing (below)
+   * - ``jfr_slice_func.sdc``, ``jfr_slice_shift.sdc``
+     - the constraints read on the final DEF with the slow SPEF and written
+       back by the timer
+     - read alone on ``jfr_slice.v`` with no warning
+   * - ``jfr_slice.pins``
+     - ``doc/jfr_slice.pins``
+     - against each revision's final DEF
+
+The SDC files load no other file. The port budgets refer to a register clock
+pin near the mean clock arrival at the slow corner (``-reference_pin``), so
+the chip must time the block flat, netlist and SPEF, to use them as they
+stand. ``make pin-order`` rewrites ``doc/jfr_slice.pins`` from the floorplan
+and fails when it changes. ``make check-pins`` holds the final DEF of one
+revision to it, and ``make check-pins-revisions`` holds both final DEFs to it
+and to each other.
+
+Timing views
+~~~~~~~~~~~~
+
+A Liberty view describes the block as one cell with setup and hold checks at
+its inputs, clock-to-output arcs at its outputs, and the minimum and maximum
+insertion delay of each clock as clock tree path arcs. The views are written
+from the ``func`` constraints without ``set_driving_cell``, so the chip's own
+driver is not timed twice, and with the slew that the budgets' driver
+(``sg13g2_buf_2``) gives each input at that corner, because the checks in the
+view do not vary with the input slew.
+
+The views are nominal. The timer leaves every derate out of the arcs that it
+writes, so the chip's 5% derate applies to the clock-to-output arcs as it does
+to any cell, while the input checks carry no OCV of the paths inside the
+block. The checks are scalar, and the chip's driver sees each input pin as
+one lumped load, which is close for short input nets and not for the long
+tower inputs. Both effects were measured on the base (runs/handoff-02-liberty.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Timing of the view against flat timing
+     - Slow
+     - Fast
+   * - as written, no driver, nominal (the check, tolerance 10 ps)
+     - within 7 ps
+     - within 7 ps (pile-up revision 12 ps, a listed miss)
+   * - budgets' driver at the chip, nominal, inputs
+     - -0.165 to +0.163 ns
+     - -0.071 to +0.060 ns
+   * - budgets' driver and 5% derate at the chip, inputs
+     - -0.025 to +0.299 ns
+     - -0.008 to +0.123 ns
+   * - either, outputs
+     - within 8 ps
+     - within 7 ps
+
+A positive figure is slack that the view shows and flat timing does not. The
+pile-up revision gives figures within 0.03 ns of these. The
+port budgets of the SDC are therefore the contract at the inputs, and a chip
+that closes its paths into the block on the view alone must hold the figures
+above as extra setup and hold margin. ``make check-liberty`` repeats the
+comparison for every corner of one revision.
 
 Power
 -----

@@ -19,3 +19,5 @@ route-04,route,0.27,0.00,0.06,641,0,3710868
 route-05,route,0.28,0.00,0.04,928,0,3714630
 route-06,route,0.02,0.00,0.06,808,0,3881755
 signoff-01,signoff,0.04,0.00,0.05,,0,2596463
+handoff-01,handoff,0.10,0.00,0.05,,,
+handoff-01-pileup,handoff,-0.04,,0.05,,,
