@@ -112,8 +112,9 @@ $(foreach corner,$(CORNERS),$(eval $(call handoff_corner,$(corner))))
 # pin order
 # The floorplan writes the pin order of both revisions. The committed copy is
 # rewritten from it, and a change fails until it is reviewed and committed.
-$(HANDOFF)/jfr_slice.pins: $(PIN_ORDER)
+$(HANDOFF)/jfr_slice.pins: $(PIN_ORDER) $(FLOW_RESULTS)/6_final.def scripts/check_pin_order.py
 	mkdir -p $(@D)
+	python3 scripts/check_pin_order.py $(PIN_ORDER) $(FLOW_RESULTS)/6_final.def
 	cp $< $@
 
 pin-order: $(FLOW_RESULTS)/2_floorplan.odb
