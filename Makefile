@@ -135,7 +135,7 @@ signoff:
 	for revision in $(REVISIONS); do \
 	  $(MAKE) --no-print-directory -k REVISION=$$revision own-checks || status=1; \
 	done; \
-	$(MAKE) --no-print-directory check-pins-both || status=1; \
+	$(MAKE) --no-print-directory check-pins-revisions || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL, see the lines above"; fi; \
 	exit $$status
 
