@@ -21,12 +21,12 @@ CLOCK_PORT_SKEW_NS ?=
 
 clock-report: clock-report-slow clock-report-fast
 
-clock-report-%: $(FLOW_RESULTS)/6_final.def
+clock-report-%: $(FLOW_RESULTS)/6_final.def $(FLOW_PARASITICS)/6_final_slow.spef
 	mkdir -p $(CLOCK_DIR)
 	status=0; \
 	CLOCK_CORNER=$* CLOCK_WORK=$(CLOCK_DIR) CLOCK_LIBS="$(CLOCK_LIBS_$*)" \
 	CLOCK_LEFS="$(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(KIT_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef" \
-	CLOCK_DEF=$< CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef CLOCK_SDC=$(FLOW_RESULTS)/6_final.sdc \
+	CLOCK_DEF=$< CLOCK_SPEF=$(FLOW_PARASITICS)/6_final_$*.spef CLOCK_SDC=$(FLOW_RESULTS)/6_final.sdc \
 	CLOCK_PORT_SKEW_NS=$(CLOCK_PORT_SKEW_NS) \
 	  openroad -no_init -no_splash -exit scripts/clock_report.tcl > $(CLOCK_DIR)/$*.log 2>&1 || status=$$?; \
 	grep -v '^\[INFO' $(CLOCK_DIR)/$*.log; \

@@ -31,8 +31,11 @@ HANDOFF_FILES = jfr_slice.gds jfr_slice.lef jfr_slice.v jfr_slice.pins \
   $(foreach corner,$(CORNERS),jfr_slice_$(corner).lib jfr_slice_$(corner).spef) \
   $(foreach mode,$(MODES),jfr_slice_$(mode).sdc)
 
-.PHONY: handoff pin-order check-pins check-pins-revisions check-liberty
-handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
+.PHONY: handoff handoff-revision pin-order check-pins check-pins-revisions check-liberty
+handoff:
+	for revision in base pileup; do $(MAKE) --no-print-directory REVISION=$$revision handoff-revision || exit 1; done
+
+handoff-revision: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
 	cd $(HANDOFF) && sha256sum $(HANDOFF_FILES) > SHA256SUMS
 
 $(HANDOFF)/jfr_slice.gds: $(FLOW_RESULTS)/6_final.gds
