@@ -60,8 +60,11 @@ export TNS_END_PERCENT = 100
 # The kit's fanout limit of 8 holds on clock nets too. A distance between
 # buffers of 150 to 500 um only made the tree deeper (14 to 37 levels) and
 # later (2.6 to 5.0 ns), so the builder places its own repeaters.
+# Buffers of size 4 are left out, because branches of them came out up to
+# 0.3 ns later at sign-off's extraction than the builder foresaw. With sizes
+# 8 and 16 alone the tree is 0.13 ns earlier and spreads 64 ps less.
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 \
-  -buf_list "sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16" -root_buf sg13g2_buf_16
+  -buf_list "sg13g2_buf_8 sg13g2_buf_16" -root_buf sg13g2_buf_16
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl

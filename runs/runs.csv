@@ -19,3 +19,8 @@ route-04,route,0.27,0.00,0.06,641,0,3710868
 route-05,route,0.28,0.00,0.04,928,0,3714630
 route-06,route,0.02,0.00,0.06,808,0,3881755
 signoff-01,signoff,0.04,0.00,0.05,,0,2596463
+cts-06a,route,-0.31,-1.53,0.02,539,0,3706045
+cts-06b,route,-0.02,-0.03,0.03,457,0,3714094
+cts-06c,route,0.11,0.00,0.05,640,0,3731641
+cts-06d,route,-0.01,-0.01,0.04,825,0,3727618
+shift-01,route,0.03,0.00,0.03,1016,0,3909358
