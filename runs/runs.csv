@@ -21,3 +21,8 @@ route-06,route,0.02,0.00,0.06,808,0,3881755
 signoff-01,signoff,0.04,0.00,0.05,,0,2596463
 handoff-01,handoff,0.10,0.00,0.05,,,
 handoff-01-pileup,handoff,-0.04,,0.05,,,
+cts-06a,route,-0.31,-1.53,0.02,539,0,3706045
+cts-06b,route,-0.02,-0.03,0.03,457,0,3714094
+cts-06c,route,0.11,0.00,0.05,640,0,3731641
+cts-06d,route,-0.01,-0.01,0.04,825,0,3727618
+shift-01,route,0.03,0.00,0.03,1016,0,3909358
