@@ -142,8 +142,10 @@ signoff:
 $(addprefix layout-,$(REVISIONS)): layout-%:
 	$(MAKE) --no-print-directory REVISION=$* final
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 signoff-revision: $(FLOW_RESULTS)/6_final.gds $(FLOW_REPORTS)/6_slack.rpt
-	signoff run signoff/jfr_slice.toml $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --out build/signoff/$(REVISION)
+	signoff run signoff/jfr_slice.toml $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(REVISION)
 
 include scripts/handoff.mk
 
