@@ -80,7 +80,7 @@ def slack_table(folder):
     worst = {}
     for line in lines[1:]:
         words = line.split()
-        if len(words) != 6 or words[1] not in ("setup", "hold"):
+        if len(words) != 5 or words[1] not in ("setup", "hold"):
             fail(f"{path}: unparsed line {line!r}")
         try:
             slack = float(words[2])
