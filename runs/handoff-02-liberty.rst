@@ -72,7 +72,7 @@ the lookup falls between the table's points at 0.130 and 0.216 pF. The timer
 interpolates there linearly, and the real delay bends: ``jet_data[2]`` rises
 at 1.4058 ns in the view and at 1.4162 ns flat, and falls at 1.3837 ns against
 1.3953 ns. The view is thus up to 10.3 ps optimistic in setup and 11.7 ps
-pessimistic in hold on these pins. The miss stays listed, and the tolerance
+pessimistic in hold on these pins. The miss stays listed among the open items of the README, and the tolerance
 is not widened.
 
 Under the hand-off constraints, reported and not judged (inputs, range of

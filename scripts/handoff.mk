@@ -27,7 +27,7 @@ signoff_spef = $(SIGNOFF_DIR)/parasitics/$(CORNER_$(1)).spef
 MODES = func shift
 PIN_ORDER = doc/jfr_slice.pins
 
-HANDOFF_FILES = jfr_slice.gds jfr_slice.lef jfr_slice.v jfr_slice.pins \
+HANDOFF_FILES = jfr_slice.gds jfr_slice.lef jfr_slice.v jfr_slice.pins jfr_slice.chains \
   $(foreach corner,$(CORNERS),jfr_slice_$(corner).lib jfr_slice_$(corner).spef) \
   $(foreach mode,$(MODES),jfr_slice_$(mode).sdc)
 
@@ -115,6 +115,11 @@ $(foreach corner,$(CORNERS),$(eval $(call handoff_corner,$(corner))))
 # pin order
 # The floorplan writes the pin order of both revisions. The committed copy is
 # rewritten from it, and a change fails until it is reviewed and committed.
+# scan chains in shift order, as stitched after global placement
+$(HANDOFF)/jfr_slice.chains: $(FLOW_RESULTS)/6_final.def
+	mkdir -p $(@D)
+	cp $(FLOW_WORK)/jfr_slice.chains $@
+
 $(HANDOFF)/jfr_slice.pins: $(PIN_ORDER) $(FLOW_RESULTS)/6_final.def scripts/check_pin_order.py
 	mkdir -p $(@D)
 	python3 scripts/check_pin_order.py $(PIN_ORDER) $(FLOW_RESULTS)/6_final.def
