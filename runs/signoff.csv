@@ -1,12 +1,33 @@
 name,figure,value
 jfr_slice-base,bench_event_cycles,59
 jfr_slice-base,bench_jet_latency_cycles,11
-jfr_slice-base,cell_area_um2,2.59646e+06
+jfr_slice-base,cell_area_um2,2.64018e+06
 jfr_slice-base,core_area_um2,5.57845e+06
 jfr_slice-base,die_area_um2,5.68254e+06
-jfr_slice-base,hold_slack_ns,0.045611
+jfr_slice-base,excepted_endpoints,6492
+jfr_slice-base,exceptions,8
+jfr_slice-base,hold_slack_ns,0.048669
+jfr_slice-base,max_delays_ns,6.237
+jfr_slice-base,multicycles,3
 jfr_slice-base,period_ns,6.237
-jfr_slice-base,power_mw,107.03
-jfr_slice-base,setup_slack_ns,0.041538
+jfr_slice-base,power_mw,111.405
+jfr_slice-base,setup_slack_ns,0.326087
 jfr_slice-base,synth_cells,96612
-jfr_slice-base,wire_length_um,1.12469e+07
+jfr_slice-base,timed_endpoints,105348
+jfr_slice-base,wire_length_um,1.08563e+07
+jfr_slice-pileup,bench_event_cycles,59
+jfr_slice-pileup,bench_jet_latency_cycles,11
+jfr_slice-pileup,cell_area_um2,2.87201e+06
+jfr_slice-pileup,core_area_um2,5.57845e+06
+jfr_slice-pileup,die_area_um2,5.68254e+06
+jfr_slice-pileup,excepted_endpoints,6822
+jfr_slice-pileup,exceptions,8
+jfr_slice-pileup,hold_slack_ns,0.049663
+jfr_slice-pileup,max_delays_ns,6.237
+jfr_slice-pileup,multicycles,3
+jfr_slice-pileup,period_ns,6.237
+jfr_slice-pileup,power_mw,116.782
+jfr_slice-pileup,setup_slack_ns,0.114759
+jfr_slice-pileup,synth_cells,108367
+jfr_slice-pileup,timed_endpoints,107032
+jfr_slice-pileup,wire_length_um,1.20419e+07
