@@ -7,13 +7,14 @@ and TopMetal1, and TopMetal2 over the block belongs to the chip. Both
 revisions, the base and the pile-up revision, have the same outline, pins,
 SRAM placement and power grid, so either can be dropped into the same place
 in the chip. The ports, registers and their behaviour are specified in the
-slice interface specification, and the layout in the implementation plan.
+Jet finder and readout slice interface, and the layout in the Jet finder and
+readout slice plan.
 
 The slice is built with 5 eta rows (``ETA_ROWS`` = 5), so it covers 5 eta by
 16 phi towers and takes a frame of 7 by 18 towers as four 320-bit words per
 BC. The outline was fixed at RTL freeze from the synthesized areas of both
-revisions. The power figures below are planning estimates until the
-sign-off run measures them.
+revisions. Figures named after ``release-1.0`` are those of the released
+layouts, and every other figure names the run that measured it.
 
 Pins
 ----
@@ -21,14 +22,60 @@ Pins
 Towers enter on the west edge, jets and readout leave on the east edge, and
 the AXI4-Lite slave, ``l1_accept``, ``bc_reset``, both clocks and both resets
 are in a corridor of the north edge. The scan ports are in the matching
-corridor of the south edge. West and east pins are on Metal3, north and south
-pins on Metal2.
+corridor of the south edge. Each pin is 0.2 um wide and reaches 0.8 um into
+the die.
 
-The floorplan step of the flow writes the pin order file, one line per pin
-with its side, layer and position in um. The file is delivered with the views
-and is the same for both revisions, which the pile-up revision's sign-off
-checks. Every input is registered at its edge of the die, and every output
-comes from a register, apart from ``readout_ready``, ``s_axi_bready`` and
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Span (um)
+     - Mean pitch (um)
+   * - west
+     - 322 (``tower_*``)
+     - Metal3
+     - y 369.18 to 1649.34
+     - 3.99
+   * - east
+     - 109 (``readout_*``, ``jet_*``)
+     - Metal3
+     - y 372.96 to 1645.56
+     - 11.78
+   * - north
+     - 112 (``s_axi_*``, clocks, resets, ``l1_accept``, ``bc_reset``)
+     - Metal2
+     - x 1810.56 to 2009.28
+     - 1.79
+   * - south
+     - 34 (``scan_enable``, ``test_mode``, ``scan_in``, ``scan_out``)
+     - Metal2
+     - x 1812.48 to 2007.36
+     - 5.90
+
+The pin order is committed as ``doc/jfr_slice.pins``. After a first line
+that names its generator, it holds one line per signal pin with the port
+name, side, layer and the pin's centre on the die edge in um (x and y), in
+the order of each side. The file is the same for both revisions and is
+delivered with the views. It is kept in step with the layout as follows:
+
+* ``make pin-order`` copies the file that the floorplan step writes over
+  the committed one, and fails when the content changed, so that a change of
+  pins is reviewed and committed before it is used.
+* ``make check-pins`` holds the final DEF of one revision to the committed
+  file. Every signal pin must be listed, on its side, layer and point, and
+  the lines of each side must follow the pins' positions.
+* ``make check-pins-revisions`` holds both final DEFs to the file and to
+  each other (names, order, layers, shapes and die area). ``make signoff``
+  runs it last, and the hand-off copies the file only after the check of
+  that revision's DEF has passed.
+
+The pile-up revision's sign-off also holds its pins, pin order and outline
+to the base's routed layout.
+
+Every input is registered at its edge of the die, and every output comes
+from a register, apart from ``readout_ready``, ``s_axi_bready`` and
 ``s_axi_rready``, which drive the hold enable of their output registers
 directly. The port budgets that the chip must meet are:
 
@@ -48,34 +95,79 @@ directly. The port budgets that the chip must meet are:
    * - ``s_axi_*``
      - 6.2 ns each way on ``axi_clk``
    * - ``scan_in``, ``scan_out``
-     - 30% of the 40 ns shift period
+     - 30% of the period, 12 ns in ``shift`` and 1.872 ns in ``func``
 
-Budgets count from the mean clock arrival at the block's port registers. The
-hand-off reports the insertion delay of each clock so that the chip can place
-its launch and capture edges.
+Budgets count from the mean clock arrival at the block's registers. Inputs
+are driven by ``sg13g2_buf_2`` and outputs load 20 fF in the constraints.
 
 Clocks
 ------
 
-``core_clk`` (160.32 MHz, four times the bunch clock) and ``axi_clk``
-(80.16 MHz) both come from the chip's clock recovery. ``axi_clk`` must be
-synchronous to ``core_clk``, with its rising edges on every second rising edge
-of ``core_clk`` at the block's pins. The block's constraints time the paths
-between the domains as related clocks and there is no synchronizer between
-them, so the two clocks must come from one source with their edges aligned at
-the pins. The block builds its ``axi_clk`` tree to the insertion delay of its
-``core_clk`` tree. Jitter and the chip's skew between the two pins are
-covered by the 190 ps setup and 50 ps hold uncertainty of the constraints, and
-any larger skew must be added to the uncertainty.
+``core_clk`` (160.32 MHz, 6.237 ns, four times the bunch clock) and
+``axi_clk`` (80.16 MHz) both come from the chip's clock recovery. The period
+of ``axi_clk`` must be exactly two ``core_clk`` periods (12.474 ns in the
+constraints), with its rising edges aligned to every second rising edge of
+``core_clk`` at the block's pins. The constraints time the paths between the
+domains as related clocks and there is no synchronizer between them, so the
+two clocks must come from one source. Jitter and the chip's skew between the
+two pins are covered by the 190 ps setup and 50 ps hold uncertainty of the
+constraints, and any larger skew must be added to the uncertainty.
+
+The block balances its two clocks itself. The ``axi_clk`` tree is delayed
+at its root by a chain of buffers until its mean insertion delay reaches
+that of ``core_clk``, so the chip must deliver both clocks to the pins with
+the same delay. The twelve SRAM clock pins are clocked ahead of the
+registers on purpose (0.37 to 0.72 ns at the slow corner in route-05 and
+route-06) and are not part of the register figures below.
+
+The chip balances its own clock tree against the insertion delay below. It
+is measured by ``make clock-report`` on the final layout with sign-off's
+extraction, from the clock pin to the register clock pins, as the mean of
+the early and late arrival of each register. The Liberty views carry the
+minimum and maximum of each clock at the slow, typical and fast corners as
+clock tree path arcs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision, corner
+     - ``core_clk`` mean (ns)
+     - ``core_clk`` min to max (ns)
+     - ``axi_clk`` mean (ns)
+     - SRAM clock pins (ns)
+   * - base, slow
+     - 2.269
+     - 2.152 to 2.413
+     - 2.176
+     - 1.528 to 1.919
+   * - base, fast
+     - 0.983
+     - 0.912 to 1.041
+     - 0.918
+     - 0.647 to 0.832
+   * - pile-up, slow
+     - 2.287
+     - 2.173 to 2.409
+     - 2.169
+     - 1.507 to 1.892
+   * - pile-up, fast
+     - 1.007
+     - 0.935 to 1.073
+     - 0.913
+     - 0.652 to 0.838
+
+All figures are from ``release-1.0``. The two revisions have trees of their
+own, so a chip that takes either revision must balance to that revision's
+figures.
 
 Resets
 ------
 
-``core_reset_n`` and ``axi_reset_n`` are asynchronous and active low, and each
-is synchronized inside the block. ``core_reset_n`` must be low for at least 4
-``core_clk`` cycles and ``axi_reset_n`` for at least 4 ``axi_clk`` cycles,
-with the clocks running. The two resets need no order and can be released in
-either order. A practical sequence is:
+``core_reset_n`` and ``axi_reset_n`` are asynchronous and active low, and
+each is synchronized inside the block. ``core_reset_n`` must be low for at
+least 4 ``core_clk`` cycles and ``axi_reset_n`` for at least 4 ``axi_clk``
+cycles, with the clocks running. The two resets need no order and can be
+released in either order. A practical sequence is:
 
 1. Hold both resets low with both clocks running.
 2. Release ``axi_reset_n`` and write the configuration over AXI4-Lite.
@@ -83,9 +175,14 @@ either order. A practical sequence is:
    until the first ``tower_first`` starts its slots.
 4. Start the tower stream, then the accepts.
 
-Inputs are taken from the third ``core_clk`` edge after ``core_reset_n`` is
-sampled high. A reset of one domain alone leaves the other running, as the
-interface specification describes.
+The first input cycle after a release and the behaviour of a reset of one
+domain alone are given in the interface specification (Clocks and resets,
+Minimum reset length, Core reset alone and AXI reset alone).
+
+In the ``shift`` mode ``test_mode`` passes both reset pins straight to the
+clear of every register through buffer trees of their own. That path is
+bounded to one ``core_clk`` period (6.237 ns) from the pin, and the tester
+must hold both resets inactive while it shifts.
 
 Constraint modes
 ----------------
@@ -100,18 +197,91 @@ Constraint modes
    * - ``func``
      - 0
      - 0
-     - ``core_clk`` 6.237 ns, ``axi_clk`` twice that
+     - ``core_clk`` 6.237 ns, ``axi_clk`` 12.474 ns
    * - ``shift``
      - 1
      - 1
      - both 40 ns (25 MHz)
 
-Scan capture runs at functional timing and is covered by ``func``. In
-``shift`` the reset pins reach the registers directly. The constraints of
-both modes apply 5% OCV, 190 ps setup and 50 ps hold uncertainty. The two SRAM
-read paths of two cycles and the bounded reset paths are the only exceptions,
-and each has its reason in the constraint file. The 16 scan chains are chains
-0 to 14 on ``core_clk`` and chain 15 on ``axi_clk``.
+Scan capture runs at functional timing and is covered by ``func``. The
+constraints of both modes apply 5% OCV, 190 ps setup and 50 ps hold
+uncertainty. The two SRAM read paths of two cycles and the bounded reset
+paths are the only exceptions, and each has its reason in the constraint
+file.
+
+Scan chains
+-----------
+
+Every flip-flop is a scan flip-flop in one of 16 chains. Chain n runs from
+``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 14 are clocked by
+``core_clk`` and chain 15 by ``axi_clk``. The shift constraints and the scan
+shift check run both clocks together at 40 ns, with ``scan_enable`` and
+``test_mode`` high.
+The SRAMs are in no chain. Clock gates pass the clock while ``scan_enable``
+is high, so every flip-flop shifts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Base
+     - Pile-up
+   * - 0, 3, 6, 9, 12
+     - ``core_clk``
+     - 1,623
+     - 1,646
+   * - 1, 2, 4, 5, 7, 8, 10, 11, 13
+     - ``core_clk``
+     - 1,624
+     - 1,646
+   * - 14
+     - ``core_clk``
+     - 1,624
+     - 1,647
+   * - 15
+     - ``axi_clk``
+     - 251
+     - 252
+   * - all
+     -
+     - 24,606
+     - 24,943
+
+The base lengths were shifted through on the routed layout of route-05
+(runs/route-05-scan-and-clocks.rst) and the pile-up lengths on that of
+route-06 (runs/pileup-function.rst). The lengths follow from the flip-flop
+count of each netlist, cut into 15 strips of equal count, and do not change
+with placement. The order of the flip-flops in each chain is written by the
+stitching step to ``build/flow/REVISION/jfr_slice.chains``, one line per
+flip-flop with its chain, position, clock and instance name, and
+``make scan-shift`` shifts a pattern through every chain of the final
+netlist against that list.
+
+Latency and throughput
+----------------------
+
+The testbench's workload run reports the jet latency (from the last tower
+word of a BC to the first jet word) and the mean interval between fragment
+ends while accepts are queued with suppression off. Sign-off judges both
+against the specification's limits of 14 cycles and 160 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Jet latency
+     - Fragment interval
+     - Run
+   * - base
+     - 11 cycles
+     - 59 cycles
+     - signoff-01, the workload on the RTL (runs/signoff-01.rst)
+   * - pile-up
+     - 11 cycles
+     - 59 cycles
+     - pileup-function, on the RTL and on the synthesized and routed
+       netlists (runs/pileup-function.rst)
 
 Deliverables
 ------------
@@ -141,20 +311,19 @@ For each revision the Makefile builds the following from a clean checkout:
      - the ``func`` and ``shift`` constraints with every number resolved
    * - Pin order
      - the committed pin order file, the same for both revisions
-   * - Jet latency
-     - the measured latency from the last tower word to the first jet word
-       (11 cycles in both revisions)
 
 Hand-off views
 --------------
 
-``make handoff REVISION=base`` (or ``pileup``) writes the views of the routed
-layout into ``build/handoff/REVISION``. Each view is written and checked in
+``make handoff`` writes the views of both routed layouts, the base and then
+the pile-up revision, into ``build/handoff/base`` and
+``build/handoff/pileup``. ``make handoff-revision REVISION=pileup`` (or
+``base``) builds one. Each view is written and checked in
 ``build/handoff/REVISION-work`` and copied into the hand-off folder only once
 its check has passed, and the folder closes with a SHA256SUMS file. The
 parasitics come from the revision's sign-off folder ``build/signoff/REVISION``,
 which ``make signoff`` fills, or from the folder named by ``SIGNOFF_DIR``. A
-missing file stops the hand-off.
+missing file stops the hand-off, and no other extraction stands in.
 
 .. list-table::
    :header-rows: 1
@@ -163,17 +332,18 @@ missing file stops the hand-off.
      - Source
      - Check
    * - ``jfr_slice.gds``
-     - the flow's 6_final.gds
+     - the flow's final GDS
      - sign-off's DRC and LVS
    * - ``jfr_slice.lef``
      - abstract of the final DEF
      - pins (name, direction, use, layer, shape), size and obstructions
        against the final DEF
    * - ``jfr_slice.v``
-     - the flow's 6_final.v
+     - the flow's final netlist
      - sign-off's equivalence check
    * - ``jfr_slice_slow.spef``, ``_typ``, ``_fast``
-     - sign-off's extraction: maximum RC at slow, minimum RC at fast
+     - sign-off's extraction, with the capacitance scaled by 1.12 at slow
+       and 0.88 at fast
      - none beyond sign-off
    * - ``jfr_slice_slow.lib``, ``_typ``, ``_fast``
      - the final DEF with that corner's SPEF, one corner a session
@@ -184,15 +354,12 @@ missing file stops the hand-off.
      - read alone on ``jfr_slice.v`` with no warning
    * - ``jfr_slice.pins``
      - ``doc/jfr_slice.pins``
-     - against each revision's final DEF
+     - against the revision's final DEF
 
 The SDC files load no other file. The port budgets refer to a register clock
 pin near the mean clock arrival at the slow corner (``-reference_pin``), so
 the chip must time the block flat, netlist and SPEF, to use them as they
-stand. ``make pin-order`` rewrites ``doc/jfr_slice.pins`` from the floorplan
-and fails when it changes. ``make check-pins`` holds the final DEF of one
-revision to it, and ``make check-pins-revisions`` holds both final DEFs to it
-and to each other.
+stand.
 
 Timing views
 ~~~~~~~~~~~~
@@ -205,12 +372,22 @@ driver is not timed twice, and with the slew that the budgets' driver
 (``sg13g2_buf_2``) gives each input at that corner, because the checks in the
 view do not vary with the input slew.
 
-The views are nominal. The timer leaves every derate out of the arcs that it
-writes, so the chip's 5% derate applies to the clock-to-output arcs as it does
-to any cell, while the input checks carry no OCV of the paths inside the
-block. The checks are scalar, and the chip's driver sees each input pin as
-one lumped load, which is close for short input nets and not for the long
-tower inputs. Both effects were measured on the base (runs/handoff-02-liberty.rst):
+The views are nominal and leave OCV to the chip. The timer leaves every
+derate out of the arcs that it writes, so the chip's 5% derate applies to the
+clock-to-output arcs as it does to any cell, while the input checks carry no
+OCV of the paths inside the block. The checks are scalar, and the chip's
+driver sees each input pin as one lumped load, which is close for short
+input nets and not for the long tower inputs.
+
+``make check-liberty`` (per revision) times each corner's view in a wrapper
+and the block flat under the constraints that the view was written with,
+and every port's setup and hold slack must agree within 10 ps. Five of the
+six views pass. The pile-up revision's fast view misses by up to 1.7 ps on
+``jet_data[2]``, ``jet_data[5]`` and ``jet_data[7]``, whose long output nets
+fall between two load points of the view's table, and the tolerance was not
+widened. The same comparison under the hand-off constraints is reported and
+not judged. The figures below are from runs/handoff-02-liberty.rst, on the
+layouts of route-05 and route-06.
 
 .. list-table::
    :header-rows: 1
@@ -218,9 +395,9 @@ tower inputs. Both effects were measured on the base (runs/handoff-02-liberty.rs
    * - Timing of the view against flat timing
      - Slow
      - Fast
-   * - as written, no driver, nominal (the check, tolerance 10 ps)
-     - within 7 ps
-     - within 7 ps (pile-up revision 12 ps, a listed miss)
+   * - as written, no driver, nominal (the check)
+     - within 9 ps
+     - within 7 ps (pile-up revision 12 ps, the listed miss)
    * - budgets' driver at the chip, nominal, inputs
      - -0.165 to +0.163 ns
      - -0.071 to +0.060 ns
@@ -228,23 +405,96 @@ tower inputs. Both effects were measured on the base (runs/handoff-02-liberty.rs
      - -0.025 to +0.299 ns
      - -0.008 to +0.123 ns
    * - either, outputs
-     - within 8 ps
-     - within 7 ps
+     - within 9 ps
+     - within 7 ps (pile-up revision 12 ps)
 
 A positive figure is slack that the view shows and flat timing does not. The
-pile-up revision gives figures within 0.03 ns of these. The
-port budgets of the SDC are therefore the contract at the inputs, and a chip
-that closes its paths into the block on the view alone must hold the figures
-above as extra setup and hold margin. ``make check-liberty`` repeats the
-comparison for every corner of one revision.
+input rows are the base's, and the pile-up revision's lie within 0.03 ns of
+them. The port budgets of the SDC are therefore the contract at the inputs,
+and a chip that closes its paths into the block on the view alone must hold
+the figures above as extra setup and hold margin. The ``shift`` mode has no
+view.
+
+Supply
+------
+
+The supply pins are the vertical TopMetal1 straps, 5.0 um wide over the full
+height of the core (y 11.12 to 2007.40 um). There are 28 ``VDD`` straps
+centred at x = 35.28 + 100.8 k um (k = 0 to 27) and 27 ``VSS`` straps at
+x = 85.68 + 100.8 k um (k = 0 to 26). The chip feeds them from its own
+TopMetal2 through TopVia2. Nothing of the block lies on TopMetal2, and the
+chip may route over the whole block on it.
+
+The block's IR drop was measured with the following feed, which the chip
+must meet or exceed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - TopMetal2 rails, east-west, at y (um)
+     - Straps that each rail must join through TopVia2, at x (um)
+   * - ``VDD``
+     - 200, 600, 1000, 1400, 1800
+     - 35.28 + 201.6 j (j = 0 to 13)
+   * - ``VSS``
+     - 400, 800, 1200, 1600
+     - 85.68 + 201.6 j (j = 0 to 13)
+
+The rails alternate between the nets 200 um apart, so each net has a rail
+every 400 um, and each rail meets every second strap of its net. A feed with
+more rails or more vias only lowers the block's drop. Any other feed must be
+judged again with sign-off's IR check and its feed points.
+
+Sign-off holds the block alone to the specification's 3% static drop per
+rail. The block's share is its measured drop with this feed, and the chip's
+own drop from its supply to the TopMetal2 rails must fit in 3% less that
+share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Static drop, worse rail
+     - Run
+   * - base
+     - 1.97 mV (0.16%)
+     - release-1.0
+   * - pile-up
+     - 1.86 mV (0.16%)
+     - release-1.0
 
 Power
 -----
 
-The supply pins are the vertical TopMetal1 straps, 5.0 um wide with one strap
-of each net every 100.8 um. The chip feeds them from its TopMetal2 straps
-through TopVia2 where they cross. The block keeps its own static IR drop
-within 3% of the supply on each rail with the feed modelled at those
-crossings. The chip's own drop down to TopMetal2 adds to that and is the
-chip's budget. The estimated power of the workload is about 100 mW at 1.2 V,
-most of it in the SRAMs. The measured figure comes with the sign-off report.
+Sign-off measures power at the typical corner (1.2 V, 25 C) on the final
+netlist with the activity of the testbench's workload run, which keeps the
+tower stream running and sends accepts in bursts at one per 160 cycles on
+average.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Total
+     - SRAMs (mW)
+     - Clock trees (mW)
+     - Flip-flops (mW)
+     - Other logic (mW)
+   * - base
+     - 111.4 mW
+     - 30.7
+     - 20.0
+     - 44.6
+     - 16.0
+   * - pile-up
+     - 116.8 mW
+     - 30.7
+     - 21.1
+     - 45.2
+     - 19.7
+
+All figures are from ``release-1.0``. In the first sign-off of the base
+(runs/signoff-01.rst) most of the power was in the standard cells. It
+measured 107.0 mW, of which 30.7 mW in the twelve SRAMs, 44.5 mW in the
+flip-flops, 16.6 mW in the clock trees and 15.2 mW in the other logic.

@@ -5,9 +5,10 @@ Jet finder and readout slice plan
 160.32 MHz. Its behaviour at the ports and registers is specified in the
 slice interface specification. This plan specifies the implementation: the
 units and their pipeline timing, clocks and resets, memories, sizes,
-floorplan, power grid and scan. Figures marked as estimates rest on the
-typical SRAM model or on hand calculation and are replaced by measured
-figures as the layout proceeds.
+floorplan, power grid, scan and routing as built. Figures marked as estimates
+rest on the typical SRAM model or on hand calculation. Measured figures name
+their run, and those named after ``release-1.0`` are of the released
+layouts.
 
 Structure
 ---------
@@ -118,25 +119,52 @@ Clocks
 ------
 
 ``core_clk`` and ``axi_clk`` enter at the north corridor. The ``core_clk``
-tree runs down the corridor into the middle band and is balanced over all
-registers, except the SRAM clock pins, which are taken from an earlier level
-of the tree. That shortens the two-cycle read paths and eases hold at the SRAM
-inputs. The ``axi_clk`` tree is built to the insertion delay of the
-``core_clk`` tree, because the configuration and status paths between the
-domains are timed as related clocks with no synchronizer. Both trees are built
-at the slow corner to the clock slew limit, and the skew at the port registers
-and the insertion delay of each clock are measured on the final layout.
+tree is built after placement and balanced over all registers. The tree
+builder takes sink clusters of eight, a skew bound of 0.15 ns and buffers of
+size 8 and 16 only (``sg13g2_buf_8`` and ``sg13g2_buf_16``, with a
+``sg13g2_buf_16`` at the root), and places its own repeaters. Size 4 is left
+out because its branches came out up to 0.3 ns later at sign-off's extraction
+than the builder foresaw. With sizes 8 and 16 alone the base tree was 0.13 to
+0.15 ns earlier and 64 ps narrower at sign-off (runs/cts-06-clock-tree.rst).
+With 5% OCV every nanosecond of tree that launch and capture do not share
+costs about 0.1 ns of setup, so the depth of the tree counts as well as its
+skew.
+
+The SRAM clock pins are taken off the net before the tree is built and hung
+on it afterwards at an earlier point. Each pin gets a ``sg13g2_buf_8`` 6 um
+outside its pin edge, fed through repeaters every 250 um from the tree buffer
+whose arrival lets the pin see the clock 0.6 ns before the registers' mean.
+The feed is estimated at 0.13 ns a repeater and chosen again, up to three
+times, where the pin misses its target by more than 0.06 ns after
+legalisation. The early clock shortens the two-cycle read paths and covers
+most of the SRAM input hold at the slow corner. On the routed layouts the
+pins saw the clock 0.39 to 0.69 ns (base, route-05) and 0.37 to 0.72 ns
+(pile-up, route-06) before the registers' mean at the slow corner.
+
+The ``axi_clk`` tree is built by the same builder and then delayed at its
+root by a chain of ``sg13g2_buf_4`` cells running south from the port, one at
+a time, until its mean latency comes within 0.05 ns of that of ``core_clk``
+(at most 40 cells). The configuration and status paths between the domains
+are timed as related clocks with no synchronizer, so the two means must
+match.
 
 Every stage that loads once per slot sits behind its own clock gate
 (``jfr_clock_gate``, cell ``sg13g2_slgcp_1``), and so does every jet history
 entry. The gate enable is the load condition and its test enable is
-``scan_enable``. The plan has about 110 gates: 13 on the trigger stages, 85 in
-the jet history, and the rest on the ring's write data and capture registers,
-the slot registers and the builder's buffers. The tree builder treats each gate
-as the root of a sub-tree placed beside its registers.
+``scan_enable``. The RTL has 103 gates: 14 on the trigger stages, 85 in the
+jet history (one for each of the 84 entries and one for the named register),
+three on the ring's write data, capture and hold registers, and one on the
+shadow registers. The tree builder treats each gate as the root of a sub-tree
+placed beside its registers. A gated group can be wide (a jet history entry
+spans up to 3 mm), so its branch ends in long wires wherever the gate
+stands. The branch behind ``u_named_gate`` landed 0.24 to 0.35 ns before its
+launch registers in three of the four base trees of cts-06, which makes
+``named_index`` to ``named_entry_jets`` the base's tightest setup paths.
 
 The clock constraints use 190 ps setup and 50 ps hold uncertainty, 5% OCV, and
-a 40 ns period for both clocks in the shift mode.
+a 40 ns period for both clocks in the shift mode. The insertion delay of each
+clock at each corner, which the chip balances against, is given in the
+integration notes.
 
 Resets
 ------
@@ -148,10 +176,50 @@ apart from the cross-domain registers, which take the synchronous reset
 through their D input. Those are the configuration registers on the AXI side
 and the four status counters in the core. Wide datapath registers (frame
 buffer, sums, sort stages, history jet lists, ring data) have no reset,
-because their use is qualified by control state that does. The local reset
-nets are buffered as high-fanout signal nets, and their recovery and removal
-are timed from the synchronizer outputs. In the shift mode ``test_mode``
-passes the pins straight through to both reset nets.
+because their use is qualified by control state that does. Recovery and
+removal in the functional mode are timed from the synchronizer outputs.
+
+In the shift mode ``test_mode`` passes the pins straight through to both
+local reset nets, and the constraints bound the path from each pin to every
+clear to one ``core_clk`` period (6.237 ns). The flow times the functional
+mode only, where the resets have most of a cycle to spare, so placement
+buffers them as ordinary nets in deep chains of small cells. The clock tree
+step therefore rebuilds them before the tree is built. Each reset port and
+each of the two nets that drive the register clears loses the buffers of
+placement, and its loads are taken eight at a time in Morton order under a
+buffer at their centre, level by level, up to a root buffer beside the port
+or the driving cell. The clear nets are found by tracing every clear pin back
+through buffers, because synthesis builds the ``test_mode`` selection from
+different cells in the two revisions, and the step stops unless exactly two
+such nets are found. The trees are then marked ``dont_touch``, so that repair
+does not rebuild them for area. ``scan_enable`` gets a tree of the same kind,
+rooted at the south corridor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Loads, base (pile-up)
+     - Levels
+     - Buffers of placement replaced
+   * - core reset clears
+     - 2,203 (2,367)
+     - 3
+     - 404 (432)
+   * - AXI reset clears
+     - 167
+     - 2
+     - 28 (25)
+   * - reset ports
+     - 5 each
+     - 0
+     - 2 to 3 each
+
+With the trees, shift-mode recovery from ``core_reset_n`` at sign-off's slow
+corner rose from +0.042 to +3.057 ns in the base and from +0.559 to
++2.699 ns in the pile-up revision (runs/shift-01-reset-tree.rst). The
+synchronous reset nets (13 and 3 loads in the base) end at data inputs with
+about 2 ns to spare and keep the buffering of placement.
 
 Memories
 --------
@@ -223,9 +291,10 @@ The SRAM inputs need about 0.4 ns of hold at the fast corner and up to
 0.14 ns and 0.37 ns clock-to-output of a flip-flop beside the macro. About 860
 pins are short by 0.3 to 0.7 ns. The early SRAM clock covers part of this, the
 tied write mask of the ring needs none, and the rest is mended with delay cells
-placed in the channels beside the pins, with a hold margin of 0.1 ns in
-repair. Sign-off checks hold at the slow and fast corners and the run records
-the number of hold cells.
+placed in the channels beside the pins, with a hold margin of 0.1 ns in the
+repair after the clock tree and after global routing. Sign-off checks hold at
+the slow and fast corners. The routed layouts hold 2,715
+(base) and 2,634 (pile-up) hold cells (release-1.0).
 
 Jet history
 ~~~~~~~~~~~
@@ -427,9 +496,9 @@ rows is 1327.4 um high.
 Main sizes
 ~~~~~~~~~~
 
-* Channel between the rows of a band, 96.7 um, with placement density held
-  to 50%. An outer SRAM has about 139 active signal pins (64 data in, 64 data
-  out, 8 address, 3 control), so a row has 417. At most about 210 of them pass
+* Channel between the rows of a band, 96.7 um, kept free of global
+  placement (see below). An outer SRAM has about 139 active signal pins (64
+  data in, 64 data out, 8 address, 3 control), so a row has 417. At most about 210 of them pass
   one point of the channel on their way to a gap, against 460 horizontal
   tracks on Metal3 and Metal5 (0.42 um pitch), which is 46%.
 * Gap and corridor in the inner rows, 220.64 um each. They offer 1,838
@@ -444,8 +513,12 @@ Pins
 ~~~~
 
 The pins of each edge are spread evenly over their span, in the order of the
-table's groups and by name within a group. The floorplan writes the resulting
-pin order file, which both revisions share.
+table's groups and by name within a group, and snapped to the routing grid of
+their layer (0.42 um on Metal3, 0.48 um on Metal2). The floorplan writes the
+resulting pin order file, which both revisions share and which is committed
+as ``doc/jfr_slice.pins``. The west and east spans are the middle band less
+20 um at each end, and the north and south spans the corridor less 10 um at
+each side.
 
 .. list-table::
    :header-rows: 1
@@ -457,19 +530,19 @@ pin order file, which both revisions share.
    * - west
      - tower bus, 322
      - Metal3
-     - middle band less 20 um at each end, 1480 um (4.60 um pitch)
+     - y 367.2 to 1651.3, 1284 um (3.99 um mean pitch)
    * - east
      - readout 67, jets 42
      - Metal3
-     - middle band less 20 um at each end, 1480 um
+     - y 367.2 to 1651.3, 1284 um (11.78 um)
    * - north
      - AXI 106, ``l1_accept``, ``bc_reset``, clocks, resets, 112 in all
      - Metal2
-     - north corridor less 10 um at each side, 180 um (1.61 um pitch)
+     - x 1809.7 to 2010.3, 200.6 um (1.79 um)
    * - south
      - ``scan_enable``, ``test_mode``, ``scan_in``, ``scan_out``, 34
      - Metal2
-     - south corridor less 10 um at each side, 180 um
+     - x 1809.7 to 2010.3, 200.6 um (5.90 um)
 
 Placement of the logic
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -485,19 +558,28 @@ registered once more beside each SRAM row, because the ring write has no
 latency bound. The AXI slave and register file sit at the south end of the
 north corridor.
 
-Signals route on Metal2 to Metal5. TopMetal1 carries only the power grid and
-TopMetal2 is left to the chip.
+Global placement runs at a target density of 0.68. The channels between the
+rows of a band carry soft placement blockages, so that they keep their tracks
+for the outer rows' wires while ties and hold buffers of the outer rows' pins
+can still be legalised there. The gaps between the SRAMs of each band are
+hard blockages, because every wire of the outer rows and every control pin
+passes through them on Metal2 and Metal4. Between the core and the die edge
+the rows leave only 10 um, which global routing filled past its capacity, so
+Metal2 and Metal4 are obstructed there beside the SRAM bands.
 
 Power grid
 ----------
 
 The grid has Metal1 follow-pins (0.44 um rails every 3.78 um), vertical
-TopMetal1 straps, and horizontal Metal5 straps over the SRAMs. The block's supply pins are the
-TopMetal1 straps, which the chip feeds from TopMetal2. The Metal1 rails connect
-to TopMetal1 through via stacks where they cross. Over each SRAM a grid of its
-own places Metal5 straps on a 27.72 um pitch, so that at least two straps of
-each net cross the macro's Metal4 pins for ``VDD!`` (the 38.8 um band on the
-pin side), ``VDDARRAY!`` (the rest of the height, tied to VDD) and ``VSS!``.
+TopMetal1 straps, and horizontal Metal5 straps over the SRAMs. The block's
+supply pins are the TopMetal1 straps, which the chip feeds from TopMetal2.
+The straps are 5.0 um wide and run the height of the core, with ``VDD``
+centred at x = 35.28 + 100.8 k um (28 straps) and ``VSS`` 50.4 um east of
+each (27 straps). The Metal1 rails connect to TopMetal1 through via stacks
+where they cross. Over each SRAM a grid of its own places Metal5 straps on a
+27.72 um pitch, so that at least two straps of each net cross the macro's
+Metal4 pins for ``VDD!`` (the 38.8 um band on the pin side), ``VDDARRAY!``
+(the rest of the height, tied to VDD) and ``VSS!``.
 
 Power estimate
 ~~~~~~~~~~~~~~
@@ -513,7 +595,11 @@ one per 160 cycles. From the typical SRAM model at 1.2 V (63.4 pJ a write,
   plus about 15 mW for the clock trees and flip-flop internal power.
 
 That gives about 100 mW, or 85 mA at 1.2 V (estimate). The workload run of the
-testbench gives the activity for the measured figure.
+testbench gives the activity for the measured figure. The first sign-off of
+the base (runs/signoff-01.rst) measured 107.0 mW at the typical corner, close
+to the total, but only 30.7 mW in the SRAMs against the 61 mW estimated. The
+flip-flops took 44.5 mW, the clock trees 16.6 mW and the other logic
+15.2 mW, so the standard cells draw most of the power.
 
 Strap sizes
 ~~~~~~~~~~~
@@ -557,25 +643,64 @@ three times the average logic density (20 nA/um2), between via stacks 100.8 um
 apart. The drops add to under 4 mV per rail with the feed at the edges only,
 which leaves room for the via stacks, for hot spots and for the chip's own
 TopMetal2. Over the core the Metal1 rails reach TopMetal1 through via
-stacks, and Metal5 carries no strap there: straps parallel to the rails
+stacks, and Metal5 carries no strap there. Straps parallel to the rails
 would cut the via stacks beside them, so Metal5 keeps all its tracks over the
-core for the ring's write path and the west-to-east trigger path. The static IR drop of the routed layout is measured with the workload's
-power, with sources on the TopMetal1 straps where the chip's TopMetal2 crosses
-them. The sign-off run of the routed base (runs/signoff-01.rst) measured
-107.0 mW on the workload and a static drop of 1.57 mV (0.13%) on the worse
-rail, with feed rails 400 um apart at every second strap of each net.
+core for the ring's write path and the west-to-east trigger path.
+
+The static IR drop of the routed layout is measured by sign-off with the
+workload's power, fed at points on the TopMetal1 straps where the chip's
+TopMetal2 rails are assumed to cross them. The assumed rails run east-west,
+``VDD`` at y = 200 to 1800 um and ``VSS`` at y = 400 to 1600 um in steps of
+400 um, and each meets every second strap of its net (201.6 um apart). The
+integration notes state this feed as a rule for the chip. With it the first
+sign-off of the base measured 1.57 mV (0.13%) on the worse rail
+(runs/signoff-01.rst), and the released layouts 1.97 mV (0.16%) (base) and
+1.86 mV (0.16%) (pile-up) (release-1.0).
 
 Scan
 ----
 
-Full scan replaces every flip-flop. There are 16 chains: chains 0 to 14 on
-``core_clk`` with about 1,600 flip-flops each and chain 15 on ``axi_clk`` with
-the AXI slave and the register file. The core is cut into 15 strips of equal
-flip-flop count, and each chain is stitched by location after global
-placement, in a serpentine that starts and ends near its pins in the south
-corridor. SRAMs are not in the chains. The clock gates pass the clock while
-``scan_enable`` is high, so every flip-flop shifts. ``scan_out`` is tied low
-in the RTL and connected by the stitching.
+Full scan replaces every flip-flop by its scan twin after the floorplan.
+There are 16 chains, chains 0 to 14 on ``core_clk`` and chain 15 on
+``axi_clk`` with the AXI slave and the register file. After a first global
+placement the ``core_clk`` flip-flops are sorted by x and cut into 15 strips
+of equal count, and each strip is stitched as a serpentine that runs north
+through its west half and back south through its east half, so that both
+ends lie near the south edge. A chain never ends on the first stage of a
+reset synchronizer. SRAMs are not in the chains. The clock gates pass the
+clock while ``scan_enable`` is high, so every flip-flop shifts.
+``scan_out`` is tied low in the RTL and connected by the stitching through a
+buffer beside the chain's last flip-flop. The stitching writes the chain
+list, one line per flip-flop, which the scan shift check reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Base
+     - Pile-up
+   * - 0, 3, 6, 9, 12
+     - ``core_clk``
+     - 1,623
+     - 1,646
+   * - 1, 2, 4, 5, 7, 8, 10, 11, 13
+     - ``core_clk``
+     - 1,624
+     - 1,646
+   * - 14
+     - ``core_clk``
+     - 1,624
+     - 1,647
+   * - 15
+     - ``axi_clk``
+     - 251
+     - 252
+
+The lengths follow from the flip-flop count of each netlist (24,606 and
+24,943), not from placement. The scan shift check passed every chain at
+these lengths on route-05 (runs/route-05-scan-and-clocks.rst) and route-06
+(runs/pileup-function.rst).
 
 Test modes
 ----------
@@ -600,13 +725,68 @@ Capture runs at functional timing and is covered by ``func``. In ``shift``
 ``test_mode`` bypasses the reset synchronizers, and the scan ports have 30% of
 the shift period (12 ns) each way.
 
+Routing and repair
+------------------
+
+Signals and clocks route on Metal2 to Metal5. TopMetal1 carries only the
+power grid and TopMetal2 is left to the chip. Global routing keeps a reserve
+of each layer's capacity for cell pin access, larger on the two lower layers
+that serve most pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Reserve
+   * - Metal2
+     - 0.5
+   * - Metal3
+     - 0.4
+   * - Metal4, Metal5
+     - 0.15
+
+The reserve on Metal2 and Metal3 was lowered from 0.65 and 0.5. With the
+higher reserve global routing overflowed beside the tower pins, where cells
+are sparse, and the detailed router then wired every such edge without a
+violation. With the lower one the overflowing edges fell from 851 to 17 in
+the base and from 693 to 130 in the pile-up revision, and detailed routing
+stayed clean (runs/route-08-overflow.rst). Both revisions still end global
+routing with a few overflowing edges, at most 2 tracks on an edge.
+
+The router's own extraction lacks the via resistance and the corner scaling
+of sign-off's, so the flow read setup up to 0.06 ns better than sign-off
+(runs/route-07-correlation.rst). The flow therefore works to sign-off's
+figures at every stage:
+
+* Before routing the platform's wire capacitance is scaled by 1.12 at the
+  slow corner and 0.88 at the fast one, and the vias carry the technology's
+  resistance. Setup repair keeps a margin of 0.06 ns, the measured gap, and
+  hold repair a margin of 0.1 ns.
+* Every routed stage is extracted again as sign-off extracts it, once with
+  the kit's rules, and the corner files are written by scaling the
+  capacitance unit by 1.12 and 0.88.
+* A routed repair stage (ECO) then times the routed layout on that
+  extraction. Where setup comes within 0.04 ns or hold within 0.02 ns of a
+  miss at either corner, it repairs setup to a margin of 0.04 ns and hold to
+  0.05 ns. It legalises only new and resized cells, removes the wires of
+  every net whose pins changed or moved, and routes them again
+  incrementally, with up to three rounds of antenna repair. A layout with no
+  end near a miss is kept as routed. The routed repair may spend up to 20%
+  of area for 1% of period, because the core keeps about 40% of its area
+  free.
+
+On route-06 the repair stage met sign-off's figures to the picosecond
+(+0.040 ns setup at the slow corner and +0.068 ns worst hold).
+
 Pile-up revision
 ----------------
 
-The pile-up revision is a patch to a copy of the base RTL and testbench. It is
-implemented in the base's floorplan database with the outline, macros, pins
-and grid unchanged, and its sign-off holds the outline, pins and pin order to
-the base.
+The pile-up revision is a patch to a copy of the base RTL and testbench. The
+copy is synthesized into a netlist of its own and laid out by the same flow
+and floorplan scripts, unchanged, so the outline, SRAM positions, pins and
+grid come out as the base's. Its sign-off holds the outline, pins and pin
+order to the base's routed layout, and ``make check-pins-revisions`` holds
+both final DEFs to the committed pin order and to each other.
 
 The row sums R(e) of the 16 core towers of each row are formed from the frame
 in T + 1, from five of the three-tower horizontal sums and the last tower of
@@ -657,3 +837,92 @@ The requirements' 8% reads as the added depth on the tightest path, the
 window sums in T + 1, where one full-adder level is added. An added stage
 after the window sums costs about as many cells (64,753 at 5 rows) and 0.07
 mm2 more area in its registers, and it makes the latency 12.
+
+Targets and results
+-------------------
+
+The targets are the specification's, judged at the slow corner (1.08 V,
+125 C, 5% OCV), with hold also at the fast corner. Figures from
+``release-1.0`` are of the released layouts of both revisions, and every
+other figure names its run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 25 25
+
+   * - Target
+     - Limit
+     - Base
+     - Pile-up
+   * - Setup slack, ``func``, slow
+     - 0 ns at 6.237 ns
+     - +0.326 ns
+     - +0.115 ns
+   * - Setup slack, ``shift``, slow
+     - 0 ns at 40 ns
+     - +2.877 ns
+     - +2.217 ns
+   * - Hold slack, slow
+     - 0 ns
+     - +0.183 ns
+     - +0.243 ns
+   * - Hold slack, fast
+     - 0 ns
+     - +0.049 ns
+     - +0.050 ns
+   * - Jet latency
+     - at most 14 cycles
+     - 11 cycles (signoff-01)
+     - 11 cycles (pileup-function)
+   * - Fragment interval, suppression off
+     - at most 160 cycles
+     - 59 cycles (signoff-01)
+     - 59 cycles (pileup-function)
+   * - Cells, synthesis
+     - about 95,000 planned
+     - 96,624 (route-06)
+     - 108,379 (route-06)
+   * - Cells, final layout
+     -
+     - 130,124
+     - 149,431
+   * - Hold cells
+     -
+     - 2,715
+     - 2,634
+   * - Outline
+     - about 1.4 : 1, fixed at RTL freeze
+     - 2815.20 um x 2018.52 um
+     - the same
+   * - Pins and pin order
+     - as the base
+     -
+     - identical (handoff-01)
+   * - Utilization of the netlist at start
+     - 63% final netlist, base near 58%
+     - 60.6%
+     - 63.0%
+   * - Utilization, final layout
+     -
+     - 67.4%
+     - 71.5%
+   * - ``core_clk`` latency and skew at sign-off, slow
+     -
+     - 2.270 ns, 0.260 ns
+     - 2.289 ns, 0.235 ns
+   * - Port register skew, slow
+     - 0.5 ns
+     - 0.111 ns
+     - 0.113 ns
+   * - Static IR drop, worse rail
+     - 3% per rail
+     - 1.97 mV (0.16%)
+     - 1.86 mV (0.16%)
+   * - Power, workload, typical corner
+     -
+     - 111.4 mW
+     - 116.8 mW
+   * - Router violations, DRC, LVS
+     - none
+     - none
+     - none
