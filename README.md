@@ -13,50 +13,66 @@ revision, which subtracts the previous crossing's row mean before the seed
 test. The number of eta rows was set to 5 (of the accepted 5 to 8) because
 that synthesis comes nearest the planned 95,000 cells.
 
-![routed base layout](runs/route-05-base.png)
+![routed base layout](runs/route-09-base.png)
 
 ## Targets and results
 
-Figures of the base, from the layout built at commit `935ffee` (RTL frozen at
-`23c008e`), judged by the sign-off run recorded in `runs/signoff-01.rst`.
+Release 1.0 is commit `ad871b6` (RTL frozen at `23c008e`). From an empty build
+folder at that commit, `make signoff` laid out both revisions and gave
+SIGNOFF PASS for `jfr_slice-base` and `jfr_slice-pileup`, and the project's
+own checks and the pin comparison passed on both (`runs/release-1.0.rst`).
+Every figure below is from that run.
 
-| Target | Limit | Measured |
-|---|---|---|
-| Core clock, slow corner with 5% OCV | 6.237 ns | setup slack +0.102 ns (func), +0.042 ns (shift) |
-| Hold, slow and fast corners | 0 ns | +0.151 ns slow, +0.046 ns fast |
-| Jet latency | at most 14 cycles | 11 cycles (bench `workload`) |
-| Accept rate, suppression off | one per 160 cycles | 59 cycles a fragment (bench `workload`) |
-| Cells | about 95,000 planned | 96,624 synthesized |
-| Outline | about 1.4 : 1, long side east-west | 2815.20 um x 2018.52 um (1.39 : 1) |
-| Die area, fixed at RTL freeze | at most 5,682,540 um2 | 5,682,540 um2 (both revisions) |
-| Utilization at start | 63% final netlist, base near 58% | pile-up 63.0%, base 60.6% |
-| Static IR drop per rail | 3% | 0.13% |
-| Router violations, DRC, LVS | none | none (kit's main DRC rules) |
-| Power, workload | | 107 mW |
+| Target | Limit | Base | Pile-up |
+|---|---|---|---|
+| Setup slack, `func`, slow corner with 5% OCV | 0 ns at 6.237 ns | +0.326 ns | +0.115 ns |
+| Setup slack, `shift`, slow corner | 0 ns at 40 ns | +2.877 ns | +2.217 ns |
+| Hold slack, slow and fast corners | 0 ns | +0.183 ns, +0.049 ns | +0.243 ns, +0.050 ns |
+| Jet latency | at most 14 cycles | 11 cycles | 11 cycles |
+| Accept rate, suppression off | one per 160 cycles | 59 cycles a fragment | 59 cycles a fragment |
+| Cells | about 95,000 planned | 96,612 synthesized, 130,124 placed | 108,367 synthesized, 149,431 placed |
+| Outline | about 1.4 : 1, long side east-west | 2815.20 um x 2018.52 um (1.39 : 1) | the same |
+| Die area, fixed at RTL freeze | at most 5,682,540 um2 | 5,682,540 um2 | 5,682,540 um2 |
+| Utilization at placement, netlist and SRAMs | 63% final netlist, base near 58% | 59.8% (planned 60.6%) | 62.3% (planned 63.0%) |
+| Utilization, final layout | | 67.4% | 71.5% |
+| `core_clk` latency and skew, slow | | 2.270 ns, 0.260 ns | 2.289 ns, 0.235 ns |
+| Static IR drop per rail | 3% | 0.16% | 0.16% |
+| Router violations, DRC, LVS | none | none (kit's main DRC rules) | none (kit's main DRC rules) |
+| Power, workload, typical corner | | 111.4 mW (30.7 mW in SRAMs) | 116.8 mW (30.7 mW in SRAMs) |
+| Global routing overflow | none | 14 gcell edges | 136 gcell edges |
 
-The measured jet latency is from the first jet word to the last tower word of
-its crossing. The IR drop assumes TopMetal2 feed rails 400 um apart.
+The jet latency and accept rate come from the bench's workload run through
+sign-off. The IR drop assumes the TopMetal2 feed that `doc/integration.rst`
+states as a rule for the chip. The flow's own final slack, timed on the
+extraction that sign-off makes, read +0.327 ns and +0.114 ns.
 
 ## What is closed and what is open
 
-Closed for the base: the RTL and its testbench (11 runs, coverage and mutants),
-equivalence of the synthesized and the routed netlist with the RTL, and a
-whole sign-off run on the routed layout in which every check passed but
-`record`, whose row was then recorded. The project's own checks pass: the scan
-shift through all 16 chains, the four-state reset check, the clock report and
-the layout check (`runs/route-05-scan-and-clocks.rst`).
+Closed: both revisions are signed off in the one outline with identical pins
+(release 1.0). The pile-up revision's setup miss of route-06 was traced to the
+flow judging timing on the router's own extraction, which lacks the via
+resistance and the corner scaling that sign-off applies; the flow now
+extracts as sign-off does and repairs the routed layout against that
+(`runs/route-07-correlation.rst`). The shift mode keeps over 2 ns through
+reset trees of its own (`runs/shift-01-reset-tree.rst`). The landing check
+runs both revisions side by side.
 
 Open:
 
-- The base is not signed off: no single `make signoff` run from a clean
-  checkout has yet given SIGNOFF PASS.
-- The pile-up revision is laid out in the base's outline with identical pins,
-  but misses setup by 0.037 ns at the slow corner (`signoff/pending`) and has
-  not had a whole sign-off run.
-- The kit's extra DRC rules and the density rules are not run.
-- The hand-off views (`make handoff`: GDS, LEF, Liberty at the slow, typical
-  and fast corners, netlist, SPEF, SDC and pin order) are built but were not
-  checked against a chip-level run.
+- Global routing still ends with overflow on 14 gcell edges in the base and
+  136 in the pile-up revision, where the tower wires converge on the pile-up
+  logic and along the inner SRAM rows' pin edges. Detailed routing wires them
+  with no violation (`runs/route-08-overflow.rst`).
+- The kit's extra DRC rules and the density rules are not run
+  (`[decks] extra_rules = false`).
+- The Liberty views match flat timing within 10 ps at every corner of both
+  revisions, but leave OCV to the chip, and they were not checked in a
+  chip-level run (`runs/release-1.0.rst`).
+- The pile-up subtraction adds 12% of cells (4.4% of area), more than the
+  requirement's "about 8%".
+- Three mutants in each revision change no output at 5 eta rows, and the one
+  in bit 21 of the event counter is caught only by a long run outside
+  sign-off's listed runs (`tb/README.rst`).
 
 ## Building and testing
 
@@ -64,15 +80,21 @@ The test command, which the landing check runs, is
 
     make ci
 
-It runs the sign-off command on the function (lock, design, bench, coverage,
-mutants), synthesizes, lays the base out through detailed routing, holds the
-placed layout to the floorplan and scan targets, runs the early constraint
-check, checks the routed layout for router violations and slack against
-`signoff/pending`, and proves the final netlist equal to the RTL.
-`make signoff` runs the whole sign-off on the routed layout and then the
-project's own checks, and `make handoff` writes the hand-off views to
-`build/handoff/`. `make REVISION=pileup final` builds the pile-up
-revision.
+For both revisions side by side it runs the sign-off command on the function
+(lock, design, bench, coverage, mutants), synthesizes, lays out through
+detailed routing, the ECO stage and the final report, holds the placed layout
+to its revision's planned utilization and the scan targets, runs the early
+constraint check, checks the routed layout for router violations and for
+slack on sign-off's extraction, and proves the final netlist equal to the RTL.
+It took 19 min 18 s from a clean clone at `ad871b6`.
+
+`make signoff` lays out both revisions, runs the whole sign-off of each into
+`build/signoff/base` and `build/signoff/pileup`, then the own checks (scan
+shift, four-state reset check, clock report, layout check) on each and the
+pin comparison of both final DEFs with `doc/jfr_slice.pins`, and fails if any
+of them fails. From an empty build folder it took 83 minutes.
+`make handoff` writes the hand-off views of both revisions to
+`build/handoff/base` and `build/handoff/pileup` (`doc/integration.rst`).
 
 The project needs the machine's `signoff` command (version 1.6d), which is the
 project's sign-off, and the tools listed in `tools/README.rst` (synthesis,
