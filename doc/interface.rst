@@ -14,7 +14,9 @@ BC into a derandomizer of eight events and streams them as a fragment of
 
 This document states what is seen at the ports and registers. The block comes
 in two revisions, the base and the pile-up revision. Everything below applies
-to both unless a paragraph is marked as the pile-up revision.
+to both unless a paragraph is marked as the pile-up revision. Release 1.1 adds
+the counter clear to both revisions (see `Counter clear`_). Release 1.0 has no
+``COMMAND`` register, and everything else is the same in both releases.
 
 Eta rows
 --------
@@ -803,9 +805,10 @@ word aligned and address bits [1:0] are ignored.
    * - 0x000
      - ``ID``
      - RO
-     - [31:16] 16'h4A46, [15:8] revision (8'h01 base, 8'h02 pile-up),
-       [7:0] eta rows (5)
-     - 0x4A460105 (base), 0x4A460205 (pile-up)
+     - [31:16] 16'h4A46, [15:12] release (0 for 1.0, 1 for 1.1),
+       [11:8] revision (1 base, 2 pile-up), [7:0] eta rows (5)
+     - 0x4A460105 (base), 0x4A460205 (pile-up); release 1.1: 0x4A461105
+       (base), 0x4A461205 (pile-up)
    * - 0x004
      - ``CONTROL``
      - RW
@@ -826,6 +829,11 @@ word aligned and address bits [1:0] are ignored.
      - ``SLICE_ID``
      - RW
      - [7:0] slice identifier
+     - 0x00000000
+   * - 0x014
+     - ``COMMAND``
+     - WO
+     - [0] counter clear (release 1.1 only), reads 0
      - 0x00000000
    * - 0x020 + 4r
      - ``ROW_THRESHOLD`` r (r = 0 to 4)
@@ -865,7 +873,12 @@ accept drop under rule 4. Byte strobes are honoured, so only the bytes with
 value after the strobes are merged. A write to a read-only register is
 ignored with response OKAY (2'b00). A read of an unmapped address returns 0
 with SLVERR (2'b10), and a write to one is ignored with SLVERR. The unmapped
-addresses are 0x014 to 0x01C and 0x050 to 0xFFC.
+addresses are 0x014 to 0x01C and 0x050 to 0xFFC in release 1.0, and 0x018 to
+0x01C and 0x050 to 0xFFC in release 1.1.
+
+In release 1.1 a read of ``COMMAND`` returns 0 with OKAY, and every write to
+it responds OKAY. A write with ``s_axi_wdata[0]`` and ``s_axi_wstrb[0]`` both
+set is a counter clear. Any other write to ``COMMAND`` does nothing.
 
 Transactions
 ~~~~~~~~~~~~
@@ -958,6 +971,104 @@ Where requests meet
        falls.
    * - Accept, towers or ``readout_ready`` during core reset
      - Ignored. No event number is taken.
+   * - Counter clear and events near its boundary (release 1.1)
+     - Split at port cycle C, whatever the counter (see `Counter clear`_).
+   * - Counter clear and a status read (release 1.1)
+     - Old run up to the next ``axi_clk`` edge after the clear's execution
+       edge, new run from the second.
+   * - Counter clear and a write to ``CONTROL`` in one burst (release 1.1)
+     - Both take effect. The clear changes no configuration, and the
+       ``CONTROL`` write is in force from cycle w + 12 of its own write.
+   * - Two counter clears back to back (release 1.1)
+     - Each starts a new run at its own boundary.
+   * - Counter clear and either reset (release 1.1)
+     - The clear is whole or has no effect, as below.
+
+Counter clear
+-------------
+
+This section applies to release 1.1 of both revisions. Run control clears the
+counters of every slice at the start of a run, without a core reset, by
+writing 0x1 to ``COMMAND``. The clear starts a new run for four counts: the
+event number (and ``EVENT_COUNT``), ``DROPPED_ACCEPTS``, ``DROPPED_BCS`` and
+the header's count of accepts dropped since the previous stored event.
+Nothing else changes. The configuration registers, ``OCCUPANCY``, the slot
+counter, the BC identifier, the latency ring, the jet history, the
+derandomizer and the fragment builder carry on as before. Events that already
+have an event number keep it, and fragments in the derandomizer or on the
+readout port are sent unchanged.
+
+Boundary
+~~~~~~~~
+
+The clear executes at the ``axi_clk`` edge at which its ``s_axi_bvalid``
+rises. The ``core_clk`` cycle that starts at that edge is cycle w, as in
+`Configuration in the core`_, and the new run begins with port cycle C = w.
+Every event in port cycle C or later belongs to the new run, and every earlier
+one to the old run, whatever the depth of the pipeline that counts it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Count
+     - After the clear
+   * - Event number, ``EVENT_COUNT``
+     - The first accept pulse in cycle C or later takes event number 0, the
+       next 1, and so on. ``EVENT_COUNT`` counts the pulses in cycle C or
+       later.
+   * - ``DROPPED_ACCEPTS``
+     - Counts the dropped pulses in cycle C or later.
+   * - ``DROPPED_BCS``
+     - Counts the dropped BCs whose event, the phase-3 port cycle, is C or
+       later.
+   * - Header bits [9] and [7:0]
+     - A stored event whose pulse is in cycle C or later counts the pulses
+       dropped in cycle C or later since the previous stored event. The first
+       stored event of the new run counts those since C. A stored event of
+       the old run keeps the count of the old run.
+
+For example, with pulses dropped in cycles C - 1 and C and a pulse stored in
+cycle C + 64, ``DROPPED_ACCEPTS`` reads 1 and the stored event's header
+carries bit [9] set and a count of 1. A pulse in cycle C - 1 takes the next
+event number of the old run. A pulse in cycle C takes event number 0.
+
+Reads near the clear
+~~~~~~~~~~~~~~~~~~~~
+
+A status read that executes at the clear's execution edge or at the next
+``axi_clk`` edge returns the count of the old run. A read that executes at the
+second ``axi_clk`` edge after the clear's execution edge or later returns the
+count of the new run. In both cases the 6-cycle rule of `Transactions`_
+applies, so the old run's count may miss its last events and the new run's
+count may miss the events of its last 6 cycles.
+
+Back-to-back clears
+~~~~~~~~~~~~~~~~~~~
+
+A write executes only after the previous write's response has been loaded, so
+two clears execute at least two ``axi_clk`` cycles apart. Each starts a new
+run at its own port cycle C. The events between the two boundaries are
+counted by the first new run and are dropped from the counts at the second.
+
+Clear and reset
+~~~~~~~~~~~~~~~
+
+The clear crosses from the AXI side to the core through registers on the
+synchronous reset of each domain, so a reset never clears part of a counter.
+
+* A clear write that an AXI reset abandons before it executes has no effect.
+  A clear whose ``s_axi_bvalid`` has risen is carried out whole, even if
+  ``axi_reset_n`` falls in the next cycle, and its response is then lost
+  with the rest of the AXI state.
+* A clear that executes while the core is in reset, or so soon after the
+  reset ends that C comes before the first port cycle that the core takes
+  (see `Clocks and resets`_), leaves the counters as the reset alone does:
+  they count from that first port cycle.
+* A core reset that begins during a clear sets every counter to 0 as
+  described in `Core reset alone`_.
+* A clear in the first cycle in which the AXI side takes a transfer after an
+  AXI reset behaves as any other clear.
 
 Pile-up revision
 ----------------
