@@ -16,7 +16,9 @@ This document states what is seen at the ports and registers. The block comes
 in two revisions, the base and the pile-up revision. Everything below applies
 to both unless a paragraph is marked as the pile-up revision. Release 1.1 adds
 the counter clear to both revisions (see `Counter clear`_). Release 1.0 has no
-``COMMAND`` register, and everything else is the same in both releases.
+``COMMAND`` register, and its ``ID`` reads a release field of 0. Where a
+sentence below names the core reset as the start of a count, release 1.1 also
+starts the count at a clear.
 
 Eta rows
 --------
@@ -324,7 +326,10 @@ the second clock edge that samples the pin high. The synchronous reset follows
 the pin two clock edges late in both directions and acts on the clock edge. Every
 register that the other domain reads uses the synchronous reset: the
 configuration registers on the AXI side, which the core's shadow registers
-read, and the status counters in the core, which the AXI read path reads.
+read, and the status counters in the core, which the AXI read path reads. In
+release 1.1 every register that carries the counter clear uses it as well, the
+request on the AXI side and each register in the core that holds the clear
+until a counter takes it.
 A reset edge therefore changes such a register only at a clock edge, and every
 path between the domains stays a timed path. All other registers use the
 local reset.
@@ -853,17 +858,17 @@ word aligned and address bits [1:0] are ignored.
    * - 0x044
      - ``DROPPED_ACCEPTS``
      - RO
-     - [31:0] dropped accept pulses since core reset
+     - [31:0] dropped accept pulses since core reset or clear
      - 0x00000000
    * - 0x048
      - ``EVENT_COUNT``
      - RO
-     - [23:0] accept pulses since core reset
+     - [23:0] accept pulses since core reset or clear
      - 0x00000000
    * - 0x04C
      - ``DROPPED_BCS``
      - RO
-     - [15:0] dropped BCs since core reset
+     - [15:0] dropped BCs since core reset or clear
      - 0x00000000
 
 Unused bits read 0 and writes to them are ignored. ``LATENCY`` stores any
@@ -976,9 +981,10 @@ Where requests meet
    * - Counter clear and a status read (release 1.1)
      - Old run up to the next ``axi_clk`` edge after the clear's execution
        edge, new run from the second.
-   * - Counter clear and a write to ``CONTROL`` in one burst (release 1.1)
-     - Both take effect. The clear changes no configuration, and the
-       ``CONTROL`` write is in force from cycle w + 12 of its own write.
+   * - Counter clear and a write to ``CONTROL`` issued back to back (release 1.1)
+     - Both take effect in their order. The clear changes no configuration,
+       and the ``CONTROL`` write is in force from cycle w + 12 of its own
+       write.
    * - Two counter clears back to back (release 1.1)
      - Each starts a new run at its own boundary.
    * - Counter clear and either reset (release 1.1)
@@ -1005,7 +1011,9 @@ The clear executes at the ``axi_clk`` edge at which its ``s_axi_bvalid``
 rises. The ``core_clk`` cycle that starts at that edge is cycle w, as in
 `Configuration in the core`_, and the new run begins with port cycle C = w.
 Every event in port cycle C or later belongs to the new run, and every earlier
-one to the old run, whatever the depth of the pipeline that counts it:
+one to the old run, whatever the depth of the pipeline that counts it. Every
+register in the core that holds the clear until a counter takes it is on the
+core's synchronous reset:
 
 .. list-table::
    :header-rows: 1
@@ -1039,15 +1047,30 @@ Reads near the clear
 A status read that executes at the clear's execution edge or at the next
 ``axi_clk`` edge returns the count of the old run. A read that executes at the
 second ``axi_clk`` edge after the clear's execution edge or later returns the
-count of the new run. In both cases the 6-cycle rule of `Transactions`_
-applies, so the old run's count may miss its last events and the new run's
-count may miss the events of its last 6 cycles.
+count of the new run. The 6-cycle rule of `Transactions`_ holds within the run
+that the read returns. A read of the old run returns every event of the old
+run whose port cycle ends at least 6 cycles before the read executes, and may
+miss later ones. A read of the new run returns only events of the new run,
+every one whose port cycle ends at least 6 cycles before the read executes.
+``OCCUPANCY`` is not a count of the run and is not changed by the clear.
+
+Clears across slices
+~~~~~~~~~~~~~~~~~~~~
+
+Each slice has its own AXI port, so the clears of different slices execute in
+different cycles and their boundaries differ. An accept between the earliest
+and the latest boundary takes a number of the new run in some slices and of
+the old run in others, and every later event number then differs by a fixed
+offset between them. Event numbers stay equal across slices only if no
+``l1_accept`` arrives from the earliest slice's port cycle C to the latest
+one's. Run control must therefore hold accepts off from before the first
+clear until the last slice has returned its write response.
 
 Back-to-back clears
 ~~~~~~~~~~~~~~~~~~~
 
-A write executes only after the previous write's response has been loaded, so
-two clears execute at least two ``axi_clk`` cycles apart. Each starts a new
+A write executes only when the previous write's response has been
+transferred, so two clears execute at least two ``axi_clk`` cycles apart. Each starts a new
 run at its own port cycle C. The events between the two boundaries are
 counted by the first new run and are dropped from the counts at the second.
 
@@ -1057,16 +1080,25 @@ Clear and reset
 The clear crosses from the AXI side to the core through registers on the
 synchronous reset of each domain, so a reset never clears part of a counter.
 
-* A clear write that an AXI reset abandons before it executes has no effect.
-  A clear whose ``s_axi_bvalid`` has risen is carried out whole, even if
-  ``axi_reset_n`` falls in the next cycle, and its response is then lost
-  with the rest of the AXI state.
+* The outcome of an AXI reset is set by the ``axi_clk`` cycle in which
+  ``axi_reset_n`` falls. If it falls in the cycle that ends at the clear's
+  execution edge, the clear may be carried out or not, and
+  ``s_axi_bvalid`` may rise for less than a cycle or not at all, because the
+  AXI buffers see the asynchronous reset at different times. If it falls
+  later, the clear is carried out, and its response is lost with the rest of
+  the AXI state. If it falls earlier, the write is abandoned and the clear has
+  no effect. In every case the clear is whole or has no effect, which only
+  later reads of the counters and later headers show.
 * A clear that executes while the core is in reset, or so soon after the
   reset ends that C comes before the first port cycle that the core takes
   (see `Clocks and resets`_), leaves the counters as the reset alone does:
   they count from that first port cycle.
 * A core reset that begins during a clear sets every counter to 0 as
-  described in `Core reset alone`_.
+  described in `Core reset alone`_. A status read that executes before the
+  reset reaches the counters returns the count of the old run or of the new
+  run by the rule above, and a read after it returns 0. Since all the
+  registers of the clear are on the synchronous reset, no read returns one
+  counter cleared by the clear and another not.
 * A clear in the first cycle in which the AXI side takes a transfer after an
   AXI reset behaves as any other clear.
 
