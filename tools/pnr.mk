@@ -33,11 +33,29 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
 $(FLOW_RESULTS)/5_route.def: $(FLOW_RESULTS)/5_route.odb flow/write_def.tcl
 	$(PNR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl RUN_LOG_NAME_STEM=5_4_route_def DEF_STAGE=5_route
 
+ifeq ($(filter $(ECO_REVISIONS),$(REVISION)),)
 # timing repair on the routed layout, with incremental routing
 $(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_PARASITICS)/5_route_slow.spef flow/eco.tcl tools/eco_options.tcl
 	$(PNR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco \
 	  ECO_SPEF_DIR=$(abspath $(FLOW_PARASITICS)) ECO_TOOL_TCL=$(CURDIR)/tools/eco_options.tcl
 	@grep -q '^\[INFO FLW-097[12]\]' $(FLOW_LOGS)/5_5_eco.log
+else
+# counter clear on the released routed layout
+RELEASED_WORK = build/flow/$(RELEASED_REVISION)
+RELEASED_RESULTS = $(RELEASED_WORK)/results/ihp-sg13g2/jfr_slice/$(RELEASED_REVISION)
+$(FLOW_RESULTS)/6_0_release.odb: $(RELEASED_RESULTS)/6_final.odb $(RELEASED_RESULTS)/6_final.sdc
+	mkdir -p $(@D)
+	cp $(RELEASED_RESULTS)/6_final.sdc $(FLOW_RESULTS)/6_0_release.sdc
+	cp $(RELEASED_RESULTS)/6_final.sdc $(FLOW_RESULTS)/5_route.sdc
+	cp $< $@
+
+$(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_0_release.odb $(RELEASED_WORK)/parasitics/6_final_slow.spef \
+  $(RELEASED_WORK)/jfr_slice.chains flow/counter_clear.tcl
+	$(PNR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/counter_clear.tcl RUN_LOG_NAME_STEM=6_0_counter_clear \
+	  ECO_SPEF_DIR=$(abspath $(RELEASED_WORK)/parasitics) \
+	  ECO_CHAINS_IN=$(abspath $(RELEASED_WORK)/jfr_slice.chains) ECO_CHAINS_OUT=$(abspath $(FLOW_WORK)/jfr_slice.chains)
+	@grep -q '^\[INFO FLW-0992\]' $(FLOW_LOGS)/6_0_counter_clear.log
+endif
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_1_fill.odb
 	$(PNR_FLOW) do-6_final.sdc do-6_report elapsed do-gds
