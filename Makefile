@@ -36,6 +36,31 @@ endif
 $(PILEUP_RTL) &: eco/pileup/apply.sh eco/pileup/rtl.patch eco/pileup/tb.patch $(wildcard rtl/*.sv)
 	eco/pileup/apply.sh $(PILEUP_DIR)
 
+# counter clear (release 1.1)
+# The clear is added to each revision of release 1.0 as a patch to a copy of
+# its rtl, testbench and model, synthesized into a netlist of its own. Its
+# layout is the released routed layout of that revision, changed by
+# flow/counter_clear.tcl.
+ECO_REVISIONS = base-eco pileup-eco
+CLEAR_base_SOURCE = .
+CLEAR_pileup_SOURCE = $(PILEUP_DIR)
+CLEAR_base_INPUTS = $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/*.json tb/*.rst tb/*.sh tb/models/*)
+CLEAR_pileup_INPUTS = $(PILEUP_RTL)
+CLEAR_RTL = $(patsubst rtl/%,build/clear/$(1)/rtl/%,$(sort $(wildcard rtl/*.sv)))
+
+$(call CLEAR_RTL,base) &: eco/clear/apply.sh $(wildcard eco/clear/base/*.patch) $(CLEAR_base_INPUTS) $(wildcard model/*.py)
+	eco/clear/apply.sh base $(CLEAR_base_SOURCE) build/clear/base
+
+$(call CLEAR_RTL,pileup) &: eco/clear/apply.sh $(wildcard eco/clear/pileup/*.patch) $(CLEAR_pileup_INPUTS) $(wildcard model/*.py)
+	eco/clear/apply.sh pileup $(CLEAR_pileup_SOURCE) build/clear/pileup
+
+ifneq ($(filter $(ECO_REVISIONS),$(REVISION)),)
+RELEASED_REVISION = $(REVISION:-eco=)
+CLEAR_DIR = build/clear/$(RELEASED_REVISION)
+SYNTH_RTL ?= $(CLEAR_DIR)/rtl/jfr_pkg.sv $(filter-out $(CLEAR_DIR)/rtl/jfr_pkg.sv,$(call CLEAR_RTL,$(RELEASED_REVISION)))
+SYNTH_DIR ?= build/synth_$(REVISION)
+endif
+
 -include tools/tools.mk
 
 NETLIST ?= $(or $(SYNTH_NETLIST),build/synth/jfr_slice.v)
