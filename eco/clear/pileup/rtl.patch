@@ -184,6 +184,14 @@ diff -ruN a/rtl/jfr_register_file.sv b/rtl/jfr_register_file.sv
    for (genvar row = 0; row < ETA_ROWS; row++) begin : g_row_threshold
      always_ff @(posedge clk) begin
        if (!sync_reset_n) begin
+@@ -154,6 +169,7 @@
+       WORD_SEED_THRESHOLD: read_data = 32'(config_seed_threshold);
+       WORD_LATENCY: read_data = 32'(config_latency);
+       WORD_SLICE_ID: read_data = 32'(config_slice_id);
++      WORD_COMMAND: read_data = '0;
+       WORD_OCCUPANCY: read_data = 32'(status_occupancy);
+       WORD_DROPPED_ACCEPTS: read_data = status_dropped_accepts;
+       WORD_EVENT_COUNT: read_data = 32'(status_event_count);
 diff -ruN a/rtl/jfr_registers.sv b/rtl/jfr_registers.sv
 --- a/rtl/jfr_registers.sv
 +++ b/rtl/jfr_registers.sv
