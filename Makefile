@@ -89,16 +89,27 @@ REVISIONS = base pileup
 
 # landing check
 # Both revisions run side by side, each with its function checks beside its
-# layout, four threads apiece.
+# layout, and the function checks of the release 1.1 revisions beside them,
+# three or four threads apiece. The counter clear then runs on both routed
+# layouts, and its netlists are proved equal to the patched rtl.
 ci:
-	$(MAKE) --no-print-directory --output-sync=recurse -j 4 $(addprefix ci-,$(REVISIONS))
+	$(MAKE) --no-print-directory --output-sync=recurse -j 4 $(addprefix ci-,$(REVISIONS)) \
+	  $(addprefix ci-function-,$(ECO_REVISIONS))
+	$(MAKE) --no-print-directory --output-sync=recurse -j 2 $(addprefix ci-,$(ECO_REVISIONS))
 
 $(addprefix ci-,$(REVISIONS)): ci-%:
-	$(MAKE) --no-print-directory REVISION=$* SIGNOFF_JOBS=4 ci-revision
+	$(MAKE) --no-print-directory REVISION=$* SIGNOFF_JOBS=3 ci-revision
+
+$(addprefix ci-function-,$(ECO_REVISIONS)): ci-function-%:
+	$(MAKE) --no-print-directory REVISION=$* SIGNOFF_JOBS=3 ci-function
+
+$(addprefix ci-,$(ECO_REVISIONS)): ci-%:
+	$(MAKE) --no-print-directory REVISION=$* final check-layout ci-equiv
 
 ci-revision: ci-function route check-layout early check-route ci-equiv
 
-ci-function: $(if $(filter pileup,$(REVISION)),$(PILEUP_RTL))
+ci-function: $(if $(filter pileup,$(REVISION)),$(PILEUP_RTL)) \
+  $(if $(RELEASED_REVISION),$(call CLEAR_RTL,$(RELEASED_REVISION)))
 	signoff run signoff/jfr_slice.toml $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) \
 	  --only lock,design,bench,coverage,mutants --out build/signoff/ci-function-$(REVISION)
 
@@ -147,29 +158,34 @@ $(FLOW_REPORTS)/%.png: $(FLOW_RESULTS)/%.def flow/layout_image.tcl
 clean-flow:
 	rm -rf $(FLOW_WORK)
 
-# whole sign-off of the routed layout, then the project's own checks
-# Both layouts are built side by side, then signed off one after the other,
-# since a whole run takes most of the memory. Every step runs, and the target
-# fails at the end if any of them failed.
+# whole sign-off of the routed layouts, then the project's own checks
+# Release 1.0's layouts are built side by side and the counter clear is made
+# on each. The four layouts are then signed off two at a time. Every step
+# runs, and the target fails at the end if any of them failed.
+ALL_REVISIONS = $(REVISIONS) $(ECO_REVISIONS)
 signoff:
 	$(MAKE) --no-print-directory --output-sync=recurse -j 2 $(addprefix layout-,$(REVISIONS))
+	$(MAKE) --no-print-directory --output-sync=recurse -j 2 $(addprefix layout-,$(ECO_REVISIONS))
 	status=0; \
-	for revision in $(REVISIONS); do \
-	  $(MAKE) --no-print-directory REVISION=$$revision signoff-revision || status=1; \
-	done; \
-	for revision in $(REVISIONS); do \
+	$(MAKE) --no-print-directory --output-sync=recurse -k -j 2 SIGNOFF_JOBS=7 \
+	  $(addprefix signoff-,$(ALL_REVISIONS)) || status=1; \
+	for revision in $(ALL_REVISIONS); do \
 	  $(MAKE) --no-print-directory -k REVISION=$$revision own-checks || status=1; \
 	done; \
 	$(MAKE) --no-print-directory check-pins-revisions || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL, see the lines above"; fi; \
 	exit $$status
 
-$(addprefix layout-,$(REVISIONS)): layout-%:
-	$(MAKE) --no-print-directory REVISION=$* final
+$(addprefix layout-,$(ALL_REVISIONS)): layout-%:
+	$(MAKE) --no-print-directory REVISION=$* $(if $(filter $*,$(ECO_REVISIONS)),synth) final
+
+$(addprefix signoff-,$(ALL_REVISIONS)): signoff-%:
+	$(MAKE) --no-print-directory REVISION=$* signoff-revision
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
-signoff-revision: $(FLOW_RESULTS)/6_final.gds $(FLOW_REPORTS)/6_slack.rpt
+signoff-revision: $(FLOW_RESULTS)/6_final.gds $(FLOW_REPORTS)/6_slack.rpt \
+  $(if $(RELEASED_REVISION),$(NETLIST) $(call CLEAR_RTL,$(RELEASED_REVISION)))
 	signoff run signoff/jfr_slice.toml $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(REVISION)
 
 include scripts/handoff.mk

@@ -91,12 +91,13 @@ proc cell {master name output inputs} {
   if {$inst eq "NULL"} {
     utl::error FLW 984 "cannot create eco_clear_$name"
   }
+  # cells and nets share one name space in the netlist
   foreach {pin net} $inputs {
     [$inst findITerm $pin] connect $net
   }
   set net ""
   if {$output ne ""} {
-    set net [odb::dbNet_create $::block eco_clear_$name]
+    set net [odb::dbNet_create $::block eco_clear_${name}_out]
     [$inst findITerm $output] connect $net
     lappend ::new_nets $net
   }
@@ -155,14 +156,19 @@ proc output_pin {master} {
 set touched_nets {}
 
 # synchronous resets of both domains, as the rtl gates them with test_mode
+# Synthesis merged the released multiplexers into other gates, so the clear
+# gets its own: the second stage, or the raw reset under test_mode.
+set test_mode [[$block findBTerm test_mode] getNet]
+# The raw reset is the root of a reset tree, which is dont_touch.
 proc sync_reset {domain} {
-  foreach iterm [[q u_${domain}_reset.sync_stages\[1\]] getITerms] {
-    set inst [$iterm getInst]
-    if {[string match sg13g2_mux2* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A0"} {
-      return [pin_net $inst X]
-    }
-  }
-  utl::error FLW 985 "no reset multiplexer behind u_${domain}_reset.sync_stages\[1\]"
+  set raw [pin_net [flop u_${domain}_reset.sync_stages\[0\]] D]
+  set held [$raw isDoNotTouch]
+  $raw setDoNotTouch 0
+  set out [cell sg13g2_mux2_1 ${domain}_sync_reset X [list \
+    A0 [q u_${domain}_reset.sync_stages\[1\]] A1 $raw S $::test_mode]]
+  $raw setDoNotTouch $held
+  lappend ::touched_nets $raw
+  return $out
 }
 set axi_sync_reset [sync_reset axi]
 set core_sync_reset [sync_reset core]
@@ -570,18 +576,17 @@ global_connect
 
 global_connect
 
+# Released cells stay LOCKED from here to the end, so that legalisation,
+# antenna repair and filling move only new cells.
+set released_status [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $released [$inst getName]]} {
+    dict set released_status [$inst getName] [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+}
 proc legalise {} {
-  set held {}
-  foreach inst [$::block getInsts] {
-    if {[dict exists $::released [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
   detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
 }
 
 global_route -start_incremental
@@ -672,6 +677,9 @@ check_placement
 # released cells unchanged
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
+  if {[dict exists $released_status [$inst getName]]} {
+    $inst setPlacementStatus [dict get $released_status [$inst getName]]
+  }
 }
 set moved 0
 dict for {name state} $released {
@@ -684,7 +692,7 @@ dict for {name state} $released {
     continue
   }
   if {[list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] ne $state} {
-    utl::warn FLW 990 "released cell $name was changed or moved"
+    utl::warn FLW 990 "released cell $name was changed or moved: $state to [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]"
     incr moved
   }
 }

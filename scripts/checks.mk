@@ -2,7 +2,10 @@
 
 .PHONY: own-checks scan-shift clock-report xcheck
 
-own-checks: scan-shift clock-report xcheck check-layout
+# The layout of a release 1.1 revision is its release's placement with the
+# counter clear added, which sign-off's frozen check holds to that placement,
+# so check-layout runs on the release alone.
+own-checks: scan-shift clock-report xcheck $(if $(RELEASED_REVISION),,check-layout)
 
 # scan shift through every chain of the final netlist
 SCAN_SHIFT_DIR = build/scan_shift/$(REVISION)
@@ -40,6 +43,12 @@ XCHECK_RTL_pileup = $(PILEUP_DIR)/rtl
 XCHECK_BENCH_base = tb/jfr_slice_xcheck_tb.sv
 XCHECK_BENCH_pileup = $(PILEUP_DIR)/tb/jfr_slice_xcheck_tb.sv
 XCHECK_INPUTS_pileup = $(PILEUP_RTL)
+XCHECK_RTL_base-eco = build/clear/base/rtl
+XCHECK_RTL_pileup-eco = build/clear/pileup/rtl
+XCHECK_BENCH_base-eco = build/clear/base/tb/jfr_slice_xcheck_tb.sv
+XCHECK_BENCH_pileup-eco = build/clear/pileup/tb/jfr_slice_xcheck_tb.sv
+XCHECK_INPUTS_base-eco = $(call CLEAR_RTL,base)
+XCHECK_INPUTS_pileup-eco = $(call CLEAR_RTL,pileup)
 XCHECK_WORK_DIR = build/xcheck/$(REVISION)
 
 xcheck: $(XCHECK_INPUTS_$(REVISION))

@@ -33,7 +33,9 @@ HANDOFF_FILES = jfr_slice.gds jfr_slice.lef jfr_slice.v jfr_slice.pins jfr_slice
 
 .PHONY: handoff handoff-revision pin-order check-pins check-pins-revisions check-liberty
 handoff:
-	for revision in base pileup; do $(MAKE) --no-print-directory REVISION=$$revision handoff-revision || exit 1; done
+	for revision in base pileup base-eco pileup-eco; do \
+	  $(MAKE) --no-print-directory REVISION=$$revision handoff-revision || exit 1; \
+	done
 
 handoff-revision: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
 	cd $(HANDOFF) && sha256sum $(HANDOFF_FILES) > SHA256SUMS
@@ -139,10 +141,13 @@ check-pins: $(FLOW_RESULTS)/6_final.def
 
 final_def = build/flow/$(1)/results/ihp-sg13g2/jfr_slice/$(1)/6_final.def
 
-check-pins-revisions: $(call final_def,base) $(call final_def,pileup)
-	python3 scripts/check_pin_order.py $(PIN_ORDER) $(call final_def,base)
-	python3 scripts/check_pin_order.py $(PIN_ORDER) $(call final_def,pileup)
+check-pins-revisions: $(foreach revision,base pileup base-eco pileup-eco,$(call final_def,$(revision)))
+	for revision in base pileup base-eco pileup-eco; do \
+	  python3 scripts/check_pin_order.py $(PIN_ORDER) $(call final_def,$$revision) || exit 1; \
+	done
 	python3 scripts/compare_pins.py $(call final_def,base) $(call final_def,pileup)
+	python3 scripts/compare_pins.py $(call final_def,base) $(call final_def,base-eco)
+	python3 scripts/compare_pins.py $(call final_def,base) $(call final_def,pileup-eco)
 
 # Liberty views against flat timing
 # The view is written from the routed block with no derate, so it is judged
