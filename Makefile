@@ -159,28 +159,38 @@ clean-flow:
 	rm -rf $(FLOW_WORK)
 
 # whole sign-off of the routed layouts, then the project's own checks
-# Release 1.0's layouts are built side by side and the counter clear is made
-# on each. The four layouts are then signed off two at a time. Every step
-# runs, and the target fails at the end if any of them failed.
+# Release 1.0's layouts are built side by side with the synthesis of the
+# release 1.1 rtl, and the counter clear is then made on each layout. A whole
+# sign-off run takes up to 25 GB, so the four layouts are signed off one after
+# the other, with the own checks of each beside the next. Every step runs, and
+# the target fails at the end if any of them failed.
 ALL_REVISIONS = $(REVISIONS) $(ECO_REVISIONS)
+SYNTH_CPUS_base-eco = 8-10
+SYNTH_CPUS_pileup-eco = 11-13
 signoff:
-	$(MAKE) --no-print-directory --output-sync=recurse -j 2 $(addprefix layout-,$(REVISIONS))
+	$(MAKE) --no-print-directory --output-sync=recurse -j 4 $(addprefix layout-,$(REVISIONS)) \
+	  $(addprefix synth-,$(ECO_REVISIONS))
 	$(MAKE) --no-print-directory --output-sync=recurse -j 2 $(addprefix layout-,$(ECO_REVISIONS))
 	status=0; \
-	$(MAKE) --no-print-directory --output-sync=recurse -k -j 2 SIGNOFF_JOBS=7 \
-	  $(addprefix signoff-,$(ALL_REVISIONS)) || status=1; \
 	for revision in $(ALL_REVISIONS); do \
-	  $(MAKE) --no-print-directory -k REVISION=$$revision own-checks || status=1; \
+	  $(MAKE) --no-print-directory REVISION=$$revision SIGNOFF_JOBS=12 signoff-revision || status=1; \
+	  { $(MAKE) --no-print-directory -k REVISION=$$revision own-checks > build/own-checks-$$revision.log 2>&1; \
+	    echo $$? > build/own-checks-$$revision.status; } & \
+	done; \
+	wait; \
+	for revision in $(ALL_REVISIONS); do \
+	  cat build/own-checks-$$revision.log; \
+	  [ "$$(cat build/own-checks-$$revision.status)" = 0 ] || { echo "own checks of $$revision: FAIL"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory check-pins-revisions || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL, see the lines above"; fi; \
 	exit $$status
 
 $(addprefix layout-,$(ALL_REVISIONS)): layout-%:
-	$(MAKE) --no-print-directory REVISION=$* $(if $(filter $*,$(ECO_REVISIONS)),synth) final
+	$(MAKE) --no-print-directory REVISION=$* final
 
-$(addprefix signoff-,$(ALL_REVISIONS)): signoff-%:
-	$(MAKE) --no-print-directory REVISION=$* signoff-revision
+$(addprefix synth-,$(ECO_REVISIONS)): synth-%:
+	$(MAKE) --no-print-directory REVISION=$* SYNTH_THREADS=3 SYNTH_CPUS=$(SYNTH_CPUS_$*) synth
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=

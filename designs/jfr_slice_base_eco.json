@@ -60,7 +60,7 @@
       "build/clear/base/tb/jfr_slice_tb.sv"
     ],
     "inc": [
-      "tb"
+      "build/clear/base/tb"
     ],
     "data": [
       "tests/cases"
@@ -81,7 +81,8 @@
       "+test=resets",
       "+test=registers",
       "+test=review_cases",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=clear"
     ]
   },
   "spec": "doc/interface.rst",

@@ -82,7 +82,7 @@
       "+test=registers",
       "+test=review_cases",
       "+test=random +seed=2",
-      "+test=pileup"
+      "+test=pileup,clear"
     ]
   },
   "spec": "doc/interface.rst",

@@ -442,21 +442,23 @@ proc hang_on_leaf {inst clock location neighbours} {
 }
 
 # scan
-# A new register joins the end of the chain of its clock whose last register
-# is nearest, ahead of that chain's scan output.
+# A new register joins the chain of its clock beside the nearest register of
+# that chain, between it and the register that follows it, so that the scan
+# wires stay short.
 set chains_in [open $::env(ECO_CHAINS_IN)]
-set chain_lines [split [string trimright [read $chains_in]] \n]
-close $chains_in
-set chain_last [dict create]
+set chain_header {}
+set chain_order [dict create]
 set chain_clock [dict create]
-foreach line $chain_lines {
+foreach line [split [string trimright [read $chains_in]] \n] {
   if {[string match #* $line]} {
+    lappend chain_header $line
     continue
   }
   lassign $line chain position clock name
-  dict set chain_last $chain [list $position $name]
+  dict lappend chain_order $chain $name
   dict set chain_clock $chain $clock
 }
+close $chains_in
 
 # the chain file names registers as synthesis wrote them, the database with
 # escaped brackets
@@ -467,25 +469,38 @@ proc escaped {name} {
 proc stitch {inst clock location} {
   set best ""
   set best_distance 0
-  dict for {chain last} $::chain_last {
+  dict for {chain names} $::chain_order {
     if {[dict get $::chain_clock $chain] ne $clock} {
       continue
     }
-    set box [[$::block findInst [escaped [lindex $last 1]]] getBBox]
-    set distance [expr {abs([$box xMin] - [lindex $location 0]) + abs([$box yMin] - [lindex $location 1])}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $chain
-      set best_distance $distance
+    set index 0
+    foreach name $names {
+      set box [[$::block findInst [escaped $name]] getBBox]
+      set distance [expr {abs([$box xMin] - [lindex $location 0]) + abs([$box yMin] - [lindex $location 1])}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best [list $chain $index]
+        set best_distance $distance
+      }
+      incr index
     }
   }
-  lassign [dict get $::chain_last $best] position name
-  set last [$::block findInst [escaped $name]]
-  set last_q [pin_net $last Q]
+  lassign $best chain index
+  set names [dict get $::chain_order $chain]
+  set before [$::block findInst [escaped [lindex $names $index]]]
+  set before_q [pin_net $before Q]
 
-  # the load of the last register that leads to the chain's scan output,
-  # through the port buffer and any hold buffers
-  set net [[$::block findBTerm "scan_out\[$best\]"] getNet]
-  set to_port ""
+  # the scan input that follows, or the chain's scan output, and the pin on
+  # the way there, through port and hold buffers, that the register drives
+  if {$index + 1 < [llength $names]} {
+    set after [$::block findInst [escaped [lindex $names [expr {$index + 1}]]]]
+    set next_in [$after findITerm SCD]
+    set net [$next_in getNet]
+    set target [$after getName]
+  } else {
+    set next_in ""
+    set net [[$::block findBTerm "scan_out\[$chain\]"] getNet]
+    set target "scan_out\[$chain\]"
+  }
   while {1} {
     set driver ""
     foreach iterm [$net getITerms] {
@@ -493,26 +508,25 @@ proc stitch {inst clock location} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || $driver eq $last} {
+    if {$driver eq "" || $driver eq $before} {
       break
     }
     if {![string match sg13g2_buf* [[$driver getMaster] getName]] && ![string match sg13g2_dly* [[$driver getMaster] getName]]} {
-      utl::error FLW 987 "scan_out\[$best\] is driven through [$driver getName], not a buffer"
+      utl::error FLW 987 "$target is reached from [$before getName] through [$driver getName], not a buffer"
     }
-    set to_port [$driver findITerm A]
-    set net [$to_port getNet]
+    set next_in [$driver findITerm A]
+    set net [$next_in getNet]
   }
-  if {$to_port eq "" || $driver ne $last} {
-    utl::error FLW 988 "scan_out\[$best\] is not buffered from [$last getName]"
+  if {$next_in eq "" || [$next_in getNet] ne $before_q} {
+    utl::error FLW 988 "$target does not follow [$before getName] in chain $chain"
   }
-  $to_port disconnect
-  $to_port connect [pin_net $inst Q]
-  [$inst findITerm SCD] connect $last_q
-  [$inst findITerm SCE] connect [pin_net $last SCE]
-  dict set ::chain_last $best [list [expr {$position + 1}] [$inst getName]]
-  lappend ::chain_lines "$best [expr {$position + 1}] $clock [string map {\\ ""} [$inst getName]]"
-  lappend ::touched_nets $last_q
-  note "[$inst getName]: scan chain $best, position [expr {$position + 1}], after [$last getName]"
+  $next_in disconnect
+  $next_in connect [pin_net $inst Q]
+  [$inst findITerm SCD] connect $before_q
+  [$inst findITerm SCE] connect [pin_net $before SCE]
+  dict set ::chain_order $chain [linsert $names [expr {$index + 1}] [string map {\\ ""} [$inst getName]]]
+  lappend ::touched_nets $before_q
+  note "[$inst getName]: scan chain $chain, position [expr {$index + 1}] of [expr {[llength $names] + 1}], after [$before getName], [expr {$best_distance / 1000.0}] um away, before $target"
 }
 
 # placement of the new cells
@@ -728,7 +742,14 @@ puts $stream [join $placed \n]
 close $stream
 
 set stream [open $::env(ECO_CHAINS_OUT) w]
-puts $stream [join $chain_lines \n]
+puts $stream [join $chain_header \n]
+dict for {chain names} $chain_order {
+  set position 0
+  foreach name $names {
+    puts $stream "$chain $position [dict get $chain_clock $chain] $name"
+    incr position
+  }
+}
 close $stream
 
 if {$violations > 0 || $antenna_nets > 0} {

@@ -32,10 +32,13 @@ HANDOFF_FILES = jfr_slice.gds jfr_slice.lef jfr_slice.v jfr_slice.pins jfr_slice
   $(foreach mode,$(MODES),jfr_slice_$(mode).sdc)
 
 .PHONY: handoff handoff-revision pin-order check-pins check-pins-revisions check-liberty
+# The views of the four layouts are written side by side, one thread each.
+HANDOFF_REVISIONS = base pileup base-eco pileup-eco
 handoff:
-	for revision in base pileup base-eco pileup-eco; do \
-	  $(MAKE) --no-print-directory REVISION=$$revision handoff-revision || exit 1; \
-	done
+	$(MAKE) --no-print-directory --output-sync=recurse -j 4 $(addprefix handoff-,$(HANDOFF_REVISIONS))
+
+$(addprefix handoff-,$(HANDOFF_REVISIONS)): handoff-%:
+	$(MAKE) --no-print-directory REVISION=$* handoff-revision
 
 handoff-revision: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
 	cd $(HANDOFF) && sha256sum $(HANDOFF_FILES) > SHA256SUMS
@@ -141,8 +144,8 @@ check-pins: $(FLOW_RESULTS)/6_final.def
 
 final_def = build/flow/$(1)/results/ihp-sg13g2/jfr_slice/$(1)/6_final.def
 
-check-pins-revisions: $(foreach revision,base pileup base-eco pileup-eco,$(call final_def,$(revision)))
-	for revision in base pileup base-eco pileup-eco; do \
+check-pins-revisions: $(foreach revision,$(HANDOFF_REVISIONS),$(call final_def,$(revision)))
+	for revision in $(HANDOFF_REVISIONS); do \
 	  python3 scripts/check_pin_order.py $(PIN_ORDER) $(call final_def,$$revision) || exit 1; \
 	done
 	python3 scripts/compare_pins.py $(call final_def,base) $(call final_def,pileup)
