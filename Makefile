@@ -20,7 +20,7 @@ $(call content_stamp,$(1)): $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-.PHONY: all synth floorplan place cts route final gds signoff signoff-revision ci ci-revision ci-function check-route ci-equiv check-layout early clean-flow
+.PHONY: all synth floorplan place cts route final gds signoff signoff-revision patched-copies ci ci-revision ci-function check-route ci-equiv check-layout early clean-flow
 all: final
 
 # pile-up revision
@@ -92,7 +92,11 @@ REVISIONS = base pileup
 # layout, and the function checks of the release 1.1 revisions beside them,
 # three or four threads apiece. The counter clear then runs on both routed
 # layouts, and its netlists are proved equal to the patched rtl.
-ci:
+# The patched copies are made first, since parallel makes would write them
+# at the same time.
+patched-copies: $(PILEUP_RTL) $(call CLEAR_RTL,base) $(call CLEAR_RTL,pileup)
+
+ci: patched-copies
 	$(MAKE) --no-print-directory --output-sync=recurse -j 4 $(addprefix ci-,$(REVISIONS)) \
 	  $(addprefix ci-function-,$(ECO_REVISIONS))
 	$(MAKE) --no-print-directory --output-sync=recurse -j 2 $(addprefix ci-,$(ECO_REVISIONS))
@@ -167,7 +171,7 @@ clean-flow:
 ALL_REVISIONS = $(REVISIONS) $(ECO_REVISIONS)
 SYNTH_CPUS_base-eco = 8-10
 SYNTH_CPUS_pileup-eco = 11-13
-signoff:
+signoff: patched-copies
 	$(MAKE) --no-print-directory --output-sync=recurse -j 4 $(addprefix layout-,$(REVISIONS)) \
 	  $(addprefix synth-,$(ECO_REVISIONS))
 	$(MAKE) --no-print-directory --output-sync=recurse -j 2 $(addprefix layout-,$(ECO_REVISIONS))
