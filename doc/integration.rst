@@ -16,6 +16,46 @@ BC. The outline was fixed at RTL freeze from the synthesized areas of both
 revisions. Figures named after ``release-1.0`` are those of the released
 layouts, and every other figure names the run that measured it.
 
+Release 1.1
+-----------
+
+Release 1.1 adds a counter clear to both revisions, made as an ECO on the
+routed layouts of release 1.0. The layouts, the pins, the pin order, the
+outline, the power grid and every cell of release 1.0 stay where they were,
+so the block drops into the chip in the same place. What changes for the chip
+is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Change in release 1.1
+   * - ``COMMAND`` register
+     - New, write-only, at 0x014. Writing 0x1 clears the event number,
+       ``DROPPED_ACCEPTS``, ``DROPPED_BCS`` and the header's drop count at a
+       defined port cycle, without a core reset. It reads 0 with OKAY. The
+       range 0x018 to 0x01C stays unmapped.
+   * - ``ID``
+     - Bits [15:12] read 1: 0x4A461105 (base) and 0x4A461205 (pile-up)
+       against 0x4A460105 and 0x4A460205 in release 1.0.
+   * - Run control
+     - The slices' clears execute in different cycles, so run control must
+       hold ``l1_accept`` off from before the first clear until the last
+       slice has answered, to keep event numbers equal across slices.
+   * - Scan chains
+     - Three scan flip-flops are added, each in a chain of its own clock
+       beside the nearest register of that chain: one in chain 15
+       (``axi_clk``) and two in one ``core_clk`` chain. The new chain order
+       is in the hand-off's ``jfr_slice.chains``.
+   * - Views
+     - New GDS, LEF, Liberty, netlist, SPEF, SDC and chain files in
+       ``build/handoff/base-eco`` and ``build/handoff/pileup-eco``. The LEF
+       and the pin order equal release 1.0's.
+   * - Timing and power
+     - As in the table of the README, within a few picoseconds and
+       milliwatts of release 1.0.
+
 Pins
 ----
 
@@ -315,10 +355,11 @@ For each revision the Makefile builds the following from a clean checkout:
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both routed layouts, the base and then
-the pile-up revision, into ``build/handoff/base`` and
-``build/handoff/pileup``. ``make handoff-revision REVISION=pileup`` (or
-``base``) builds one. Each view is written and checked in
+``make handoff`` writes the views of the four routed layouts side by side,
+the base and the pile-up revision of release 1.0 and of release 1.1, into
+``build/handoff/base``, ``build/handoff/pileup``, ``build/handoff/base-eco``
+and ``build/handoff/pileup-eco``. ``make handoff-revision REVISION=pileup``
+(or another of the four) builds one. Each view is written and checked in
 ``build/handoff/REVISION-work`` and copied into the hand-off folder only once
 its check has passed, and the folder closes with a SHA256SUMS file. The
 parasitics come from the revision's sign-off folder ``build/signoff/REVISION``,
