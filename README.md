@@ -46,6 +46,25 @@ sign-off. The IR drop assumes the TopMetal2 feed that `doc/integration.rst`
 states as a rule for the chip. The flow's own final slack, timed on the
 extraction that sign-off makes, read +0.327 ns and +0.114 ns.
 
+## Release 1.1
+
+Release 1.1 adds a counter clear to both revisions: a write-only `COMMAND`
+register at 0x014 that restarts the event number, `DROPPED_ACCEPTS`,
+`DROPPED_BCS` and the header's drop count at a defined port cycle, without a
+core reset (the specification's Counter clear section). It is made as an ECO.
+Release 1.0's RTL and scripts are unchanged, the RTL and testbench change is a
+patch per revision in `eco/clear/`, and `flow/counter_clear.tcl` makes the
+change on each revision's released routed database, adding 175 and 174 cells
+and moving none (`runs/eco-01-counter-clear.rst`). The release 1.1 revisions
+are named `base-eco` and `pileup-eco`, and each has its own sign-off
+configuration that holds its layout to the released one.
+
+Release 1.1 is not released. Its one `make signoff` and `make handoff` from a
+clean checkout have not been run, so neither revision of release 1.1 has a
+whole sign-off run, and no release commit is named. What was run, at commit
+`f8f784b` on the release 1.0 databases, is listed in
+`runs/eco-01-counter-clear.rst`.
+
 ## What is closed and what is open
 
 Closed: both revisions are signed off in the one outline with identical pins
@@ -73,6 +92,13 @@ Open:
 - Three mutants in each revision change no output at 5 eta rows, and the one
   in bit 21 of the event counter is caught only by a long run outside
   sign-off's listed runs (`tb/README.rst`).
+- Release 1.1 has no whole sign-off run and no hand-off views (above).
+- With a random start state, the `resets` run stops on the derandomizer's
+  capture-timing assertion, in release 1.0 and 1.1 alike. Sign-off starts the
+  bench from zeros, where it passes (`tb/README.rst` of the patched copy).
+- Run control must hold accepts off while it clears the slices one by one, or
+  their event numbers differ (`doc/integration.rst`). The block cannot check
+  this.
 
 ## Building and testing
 
@@ -86,15 +112,19 @@ detailed routing, the ECO stage and the final report, holds the placed layout
 to its revision's planned utilization and the scan targets, runs the early
 constraint check, checks the routed layout for router violations and for
 slack on sign-off's extraction, and proves the final netlist equal to the RTL.
-It took 19 min 18 s from a clean clone at `ad871b6`.
+Beside them it runs the function checks of both release 1.1 revisions, and
+then makes the counter clear on the two routed layouts and proves their
+netlists equal to the patched RTL. Release 1.0's check took 19 min 18 s from a
+clean clone at `ad871b6`.
 
-`make signoff` lays out both revisions, runs the whole sign-off of each into
-`build/signoff/base` and `build/signoff/pileup`, then the own checks (scan
-shift, four-state reset check, clock report, layout check) on each and the
-pin comparison of both final DEFs with `doc/jfr_slice.pins`, and fails if any
-of them fails. From an empty build folder it took 83 minutes.
-`make handoff` writes the hand-off views of both revisions to
-`build/handoff/base` and `build/handoff/pileup` (`doc/integration.rst`).
+`make signoff` lays out both revisions of release 1.0, makes the counter
+clear on each, runs the whole sign-off of the four layouts one after the other
+into `build/signoff/REVISION`, then the own checks (scan shift, four-state
+reset check, clock report, and the layout check on release 1.0) on each and
+the pin comparison of the four final DEFs with `doc/jfr_slice.pins`, and fails
+if any of them fails. For release 1.0 alone it took 83 minutes from an empty
+build folder. `make handoff` writes the hand-off views of the four layouts to
+`build/handoff/REVISION` (`doc/integration.rst`).
 
 The project needs the machine's `signoff` command (version 1.6d), which is the
 project's sign-off, and the tools listed in `tools/README.rst` (synthesis,
@@ -113,6 +143,7 @@ OpenROAD, KLayout, Verilator and the IHP SG13G2 PDK). Build outputs go to
 | `flow/` | floorplan, power grid, scan, clock tree and repair scripts |
 | `tools/` | the make includes, synthesis script and hooks of the tools |
 | `eco/pileup/` | the pile-up revision as patches to a copy of the RTL and testbench |
+| `eco/clear/` | the counter clear of release 1.1 as patches to a copy of each revision |
 | `signoff/` | the sign-off configuration, the specification's limits and the open items |
 | `doc/` | the specification, plan, integration notes and review table |
 | `runs/` | the run table and records |
