@@ -99,6 +99,15 @@ setup, ``shift``, slow (ns)     +2.877            +2.188
 hold, ``shift``, fast (ns)                        +0.049
 =============================== ================= =================
 
+Sign-off's ``frozen`` figures for the base layout: 175 cells added, none
+removed, resized or moved, and 415 nets rerouted (the script counts the 354
+whose pins it changed, and the router rewired 61 more around them), within
+the goals of 220 cells and 420 nets set from the estimate. Power on the
+workload was 111.5 mW (111.4 mW in release 1.0) and the static drop 0.16%.
+``goals`` and ``record`` failed in this run because the bench was left out
+(no latency figures) and ``runs/signoff.csv`` has no row for the release 1.1
+revisions, which only a whole run with ``--record`` writes.
+
 The worst ``shift`` path now runs from ``core_reset_n``, which test mode
 passes straight to the synchronous reset, through the clear's gate into
 ``DROPPED_ACCEPTS``, and keeps 2.19 ns.
