@@ -57,8 +57,9 @@ $(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_0_release.odb $(RELEASED_WORK)/p
 	@grep -q '^\[INFO FLW-0992\]' $(FLOW_LOGS)/6_0_counter_clear.log
 endif
 
+# The goals must run in order, so the flow's make is kept off the jobserver.
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_1_fill.odb
-	$(PNR_FLOW) do-6_final.sdc do-6_report elapsed do-gds
+	$(PNR_FLOW) -j 1 do-6_final.sdc do-6_report elapsed do-gds
 
 $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v: $(FLOW_RESULTS)/6_final.gds
 
