@@ -108,7 +108,7 @@ $(addprefix ci-function-,$(ECO_REVISIONS)): ci-function-%:
 	$(MAKE) --no-print-directory REVISION=$* SIGNOFF_JOBS=3 ci-function
 
 $(addprefix ci-,$(ECO_REVISIONS)): ci-%:
-	$(MAKE) --no-print-directory REVISION=$* final check-layout ci-equiv
+	$(MAKE) --no-print-directory REVISION=$* final ci-equiv
 
 ci-revision: ci-function route check-layout early check-route ci-equiv
 
