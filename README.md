@@ -114,8 +114,10 @@ constraint check, checks the routed layout for router violations and for
 slack on sign-off's extraction, and proves the final netlist equal to the RTL.
 Beside them it runs the function checks of both release 1.1 revisions, and
 then makes the counter clear on the two routed layouts and proves their
-netlists equal to the patched RTL. Release 1.0's check took 19 min 18 s from a
-clean clone at `ad871b6`.
+netlists equal to the patched RTL. It passed in 40 min 52 s from a clean
+clone at `347c5c3` (release 1.0's check alone took 19 min 18 s), over the
+30 minutes that CI aims at: the four function checks side by side set the
+pace.
 
 `make signoff` lays out both revisions of release 1.0, makes the counter
 clear on each, runs the whole sign-off of the four layouts one after the other
