@@ -110,6 +110,66 @@ diff -ruN a/rtl/jfr_bc_timing.sv b/rtl/jfr_bc_timing.sv
      end
    end
  
+diff -ruN a/rtl/jfr_derandomizer.sv b/rtl/jfr_derandomizer.sv
+--- a/rtl/jfr_derandomizer.sv
++++ b/rtl/jfr_derandomizer.sv
+@@ -137,14 +137,17 @@
+   end
+ 
+   // two-cycle read path, per sram
++  // The checks are off while the local reset is low. Its synchronizer can
++  // first assert it just after a clock edge, and that edge still clocks these
++  // registers from their power-up state.
+   for (genvar s = 0; s < DERAND_SRAMS; s++) begin : g_check
+     property capture_two_cycles_after_read;
+-      @(posedge clk)
++      @(posedge clk) disable iff (!reset_n)
+         read_d2[s] |-> $past(sram_read[s], 2) && !$past(sram_read[s], 1);
+     endproperty
+ 
+     property no_back_to_back_read;
+-      @(posedge clk)
++      @(posedge clk) disable iff (!reset_n)
+         sram_read[s] |=> !sram_read[s];
+     endproperty
+ 
+@@ -153,7 +156,7 @@
+   end
+ 
+   property one_capture_source;
+-    @(posedge clk)
++    @(posedge clk) disable iff (!reset_n)
+       read_d2[0] |-> !read_d2[1];
+   endproperty
+ 
+diff -ruN a/rtl/jfr_latency_ring.sv b/rtl/jfr_latency_ring.sv
+--- a/rtl/jfr_latency_ring.sv
++++ b/rtl/jfr_latency_ring.sv
+@@ -264,18 +264,21 @@
+   end
+ 
+   // two-cycle read path
++  // The checks are off while the local reset is low. Its synchronizer can
++  // first assert it just after a clock edge, and that edge still clocks these
++  // registers from their power-up state.
+   property capture_two_cycles_after_read;
+-    @(posedge clk)
++    @(posedge clk) disable iff (!reset_n)
+       read_d2 |-> $past(sram_read, 2) && !$past(sram_read, 1);
+   endproperty
+ 
+   property no_back_to_back_read;
+-    @(posedge clk)
++    @(posedge clk) disable iff (!reset_n)
+       sram_read |=> !sram_read;
+   endproperty
+ 
+   property read_apart_from_write;
+-    @(posedge clk)
++    @(posedge clk) disable iff (!reset_n)
+       sram_read |-> !sram_write;
+   endproperty
+ 
 diff -ruN a/rtl/jfr_readout.sv b/rtl/jfr_readout.sv
 --- a/rtl/jfr_readout.sv
 +++ b/rtl/jfr_readout.sv
