@@ -125,17 +125,35 @@ check-route: $(FLOW_REPORTS)/6_slack.rpt
 ci-equiv: $(FLOW_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FLOW_RESULTS)/6_final.v EQUIV_DIR=build/equiv/$(REVISION)
 
-# floorplan, pin, scan and layer targets on the placed design
+# floorplan, pin, scan and layer targets
 # The planned utilisation is the outline's basis for each revision, and the
-# bounds around it are derived in the plan's Outline section.
+# bounds around it are derived in the plan's Outline section. Release 1.0 is
+# checked on its placed design.
 CHECK_PLANNED_UTILISATION_base = 60.6
 CHECK_PLANNED_UTILISATION_pileup = 63.0
-check-layout: $(FLOW_RESULTS)/3_place.def
+CHECK_STAGE = place
+CHECK_LAYOUT_DEF = $(FLOW_RESULTS)/3_place.def
+
+# A release 1.1 revision has no placement of its own, so its final layout is
+# checked as the counter clear left it, with the bounds of its release, and
+# the check never reaches back into placement. The clear adds at most 220
+# cells (its sign-off goal) of at most 63.5 um2 (its scan flip-flop), 0.25
+# points of the core, to release 1.0's final 67.37% and 71.53%.
+CHECK_PLANNED_UTILISATION_base-eco = $(CHECK_PLANNED_UTILISATION_base)
+CHECK_PLANNED_UTILISATION_pileup-eco = $(CHECK_PLANNED_UTILISATION_pileup)
+CHECK_MAX_UTILISATION_base-eco = 67.7
+CHECK_MAX_UTILISATION_pileup-eco = 71.8
+ifneq ($(RELEASED_REVISION),)
+CHECK_STAGE = final
+CHECK_LAYOUT_DEF = $(FLOW_RESULTS)/6_final.def
+endif
+
+check-layout: $(CHECK_LAYOUT_DEF)
 	CHECK_LEFS="$(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(KIT_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef" \
-	CHECK_DEF=$< CHECK_CHAINS=$(FLOW_WORK)/jfr_slice.chains \
+	CHECK_DEF=$< CHECK_CHAINS=$(FLOW_WORK)/jfr_slice.chains CHECK_STAGE=$(CHECK_STAGE) \
 	CHECK_PLANNED_UTILISATION=$(CHECK_PLANNED_UTILISATION_$(REVISION)) CHECK_UTILISATION_TOLERANCE=1.2 \
-	CHECK_MAX_ADDED_UTILISATION=5.0 CHECK_ASPECT=1.4 CHECK_ASPECT_TOLERANCE=0.01 \
-	CHECK_HALO=10 CHECK_TOP_LAYER=Metal5 \
+	CHECK_MAX_ADDED_UTILISATION=5.0 CHECK_MAX_UTILISATION=$(CHECK_MAX_UTILISATION_$(REVISION)) \
+	CHECK_ASPECT=1.4 CHECK_ASPECT_TOLERANCE=0.01 CHECK_HALO=10 CHECK_TOP_LAYER=Metal5 \
 	  openroad -no_init -exit scripts/check_layout.tcl
 
 # constraints on the placed design

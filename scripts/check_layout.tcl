@@ -1,7 +1,23 @@
+# stage
+# A placed layout holds only the netlist and the placement's own cells. A
+# final layout also holds the trees, antenna diodes and the cells of the
+# counter clear, and its whole utilisation is bounded.
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : ""}]
+if {$stage ni {place final}} {
+  puts "FAIL CHECK_STAGE is '$stage', not place or final"
+  puts "layout check: 1 failed"
+  exit 1
+}
+set final [expr {$stage eq "final"}]
+
 # bounds
 # Each revision has its own planned utilisation, so an unset bound stops the
 # check rather than letting it pass.
-foreach name {CHECK_PLANNED_UTILISATION CHECK_UTILISATION_TOLERANCE CHECK_MAX_ADDED_UTILISATION CHECK_ASPECT CHECK_ASPECT_TOLERANCE} {
+set bounds {CHECK_PLANNED_UTILISATION CHECK_UTILISATION_TOLERANCE CHECK_MAX_ADDED_UTILISATION CHECK_ASPECT CHECK_ASPECT_TOLERANCE}
+if {$final} {
+  lappend bounds CHECK_MAX_UTILISATION
+}
+foreach name $bounds {
   if {![info exists ::env($name)] || ![string is double -strict $::env($name)]} {
     puts "FAIL $name is not a number"
     puts "layout check: 1 failed"
@@ -37,7 +53,8 @@ proc microns {value} {
 # port buffers and repair buffers come from the flow and are held apart, by
 # master or by the names the flow gives them. A remapped gate replaces one of
 # the netlist's and is counted with it.
-set areas [dict create netlist 0.0 sram 0.0 tie 0.0 port 0.0 repair 0.0]
+set areas [dict create netlist 0.0 sram 0.0 tie 0.0 port 0.0 repair 0.0 tree 0.0 antenna 0.0 clear 0.0]
+set counts [dict create clear 0]
 set srams {}
 set unknown 0
 foreach inst [$block getInsts] {
@@ -50,6 +67,8 @@ foreach inst [$block getInsts] {
     lappend srams $inst
   } elseif {[string match sg13g2_fill* $cell] || [string match sg13g2_decap* $cell]} {
     continue
+  } elseif {$final && [string match eco_clear_* $name]} {
+    set group clear
   } elseif {[string match sg13g2_tie* $cell]} {
     set group tie
   } elseif {[regexp {^_[0-9]+_$|[.$\\/]|^remap[0-9]+$} $name]} {
@@ -58,6 +77,10 @@ foreach inst [$block getInsts] {
     set group port
   } elseif {[regexp {^(rebuffer|fanout|load_slew|max_cap|max_length|split|wire|hold)[0-9]+$} $name]} {
     set group repair
+  } elseif {$final && [regexp {^(clkbuf_|sram_clock_buffer_|axi_clk_delay|reset_tree_|scan_enable_tree_)} $name]} {
+    set group tree
+  } elseif {$final && [string match sg13g2_antenna* $cell]} {
+    set group antenna
   } else {
     incr unknown
     if {$unknown <= 5} {
@@ -66,6 +89,7 @@ foreach inst [$block getInsts] {
     continue
   }
   dict set areas $group [expr {[dict get $areas $group] + $area}]
+  dict incr counts $group
 }
 if {$unknown > 0} {
   fail "$unknown cells of unknown origin"
@@ -82,7 +106,22 @@ puts [format "netlist cells and SRAMs %.2f%% of the core (cells %.0f um2, SRAMs 
   $netlist_share [dict get $areas netlist] [dict get $areas sram] $core_area $planned $tolerance]
 puts [format "added by the flow %.2f%% (ties %.0f um2, port buffers %.0f um2, repair buffers %.0f um2), at most %s" \
   $added_share [dict get $areas tie] [dict get $areas port] [dict get $areas repair] $allowance]
-puts [format "placed %.2f%%" [expr {$netlist_share + $added_share}]]
+if {$final} {
+  set later [expr {[dict get $areas tree] + [dict get $areas antenna]}]
+  set later_share [expr {100.0 * $later / $core_area}]
+  set clear_share [expr {100.0 * [dict get $areas clear] / $core_area}]
+  set total [expr {$netlist_share + $added_share + $later_share + $clear_share}]
+  set limit $::env(CHECK_MAX_UTILISATION)
+  puts [format "added after placement %.2f%% (clock, reset and scan enable trees %.0f um2, antenna diodes %.0f um2)" \
+    $later_share [dict get $areas tree] [dict get $areas antenna]]
+  puts [format "counter clear cells %.3f%% (%d cells, %.0f um2)" $clear_share [dict get $counts clear] [dict get $areas clear]]
+  puts [format "final layout %.2f%%, at most %s" $total $limit]
+  if {$total > $limit} {
+    fail [format "final layout at %.2f%%, over %s%%" $total $limit]
+  }
+} else {
+  puts [format "placed %.2f%%" [expr {$netlist_share + $added_share}]]
+}
 if {abs($netlist_share - $planned) > $tolerance} {
   fail [format "netlist cells and SRAMs at %.2f%%, not %s%% within %s" $netlist_share $planned $tolerance]
 }
@@ -165,6 +204,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
+if {$final} {
+  puts "keep-outs [llength $keepouts] ([llength $srams] SRAM halos of $::env(CHECK_HALO) um and [expr {[llength $keepouts] - [llength $srams]}] blockages), $intruders cells inside"
+}
 if {$intruders > 0} {
   fail "$intruders cells in keep-outs"
 }
@@ -223,6 +265,8 @@ foreach net [$block getNets] {
 # signal layers
 set top_layer [[[ord::get_db_tech] findLayer $::env(CHECK_TOP_LAYER)] getRoutingLevel]
 set high 0
+set routed 0
+set highest 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
@@ -231,10 +275,14 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
+  incr routed
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
   while {[$decoder next] != $::odb::dbWireDecoder_END_DECODE} {
     set layer [$decoder getLayer]
+    if {$layer ne "NULL"} {
+      set highest [expr {max($highest, [$layer getRoutingLevel])}]
+    }
     if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_layer} {
       incr high
       break
@@ -245,11 +293,21 @@ if {$high > 0} {
   fail "$high signal nets above $::env(CHECK_TOP_LAYER)"
 }
 
+# A final layout without wires would pass the layer check unseen.
+if {$final} {
+  set highest_name [expr {$highest > 0 ? [[[ord::get_db_tech] findRoutingLayer $highest] getName] : "none"}]
+  puts "signal nets routed $routed, highest layer $highest_name, at most $::env(CHECK_TOP_LAYER)"
+  if {$routed == 0} {
+    fail "no signal net is routed, so the layers are unchecked"
+  }
+}
+
 # scan chains
 # Every scan flop is in exactly one chain of the chain file, 15 chains on
 # core_clk and one on axi_clk, and its scan input is wired.
 set chained [dict create]
 set clocks [dict create]
+set orders [dict create]
 set stream [open $::env(CHECK_CHAINS)]
 while {[gets $stream line] >= 0} {
   if {[string match #* $line]} {
@@ -261,6 +319,7 @@ while {[gets $stream line] >= 0} {
   }
   dict set chained $name $chain
   dict set clocks $chain $clock
+  dict lappend orders $chain [list $position $name]
 }
 close $stream
 set core_chains 0
@@ -274,12 +333,14 @@ if {[dict size $clocks] != 16 || $core_chains != 15} {
 }
 set scan_flops 0
 set unwired 0
+set flops [dict create]
 foreach inst [$block getInsts] {
   set scan_input [$inst findITerm SCD]
   if {$scan_input eq "NULL"} {
     continue
   }
   incr scan_flops
+  dict set flops [string map {\\ {}} [$inst getName]] $inst
   if {![dict exists $chained [string map {\\ {}} [$inst getName]]]} {
     fail "[$inst getName] is in no chain"
   }
@@ -294,6 +355,93 @@ if {$scan_flops != [dict size $chained]} {
   fail "$scan_flops scan flops, [dict size $chained] in the chains"
 }
 puts "scan flops $scan_flops in [dict size $clocks] chains"
+
+# scan stitching
+# Each chain must be wired as the file orders it: scan_in to the first scan
+# input, every output to the next scan input, the last output to scan_out.
+# Repair leaves buffers, delay cells and pairs of inverters on these wires,
+# so they are passed, and an odd number of inverters fails the link.
+proc scan_source {net} {
+  set inverters 0
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list [$bterm getName] $inverters]
+      }
+    }
+    set output [$net getFirstOutput]
+    if {$output eq "NULL"} {
+      break
+    }
+    set inst [$output getInst]
+    set cell [[$inst getMaster] getName]
+    if {[string match sg13g2_inv_* $cell]} {
+      incr inverters
+    } elseif {![regexp {^sg13g2_(buf|dly)} $cell]} {
+      return [list "[string map {\\ {}} [$inst getName]]/[[$output getMTerm] getName]" $inverters]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return [list nothing $inverters]
+}
+
+set links 0
+set broken 0
+set inverted 0
+dict for {chain entries} $orders {
+  set entries [lsort -integer -index 0 $entries]
+  set source "scan_in\[$chain\]"
+  set index 0
+  set readable 1
+  foreach entry $entries {
+    lassign $entry position name
+    if {$position != $index} {
+      fail "chain $chain has position $position where $index belongs"
+      set readable 0
+      break
+    }
+    if {![dict exists $flops $name]} {
+      fail "$name of chain $chain is not a scan flop of the layout"
+      set readable 0
+      break
+    }
+    set inst [dict get $flops $name]
+    lassign [scan_source [[$inst findITerm SCD] getNet]] actual inverters
+    if {$actual ne $source || $inverters % 2} {
+      incr broken
+      if {$broken <= 5} {
+        puts "  chain $chain position $position: $name takes its scan input from $actual through $inverters inverters, not from $source"
+      }
+    }
+    incr links
+    if {$inverters > 0} {
+      incr inverted
+    }
+    set source "$name/Q"
+    incr index
+  }
+  if {!$readable} {
+    continue
+  }
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  lassign [expr {$port eq "NULL" ? {{no port} 0} : [scan_source [$port getNet]]}] actual inverters
+  if {$actual ne $source || $inverters % 2} {
+    incr broken
+    if {$broken <= 5} {
+      puts "  chain $chain: scan_out\[$chain\] is driven from $actual through $inverters inverters, not from $source"
+    }
+  }
+  incr links
+  if {$inverters > 0} {
+    incr inverted
+  }
+}
+if {$broken > 0} {
+  fail "$broken scan links differ from the chain file"
+}
+if {$final} {
+  puts "scan links $links, $inverted of them through inverters, $broken not as the chain file orders them"
+}
 
 if {$failures > 0} {
   puts "layout check: $failures failed"
