@@ -54,3 +54,16 @@ XCHECK_WORK_DIR = build/xcheck/$(REVISION)
 xcheck: $(XCHECK_INPUTS_$(REVISION))
 	XCHECK_BENCH=$(XCHECK_BENCH_$(REVISION)) XCHECK_WORK=$(XCHECK_WORK_DIR) \
 	  scripts/xcheck.sh $(XCHECK_RTL_$(REVISION))
+
+# bench reset runs from random start states, on the patched copy of a release 1.1 revision
+.PHONY: reset-runs
+
+RESET_RUNS_SOURCE_base-eco = build/clear/base
+RESET_RUNS_SOURCE_pileup-eco = build/clear/pileup
+RESET_RUNS_INPUTS_base-eco = $(call CLEAR_RTL,base)
+RESET_RUNS_INPUTS_pileup-eco = $(call CLEAR_RTL,pileup)
+RESET_RUNS_WORK_DIR = build/reset_runs/$(REVISION)
+
+reset-runs: $(RESET_RUNS_INPUTS_$(REVISION))
+	@[ -n "$(RESET_RUNS_SOURCE_$(REVISION))" ] || { echo "reset-runs: REVISION must be base-eco or pileup-eco" >&2; exit 2; }
+	scripts/reset_runs.sh $(RESET_RUNS_SOURCE_$(REVISION)) $(RESET_RUNS_WORK_DIR)
