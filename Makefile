@@ -20,7 +20,7 @@ $(call content_stamp,$(1)): $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-.PHONY: all synth floorplan place cts route final gds signoff signoff-revision patched-copies ci ci-revision ci-function check-route ci-equiv check-layout early clean-flow
+.PHONY: all synth floorplan place cts route final gds signoff signoff-revision patched-copies ci ci-layout ci-function check-route ci-equiv check-layout early clean-flow
 all: final
 
 # pile-up revision
@@ -86,31 +86,36 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_VARS = -D revision=$(REVISION) -D rtl=$(REVISION)
 
 REVISIONS = base pileup
+ALL_REVISIONS = $(REVISIONS) $(ECO_REVISIONS)
 
 # landing check
-# Both revisions run side by side, each with its function checks beside its
-# layout, and the function checks of the release 1.1 revisions beside them,
-# three or four threads apiece. The counter clear then runs on both routed
-# layouts, and its netlists are proved equal to the patched rtl.
+# The function checks of all four revisions start beside the layouts of
+# release 1.0, three and four threads apiece, since the function checks take
+# the most processor time and depend on no layout. Each routed layout is then
+# proved equal to the rtl, and the counter clear is made on it and checked.
 # The patched copies are made first, since parallel makes would write them
 # at the same time.
 patched-copies: $(PILEUP_RTL) $(call CLEAR_RTL,base) $(call CLEAR_RTL,pileup)
 
 ci: patched-copies
-	$(MAKE) --no-print-directory --output-sync=recurse -j 4 $(addprefix ci-,$(REVISIONS)) \
-	  $(addprefix ci-function-,$(ECO_REVISIONS))
-	$(MAKE) --no-print-directory --output-sync=recurse -j 2 $(addprefix ci-,$(ECO_REVISIONS))
+	$(MAKE) --no-print-directory --output-sync=recurse -j 8 $(addprefix ci-function-,$(ALL_REVISIONS)) \
+	  $(addprefix ci-,$(ALL_REVISIONS))
 
-$(addprefix ci-,$(REVISIONS)): ci-%:
-	$(MAKE) --no-print-directory REVISION=$* SIGNOFF_JOBS=3 ci-revision
-
-$(addprefix ci-function-,$(ECO_REVISIONS)): ci-function-%:
+$(addprefix ci-function-,$(ALL_REVISIONS)): ci-function-%:
 	$(MAKE) --no-print-directory REVISION=$* SIGNOFF_JOBS=3 ci-function
 
-$(addprefix ci-,$(ECO_REVISIONS)): ci-%:
-	$(MAKE) --no-print-directory REVISION=$* final ci-equiv
+$(addprefix ci-layout-,$(REVISIONS)): ci-layout-%:
+	$(MAKE) --no-print-directory REVISION=$* ci-layout
 
-ci-revision: ci-function route check-layout early check-route ci-equiv
+$(addprefix ci-,$(REVISIONS)): ci-%: ci-layout-%
+	$(MAKE) --no-print-directory REVISION=$* ci-equiv
+
+ci-base-eco: ci-layout-base
+ci-pileup-eco: ci-layout-pileup
+$(addprefix ci-,$(ECO_REVISIONS)): ci-%:
+	$(MAKE) --no-print-directory REVISION=$* final ci-equiv check-layout reset-runs
+
+ci-layout: final check-layout early check-route
 
 ci-function: $(if $(filter pileup,$(REVISION)),$(PILEUP_RTL)) \
   $(if $(RELEASED_REVISION),$(call CLEAR_RTL,$(RELEASED_REVISION)))
@@ -186,7 +191,6 @@ clean-flow:
 # sign-off run takes up to 25 GB, so the four layouts are signed off one after
 # the other, with the own checks of each beside the next. Every step runs, and
 # the target fails at the end if any of them failed.
-ALL_REVISIONS = $(REVISIONS) $(ECO_REVISIONS)
 SYNTH_CPUS_base-eco = 8-10
 SYNTH_CPUS_pileup-eco = 11-13
 signoff: patched-copies

@@ -2,10 +2,9 @@
 
 .PHONY: own-checks scan-shift clock-report xcheck
 
-# The layout of a release 1.1 revision is its release's placement with the
-# counter clear added, which sign-off's frozen check holds to that placement,
-# so check-layout runs on the release alone.
-own-checks: scan-shift clock-report xcheck $(if $(RELEASED_REVISION),,check-layout)
+# The release 1.1 revisions add the reset runs from random start states,
+# which release 1.0's bench fails (runs/resets-01-random-start.rst).
+own-checks: scan-shift clock-report xcheck check-layout $(if $(RELEASED_REVISION),reset-runs)
 
 # scan shift through every chain of the final netlist
 SCAN_SHIFT_DIR = build/scan_shift/$(REVISION)

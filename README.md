@@ -93,9 +93,14 @@ Open:
   in bit 21 of the event counter is caught only by a long run outside
   sign-off's listed runs (`tb/README.rst`).
 - Release 1.1 has no whole sign-off run and no hand-off views (above).
-- With a random start state, the `resets` run stops on the derandomizer's
-  capture-timing assertion, in release 1.0 and 1.1 alike. Sign-off starts the
-  bench from zeros, where it passes (`tb/README.rst` of the patched copy).
+- Release 1.0's bench fails the `resets` run from a random start state (20
+  of 32 start seeds). Its reset pins never fall before the first clock edge,
+  so the simulator leaves the valid flags behind closed clock gates in their
+  start state, and the read-path assertions judge registers that the reset
+  has not yet reached. Silicon applies the reset by level, so the fault is in
+  the bench and the assertions, not in the logic. Release 1.0 stays as
+  released; release 1.1's bench and assertions are fixed and pass from 32
+  random starts in each revision (`runs/resets-01-random-start.rst`).
 - Run control must hold accepts off while it clears the slices one by one, or
   their event numbers differ (`doc/integration.rst`). The block cannot check
   this.
@@ -106,25 +111,26 @@ The test command, which the landing check runs, is
 
     make ci
 
-For both revisions side by side it runs the sign-off command on the function
-(lock, design, bench, coverage, mutants), synthesizes, lays out through
-detailed routing, the ECO stage and the final report, holds the placed layout
-to its revision's planned utilization and the scan targets, runs the early
-constraint check, checks the routed layout for router violations and for
-slack on sign-off's extraction, and proves the final netlist equal to the RTL.
-Beside them it runs the function checks of both release 1.1 revisions, and
-then makes the counter clear on the two routed layouts and proves their
-netlists equal to the patched RTL. It passed in 40 min 52 s from a clean
-clone at `347c5c3` (release 1.0's check alone took 19 min 18 s), over the
-30 minutes that CI aims at: the four function checks side by side set the
-pace.
+It runs the sign-off command on the function (lock, design, bench, coverage,
+mutants) of all four revisions from the start, beside the synthesis and
+layout of release 1.0's two revisions through detailed routing, the ECO
+stage and the final report. Each placed layout is held to its revision's
+planned utilization and the scan targets, the early constraint check runs on
+it, and the routed layout is checked for router violations and for slack on
+sign-off's extraction. The final netlist is proved equal to the RTL. When a
+layout is routed, the counter clear is made on it, its netlist is proved
+equal to the patched RTL, the layout check runs on the ECO layout, and the
+bench's reset runs repeat from random start states. At `347c5c3` the check
+took 40 min 52 s, because the function checks of the release 1.1 revisions
+ran beside those of release 1.0 and every layout waited for its own
+revision's function check. The layouts now start at once.
 
 `make signoff` lays out both revisions of release 1.0, makes the counter
 clear on each, runs the whole sign-off of the four layouts one after the other
 into `build/signoff/REVISION`, then the own checks (scan shift, four-state
-reset check, clock report, and the layout check on release 1.0) on each and
-the pin comparison of the four final DEFs with `doc/jfr_slice.pins`, and fails
-if any of them fails. For release 1.0 alone it took 83 minutes from an empty
+reset check, clock report and layout check on each, and the reset runs from
+random start states on release 1.1) and the pin comparison of the four
+final DEFs with `doc/jfr_slice.pins`, and fails if any of them fails. For release 1.0 alone it took 83 minutes from an empty
 build folder. `make handoff` writes the hand-off views of the four layouts to
 `build/handoff/REVISION` (`doc/integration.rst`).
 
