@@ -3,7 +3,10 @@
 
 LAYPNR ?= $(shell command -v laypnr)
 
-PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's stage targets list their steps as goals of one make and rely on
+# them running in order, so its makes run serially even under a parallel
+# parent: two free job slots let the netlist copy and the first stage race.
+PNR_FLOW = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   OPENROAD_EXE=$(LAYPNR) \
   REVISION=$(REVISION) \
@@ -57,9 +60,8 @@ $(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_0_release.odb $(RELEASED_WORK)/p
 	@grep -q '^\[INFO FLW-0992\]' $(FLOW_LOGS)/6_0_counter_clear.log
 endif
 
-# The goals must run in order, so the flow's make is kept off the jobserver.
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_1_fill.odb
-	$(PNR_FLOW) -j 1 do-6_final.sdc do-6_report elapsed do-gds
+	$(PNR_FLOW) do-6_final.sdc do-6_report elapsed do-gds
 
 $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v: $(FLOW_RESULTS)/6_final.gds
 
