@@ -120,10 +120,12 @@ it, and the routed layout is checked for router violations and for slack on
 sign-off's extraction. The final netlist is proved equal to the RTL. When a
 layout is routed, the counter clear is made on it, its netlist is proved
 equal to the patched RTL, the layout check runs on the ECO layout, and the
-bench's reset runs repeat from random start states. At `347c5c3` the check
-took 40 min 52 s, because the function checks of the release 1.1 revisions
-ran beside those of release 1.0 and every layout waited for its own
-revision's function check. The layouts now start at once.
+bench's reset runs repeat from random start states. It passed in 28 min 5 s
+from a clean clone at `1424683`, beside the first half hour of the release
+run's layouts, against 40 min 52 s at `347c5c3`, where every layout waited
+for its own revision's function check. The function checks set the pace, since
+their mutant runs take most of the processor time: the last of them ended after
+28 min, while the layouts, the ECOs and the proofs were done after 25 min.
 
 `make signoff` lays out both revisions of release 1.0, makes the counter
 clear on each, runs the whole sign-off of the four layouts one after the other
