@@ -53,8 +53,11 @@ is listed below.
        ``build/handoff/base-eco`` and ``build/handoff/pileup-eco``. The LEF
        and the pin order equal release 1.0's.
    * - Timing and power
-     - As in the table of the README, within a few picoseconds and
-       milliwatts of release 1.0.
+     - In ``func`` mode the slacks are within 2 ps of release 1.0's and the
+       power within 0.2 mW. In ``shift`` mode the setup slack at the slow
+       corner falls to +2.188 ns (base) and +2.047 ns (pile-up), against
+       +2.877 ns and +2.217 ns, on paths from ``core_reset_n`` through the
+       clear's gates. The figures are in the README.
 
 Pins
 ----

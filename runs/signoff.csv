@@ -15,6 +15,22 @@ jfr_slice-base,setup_slack_ns,0.326087
 jfr_slice-base,synth_cells,96612
 jfr_slice-base,timed_endpoints,105348
 jfr_slice-base,wire_length_um,1.08563e+07
+jfr_slice-base-eco,bench_event_cycles,59
+jfr_slice-base-eco,bench_jet_latency_cycles,11
+jfr_slice-base-eco,cell_area_um2,2.64206e+06
+jfr_slice-base-eco,core_area_um2,5.57845e+06
+jfr_slice-base-eco,die_area_um2,5.68254e+06
+jfr_slice-base-eco,excepted_endpoints,6502
+jfr_slice-base-eco,exceptions,8
+jfr_slice-base-eco,hold_slack_ns,0.04873
+jfr_slice-base-eco,max_delays_ns,6.237
+jfr_slice-base-eco,multicycles,3
+jfr_slice-base-eco,period_ns,6.237
+jfr_slice-base-eco,power_mw,111.357
+jfr_slice-base-eco,setup_slack_ns,0.326088
+jfr_slice-base-eco,synth_cells,96860
+jfr_slice-base-eco,timed_endpoints,105362
+jfr_slice-base-eco,wire_length_um,1.08817e+07
 jfr_slice-pileup,bench_event_cycles,59
 jfr_slice-pileup,bench_jet_latency_cycles,11
 jfr_slice-pileup,cell_area_um2,2.87201e+06
@@ -31,3 +47,19 @@ jfr_slice-pileup,setup_slack_ns,0.114759
 jfr_slice-pileup,synth_cells,108367
 jfr_slice-pileup,timed_endpoints,107032
 jfr_slice-pileup,wire_length_um,1.20419e+07
+jfr_slice-pileup-eco,bench_event_cycles,59
+jfr_slice-pileup-eco,bench_jet_latency_cycles,11
+jfr_slice-pileup-eco,cell_area_um2,2.87386e+06
+jfr_slice-pileup-eco,core_area_um2,5.57845e+06
+jfr_slice-pileup-eco,die_area_um2,5.68254e+06
+jfr_slice-pileup-eco,excepted_endpoints,6832
+jfr_slice-pileup-eco,exceptions,8
+jfr_slice-pileup-eco,hold_slack_ns,0.050093
+jfr_slice-pileup-eco,max_delays_ns,6.237
+jfr_slice-pileup-eco,multicycles,3
+jfr_slice-pileup-eco,period_ns,6.237
+jfr_slice-pileup-eco,power_mw,116.641
+jfr_slice-pileup-eco,setup_slack_ns,0.11476
+jfr_slice-pileup-eco,synth_cells,107682
+jfr_slice-pileup-eco,timed_endpoints,107046
+jfr_slice-pileup-eco,wire_length_um,1.20612e+07

@@ -54,21 +54,43 @@ register at 0x014 that restarts the event number, `DROPPED_ACCEPTS`,
 core reset (the specification's Counter clear section). It is made as an ECO.
 Release 1.0's RTL and scripts are unchanged, the RTL and testbench change is a
 patch per revision in `eco/clear/`, and `flow/counter_clear.tcl` makes the
-change on each revision's released routed database, adding 175 and 174 cells
-and moving none (`runs/eco-01-counter-clear.rst`). The release 1.1 revisions
-are named `base-eco` and `pileup-eco`, and each has its own sign-off
-configuration that holds its layout to the released one.
+change on each revision's released routed database
+(`runs/eco-01-counter-clear.rst`). The release 1.1 revisions are named
+`base-eco` and `pileup-eco`, and each has its own sign-off configuration that
+holds its layout to the released one.
 
-Release 1.1 is not released. Its one `make signoff` and `make handoff` from a
-clean checkout have not been run, so neither revision of release 1.1 has a
-whole sign-off run, and no release commit is named. What was run, at commit
-`f8f784b` on the release 1.0 databases, is listed in
-`runs/eco-01-counter-clear.rst`.
+Release 1.1 is commit `1424683`. From an empty build folder at that commit,
+`make signoff` laid out release 1.0 again, made the counter clear on both
+layouts and gave SIGNOFF PASS for `jfr_slice-base`, `jfr_slice-pileup`,
+`jfr_slice-base-eco` and `jfr_slice-pileup-eco`. The own checks and the pin
+comparison passed on all four layouts, and `make handoff` wrote and checked
+the views of all four, whose Liberty views matched flat timing at every
+corner (`runs/release-1.1.rst`). Release 1.0's figures above
+came out the same in that run. The release 1.1 figures below are from it.
+
+| Target | Limit | Base (`base-eco`) | Pile-up (`pileup-eco`) |
+|---|---|---|---|
+| Setup slack, `func`, slow corner with 5% OCV, fast corner | 0 ns at 6.237 ns | +0.326 ns, +2.222 ns | +0.115 ns, +2.216 ns |
+| Setup slack, `shift`, slow and fast corners | 0 ns at 40 ns | +2.188 ns, +4.718 ns | +2.047 ns, +4.660 ns |
+| Hold slack, `func`, slow and fast corners | 0 ns | +0.183 ns, +0.049 ns | +0.244 ns, +0.050 ns |
+| Hold slack, `shift`, slow and fast corners | 0 ns | +0.183 ns, +0.049 ns | +0.244 ns, +0.050 ns |
+| Jet latency | at most 14 cycles | 11 cycles | 11 cycles |
+| Accept rate, suppression off | one per 160 cycles | 59 cycles a fragment | 59 cycles a fragment |
+| Cells added, moved, removed, resized (sign-off goals) | at most 220, none, none, none | 175, 0, 0, 0 | 174, 0, 0, 0 |
+| Nets rerouted (sign-off goal) | at most 420 | 415 | 418 |
+| Utilization, final layout |  | 67.4% | 71.6% |
+| Power, workload, typical corner | | 111.4 mW (30.9 mW in SRAMs) | 116.6 mW (30.9 mW in SRAMs) |
+| Static IR drop per rail | 3% | 0.16% | 0.16% |
+| Router violations, DRC, LVS | none | none (kit's main DRC rules) | none (kit's main DRC rules) |
+
+![counter clear cells on the base layout](runs/release-1.1-base-eco.png)
 
 ## What is closed and what is open
 
-Closed: both revisions are signed off in the one outline with identical pins
-(release 1.0). The pile-up revision's setup miss of route-06 was traced to the
+Closed: both revisions are signed off in the one outline with identical pins,
+in release 1.0 and, with the counter clear made as an ECO on its layouts, in
+release 1.1. The layout check runs on the ECO layouts as they are, and the
+reset runs from random start states pass in both release 1.1 revisions. The pile-up revision's setup miss of route-06 was traced to the
 flow judging timing on the router's own extraction, which lacks the via
 resistance and the corner scaling that sign-off applies; the flow now
 extracts as sign-off does and repairs the routed layout against that
@@ -92,7 +114,6 @@ Open:
 - Three mutants in each revision change no output at 5 eta rows, and the one
   in bit 21 of the event counter is caught only by a long run outside
   sign-off's listed runs (`tb/README.rst`).
-- Release 1.1 has no whole sign-off run and no hand-off views (above).
 - Release 1.0's bench fails the `resets` run from a random start state (20
   of 32 start seeds). Its reset pins never fall before the first clock edge,
   so the simulator leaves the valid flags behind closed clock gates in their
@@ -127,14 +148,15 @@ for its own revision's function check. The function checks set the pace, since
 their mutant runs take most of the processor time: the last of them ended after
 28 min, while the layouts, the ECOs and the proofs were done after 25 min.
 
-`make signoff` lays out both revisions of release 1.0, makes the counter
-clear on each, runs the whole sign-off of the four layouts one after the other
-into `build/signoff/REVISION`, then the own checks (scan shift, four-state
-reset check, clock report and layout check on each, and the reset runs from
-random start states on release 1.1) and the pin comparison of the four
-final DEFs with `doc/jfr_slice.pins`, and fails if any of them fails. For release 1.0 alone it took 83 minutes from an empty
-build folder. `make handoff` writes the hand-off views of the four layouts to
-`build/handoff/REVISION` (`doc/integration.rst`).
+`make signoff` lays out both revisions of release 1.0, makes the counter clear
+on each, runs the whole sign-off of the four layouts one after the other into
+`build/signoff/REVISION`, then the own checks (scan shift, four-state reset
+check, clock report and layout check on each, and the reset runs from random
+start states on release 1.1) and the pin comparison of the four final DEFs
+with `doc/jfr_slice.pins`, and fails if any of them fails. For release 1.0
+alone it took 83 minutes from an empty build folder, and for the four layouts
+of release 1.1 2 h 19 min. `make handoff` writes the hand-off views of the
+four layouts to `build/handoff/REVISION` (`doc/integration.rst`).
 
 The project needs the machine's `signoff` command (version 1.6d), which is the
 project's sign-off, and the tools listed in `tools/README.rst` (synthesis,
