@@ -130,5 +130,6 @@ Not run
 -------
 
 The release 1.1 run (``make signoff`` and ``make handoff`` from a clean
-checkout) was not run in this session, so the ECO revisions have no whole
-sign-off run, no hand-off views and no rows in ``runs/signoff.csv``.
+checkout) was not part of this record. It ran later at ``1424683`` and gave
+SIGNOFF PASS on both ECO layouts, which were the same DEFs as here (record
+"Release 1.1").

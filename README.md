@@ -90,13 +90,14 @@ came out the same in that run. The release 1.1 figures below are from it.
 Closed: both revisions are signed off in the one outline with identical pins,
 in release 1.0 and, with the counter clear made as an ECO on its layouts, in
 release 1.1. The layout check runs on the ECO layouts as they are, and the
-reset runs from random start states pass in both release 1.1 revisions. The pile-up revision's setup miss of route-06 was traced to the
-flow judging timing on the router's own extraction, which lacks the via
-resistance and the corner scaling that sign-off applies; the flow now
-extracts as sign-off does and repairs the routed layout against that
-(`runs/route-07-correlation.rst`). The shift mode keeps over 2 ns through
-reset trees of its own (`runs/shift-01-reset-tree.rst`). The landing check
-runs both revisions side by side.
+reset runs from random start states pass in both release 1.1 revisions. The
+pile-up revision's setup miss of route-06 was traced to the flow judging
+timing on the router's own extraction, which lacks the via resistance and the
+corner scaling that sign-off applies; the flow now extracts as sign-off does
+and repairs the routed layout against that (`runs/route-07-correlation.rst`).
+The shift mode keeps over 2 ns through reset trees of its own
+(`runs/shift-01-reset-tree.rst`). The landing check runs all four revisions in
+28 minutes.
 
 Open:
 
