@@ -39,7 +39,11 @@ jets were due::
 
 Silicon applies the reset by level, so a pin held low from power-up holds every
 such register, and neither outcome is a fault of the design. Release 1.1 at
-``97d5603`` turns the read-path assertions off while the local reset is low.
+``97d5603`` turns the read-path assertions off while the local reset is low
+(``disable iff (!reset_n)`` on all six properties of the ring and the
+derandomizer, the only assertions in the RTL). Synthesis of both patched
+revisions with the change gave netlists byte for byte equal to those without
+it, since synthesis reads the RTL without assertions.
 The two-state simulator samples that condition before the reset falls, so 13
 seeds still stop at 3.119 ns, and where the assertions stay silent the kept
 valid flags show (``ERROR 12 [resets] jet_valid 1 jet_first 0 with no jet word
