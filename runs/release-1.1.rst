@@ -117,7 +117,10 @@ Landing check
 -------------
 
 ``make ci`` on a clean clone of ``1424683``, with an empty home folder,
-passed in 28 min 5 s beside the release run's layouts.
+passed in 28 min 5 s beside the release run's layouts. After the run, the
+landing check of ``384510c`` (this record's first commit, which adds only
+documents, figures and the picture's script) passed in 25 min 45 s alone on
+the machine.
 
 Views
 -----

@@ -97,7 +97,7 @@ corner scaling that sign-off applies; the flow now extracts as sign-off does
 and repairs the routed layout against that (`runs/route-07-correlation.rst`).
 The shift mode keeps over 2 ns through reset trees of its own
 (`runs/shift-01-reset-tree.rst`). The landing check runs all four revisions in
-28 minutes.
+26 minutes.
 
 Open:
 
@@ -142,9 +142,10 @@ it, and the routed layout is checked for router violations and for slack on
 sign-off's extraction. The final netlist is proved equal to the RTL. When a
 layout is routed, the counter clear is made on it, its netlist is proved
 equal to the patched RTL, the layout check runs on the ECO layout, and the
-bench's reset runs repeat from random start states. It passed in 28 min 5 s
-from a clean clone at `1424683`, beside the first half hour of the release
-run's layouts, against 40 min 52 s at `347c5c3`, where every layout waited
+bench's reset runs repeat from random start states. It passed in 25 min 45 s
+from a clean clone at `384510c` on an otherwise idle machine, and in 28 min 5 s
+at `1424683` beside the release run's layouts, against 40 min 52 s at
+`347c5c3`, where every layout waited
 for its own revision's function check. The function checks set the pace, since
 their mutant runs take most of the processor time: the last of them ended after
 28 min, while the layouts, the ECOs and the proofs were done after 25 min.
