@@ -20,7 +20,7 @@ $(call content_stamp,$(1)): $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-.PHONY: all synth floorplan place cts route final gds signoff signoff-revision patched-copies ci ci-layout ci-function check-route ci-equiv check-layout early clean-flow
+.PHONY: all synth floorplan place cts route final gds signoff signoff-revision drc-extra patched-copies ci ci-layout ci-function check-route ci-equiv check-layout early clean-flow
 all: final
 
 # pile-up revision
@@ -223,6 +223,22 @@ SIGNOFF_FLAGS ?=
 signoff-revision: $(FLOW_RESULTS)/6_final.gds $(FLOW_REPORTS)/6_slack.rpt \
   $(if $(RELEASED_REVISION),$(NETLIST) $(call CLEAR_RTL,$(RELEASED_REVISION)))
 	signoff run signoff/jfr_slice.toml $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(REVISION)
+
+# The kit's extra DRC rules, which sign-off leaves out of a run of a block of
+# this size, on one layout: the drc check alone, from a copy of the
+# configuration that differs only in the run's name and in
+# [decks] extra_rules. It took 99 minutes and 23 GB for one layout, so it is
+# in neither make ci nor make signoff.
+DRC_EXTRA_CONFIG = build/signoff/jfr_slice.extra-$(REVISION).toml
+$(DRC_EXTRA_CONFIG): signoff/jfr_slice.toml
+	mkdir -p $(@D)
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' \
+	  -e 's/^name = "jfr_slice-\$$revision"$$/name = "jfr_slice-$$revision-extra"/' $< > $@.new
+	test "$$(diff $< $@.new | grep -c '^>')" = 2 || { echo "drc-extra: the copy of $< did not change in two lines"; exit 1; }
+	mv $@.new $@
+
+drc-extra: $(FLOW_RESULTS)/6_final.gds $(DRC_EXTRA_CONFIG)
+	signoff run $(DRC_EXTRA_CONFIG) $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --only drc --out build/signoff/drc-extra-$(REVISION)
 
 include scripts/handoff.mk
 

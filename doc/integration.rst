@@ -377,7 +377,8 @@ missing file stops the hand-off, and no other extraction stands in.
      - Check
    * - ``jfr_slice.gds``
      - the flow's final GDS
-     - sign-off's DRC and LVS
+     - sign-off's DRC (the kit's main rules) and LVS; the kit's extra rules
+       once, on the release 1.1 layouts (runs/drc-01-extra-rules.rst)
    * - ``jfr_slice.lef``
      - abstract of the final DEF
      - pins (name, direction, use, layer, shape), size and obstructions
@@ -399,6 +400,10 @@ missing file stops the hand-off, and no other extraction stands in.
    * - ``jfr_slice.pins``
      - ``doc/jfr_slice.pins``
      - against the revision's final DEF
+
+The GDS has filler cells in every free row site but no metal, poly or
+diffusion fill, and its density was not checked. The chip fills over and
+around the block and runs the kit's density rules on the whole die.
 
 The SDC files load no other file. The port budgets refer to a register clock
 pin near the mean clock arrival at the slow corner (``-reference_pin``), so

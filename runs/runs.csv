@@ -40,3 +40,5 @@ release-1.0-pileup,signoff,0.11,0.00,0.05,136,0,2872010,0.11
 eco-01-base-eco,eco,0.33,0.00,0.05,,0,2642059,0.33
 release-1.1-base-eco,signoff,0.33,0.00,0.05,,0,2642059,0.33
 release-1.1-pileup-eco,signoff,0.11,0.00,0.05,,0,2873857,0.11
+drc-01-base-eco,drc,,,,,0,,
+drc-01-pileup-eco,drc,,,,,0,,

@@ -105,8 +105,13 @@ Open:
   136 in the pile-up revision, where the tower wires converge on the pile-up
   logic and along the inner SRAM rows' pin edges. Detailed routing wires them
   with no violation (`runs/route-08-overflow.rst`).
-- The kit's extra DRC rules and the density rules are not run
-  (`[decks] extra_rules = false`).
+- The kit's extra DRC rules are not part of the sign-off run
+  (`[decks] extra_rules = false`, as sign-off itself leaves them out of a
+  release of this size). They ran once, as the drc check alone, on both
+  release 1.1 layouts of the release run: 862 rules, no marker, about 100
+  minutes each (`runs/drc-01-extra-rules.rst`, `make drc-extra`). The
+  density rules are not run, since the block carries no fill; the chip
+  fills and checks density (`doc/integration.rst`).
 - The Liberty views match flat timing within 10 ps at every corner of both
   revisions, but leave OCV to the chip, and they were not checked in a
   chip-level run (`runs/release-1.0.rst`).
@@ -158,7 +163,9 @@ start states on release 1.1) and the pin comparison of the four final DEFs
 with `doc/jfr_slice.pins`, and fails if any of them fails. For release 1.0
 alone it took 83 minutes from an empty build folder, and for the four layouts
 of release 1.1 2 h 19 min. `make handoff` writes the hand-off views of the
-four layouts to `build/handoff/REVISION` (`doc/integration.rst`).
+four layouts to `build/handoff/REVISION` (`doc/integration.rst`). `make drc-extra REVISION=base-eco` (or another revision) runs the kit's
+extra DRC rules on that layout, as the drc check alone; it takes about 100
+minutes and is in neither `make ci` nor `make signoff`.
 
 The project needs the machine's `signoff` command (version 1.6d), which is the
 project's sign-off, and the tools listed in `tools/README.rst` (synthesis,
