@@ -838,6 +838,215 @@ window sums in T + 1, where one full-adder level is added. An added stage
 after the window sums costs about as many cells (64,753 at 5 rows) and 0.07
 mm2 more area in its registers, and it makes the latency 12.
 
+Spare cells
+-----------
+
+Release 1.2 adds spare cells to both layouts of release 1.1, so that a later
+change can be made in the metal layers alone once the chip's base masks are
+made. The spares are added on each release 1.1 final routed database by a
+scripted stage, and no released cell, pin or wire of the outline changes. The
+revisions are ``base-spare`` and ``pileup-spare``. They carry the RTL and the
+testbench of release 1.1, and release 1.2 replaces release 1.1 as the layout
+for the base masks.
+
+Grid of clusters
+~~~~~~~~~~~~~~~~
+
+The spares stand in clusters on a regular grid over the standard-cell area,
+never over an SRAM or its 10 um halo and never in the gaps between the SRAMs
+of a band, which are hard blockages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - Extent (um)
+     - Grid
+     - Pitch (um)
+     - Clusters
+   * - middle band
+     - x 10.08 to 2805.12, y 355.60 to 1662.94 (2795.04 by 1307.34)
+     - 15 columns, 7 rows
+     - 186.34 by 186.76
+     - 105
+   * - channels
+     - six segments of 784.5 by 76.66, y 140.14 to 216.80 and 1801.74 to
+       1878.40
+     - 3 a segment
+     - 261.5
+     - 18
+   * - total
+     -
+     -
+     -
+     - 123
+
+Every placed cell lies within half a grid cell of a cluster's centre, at most
+93.17 + 93.38 = 186.6 um in x plus y in the band. The cells of a cluster
+cannot all stand at the centre. A survey of the free sites of both release
+1.1 layouts, with the cells of each cluster put on the free sites nearest its
+centre, largest cell first, gave a spread of up to 78 um (base) and 144 um
+(pile-up) about the centre, and put every placed cell within 206 um (base)
+and 212 um (pile-up) of each spare kind. A 14 by 7 grid, about 200 um on a
+side, gave 213 and 221 um, so the finer grid is taken. The planned reach is
+220 um from the centre of every placed standard cell to the centre of the
+nearest spare of each kind, measured in x plus y, which is the length of a
+routed leg without detour. At the slow corner a signal wire has 0.194 fF/um
+(the platform's 0.173 fF/um scaled by 1.12 as sign-off scales it), so a leg
+is at most about 43 fF, and a change through one spare, with a leg in and a
+leg out, about 85 fF plus the pins.
+
+Where the grid cell holds no free run long enough for a cell (the spare
+flip-flop needs 35 sites), that cell takes the nearest free sites outside
+it. The survey met this for the flip-flops of one cluster in the west of the
+pile-up layout's trigger path. Released cells never move to make room.
+
+Cluster contents
+~~~~~~~~~~~~~~~~
+
+Each cluster has the same mix. The gates cover the usual small logic fixes
+(an inversion, a missing term, a select), the buffer is the clock tree's leaf
+master, and the two flip-flops are the design's scan register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - Width (um)
+   * - ``inv``
+     - sg13g2_inv_1
+     - 2
+     - 1.44
+   * - ``nand2``
+     - sg13g2_nand2_1
+     - 2
+     - 1.92
+   * - ``nor2``
+     - sg13g2_nor2_1
+     - 2
+     - 1.92
+   * - ``and2``, ``or2``
+     - sg13g2_and2_1, sg13g2_or2_1
+     - 1 each
+     - 2.40
+   * - ``xor2``
+     - sg13g2_xor2_1
+     - 1
+     - 3.84
+   * - ``mux2``
+     - sg13g2_mux2_1
+     - 1
+     - 4.80
+   * - ``a21oi``, ``o21ai``
+     - sg13g2_a21oi_1, sg13g2_o21ai_1
+     - 1 each
+     - 2.40
+   * - ``buf``
+     - sg13g2_buf_8
+     - 1
+     - 6.24
+   * - ``sdfrbpq``
+     - sg13g2_sdfrbpq_1
+     - 2
+     - 16.80
+   * - ``tielo``
+     - sg13g2_tielo
+     - 4
+     - 1.92
+   * - ``tiehi``
+     - sg13g2_tiehi
+     - 1
+     - 1.92
+
+The kit's fanout limit of 8 holds on tie nets too. The 15 spares of a cluster
+have 36 input pins, so a cluster needs five tie cells, not the two that one
+cell of each kind would give. The tie cell ``tiehi`` drives the reset pins of
+both flip-flops, which keeps them out of reset, and the four inputs of the
+NAND2 gates. The four ``tielo`` cells drive the other 30 inputs, in this
+order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tie net
+     - Inputs
+   * - ``low_0``
+     - D, SCD, SCE and CLK of both flip-flops, so scan enable and clock are low
+   * - ``low_1``
+     - both inverters, both NOR2, AND2
+   * - ``low_2``
+     - OR2, XOR2, MUX2, the buffer
+   * - ``low_3``
+     - A21OI, O21AI
+   * - ``high_0``
+     - RESET_B of both flip-flops, both NAND2
+
+Outputs are left open. A cluster is 20 cells and 78.24 um of row, or
+295.7 um2. The 123 clusters add 2,460 cells (615 of them ties) and
+36,377 um2, 0.652% of the 5.578 mm2 core, which is 1.9% of the final cells of
+the base and 1.6% of the pile-up revision's. Release 1.1 ended at 67.41% and
+71.56% of the core by the layout check, so release 1.2 must end at most at
+68.1% (base) and 72.3% (pile-up), release 1.1's figure plus the spare area
+rounded up to a tenth of a point.
+
+Names
+~~~~~
+
+Each spare is named ``spare_<row>_<column>_<kind>_<n>``, with the kind as in
+the table and n counting from 0 within the cluster. Row 0 is the south
+channels, rows 1 to 7 the middle band from south to north, and row 8 the
+north channels. Columns count from the west, 0 to 14 in the band and 0 to 8
+in a channel row. The tie nets are ``spare_<row>_<column>_low_<n>`` and
+``spare_<row>_<column>_high_0``. A later change and its ``[frozen]`` table
+find the spares by the pattern ``spare_*``.
+
+Placement and routing
+~~~~~~~~~~~~~~~~~~~~~
+
+The stage takes each release 1.1 final routed database and never places it
+again. The filler cells are taken out and every released cell is locked. The
+free sites of each row are found from the rows and the placed cells, and the
+cells of each cluster are put on the free sites nearest the cluster's centre,
+largest first, in the orientation of their row. The tie cells and tie nets
+are then made, and only the 615 new nets are routed, incrementally, with
+antenna repair on them. Fillers go back around the spares. A database is
+saved after each step.
+
+The spares connect only to their own tie nets, so no released net gains a
+pin and the clock tree stays as in release 1.1. Timing can change only where
+the router rewires a released net whose wires stand in the way of a new pin. The counter
+clear rewired 61 such nets around 175 new cells, about 0.35 a cell, so the
+sign-off goal for the nets rerouted is 615 new nets plus 0.35 for each of
+2,460 cells, 1,476, rounded up to 1,600. The goal for the cells added is
+exactly 2,460, and none may be moved, removed or resized.
+
+Using a spare
+~~~~~~~~~~~~~
+
+A metal-only change cuts a spare input from its tie net and wires it to the
+logic, and connects the output. A spare flip-flop needs a clock. Every leaf
+of the ``core_clk`` and ``axi_clk`` trees drives eight sinks, the fanout
+limit, so no leaf can take it. Instead the cluster's spare ``sg13g2_buf_8`` is
+made a new leaf: its input moves to an ungated parent net of the tree that
+has room for one more sink, and it drives the spare flip-flop, as the counter
+clear's new leaf buffers did. The layout check confirms that such a net lies
+within the planned reach of every cluster. The flip-flop's reset pin moves to
+the reset net of its domain if needed, and its SCD and SCE join the nearest
+chain of its clock domain between two flip-flops, as the counter clear's
+registers did, so full scan holds. Until then the spare flip-flops are in no
+chain, and the chain file of release 1.1 stands unchanged.
+
+The scan shift check and the layout check leave out exactly the ``spare_*``
+flip-flops whose clock pin is on a tie net. The layout check counts the spares
+as a group of their own, ahead of its rule for the flow's tie cells, and
+holds each release 1.2 layout to its own utilization bound above. It also
+checks that every spare input is on a tie net and no spare output is
+connected, that every placed cell is within the planned reach of each spare
+kind, and that an ungated clock net with room for one more sink lies within
+that reach of every cluster.
+
 Targets and results
 -------------------
 
