@@ -282,3 +282,102 @@ beside ``pileup``).
      - low
      - The specification names the clear beside the core reset throughout.
      - Text only.
+
+Spare cells
+-----------
+
+Release 1.2 adds spare cells to both layouts of release 1.1 (the plan's
+section Spare cells). The spare-cell plan was reviewed once, before its
+layout stage and checks were written, by one reviewer who had no part in it
+and who read it with the requirements and release 1.1's layout scripts,
+sign-off configurations, checks and records. The plan was changed as each row states.
+The release 1.2 revisions carry the RTL and testbench of release 1.1, so
+every row is covered by a check of the layouts, not by a testbench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The scan shift check counts every scan flip-flop of the netlist against
+       the chain file, so the pile-up revision's 24,946 listed flip-flops
+       meet 25,192 in the netlist once the 246 spare flip-flops are in. The
+       layout check fails each spare flip-flop as in no chain and every other
+       spare as a cell of unknown origin. Counted with the flow's ties, the
+       615 spare ties take the pile-up revision's share from 4.97% past its
+       5.0% bound. The spares take the final utilization to about 68.1% and
+       72.2%, over release 1.1's bounds of 67.7% and 71.8%.
+     - high
+     - Both checks leave out exactly the ``spare_*`` flip-flops whose clock
+       pin is on a tie net. The layout check counts the spares as a group of
+       their own ahead of its tie rule and holds each release 1.2 layout to a
+       bound of its own, 68.1% (base) and 72.3% (pile-up).
+     - The scan shift check and the layout check on both release 1.2
+       layouts, each seen to fail once on a copy with one spare flip-flop
+       clocked from a clock net (runs/layout-03-spare-checks.rst).
+   * - E2
+     - Every leaf of the register trees drives eight sinks, the kit's fanout
+       limit, and a ninth fails sign-off's ``electrical`` check. The leaves
+       with room feed the SRAMs early (the counter clear's first run missed
+       fast-corner hold by 0.098 ns on one), many others sit behind the slot
+       gate (C5), and two of the counter clear's three registers needed a new
+       leaf buffer, which a metal-only change cannot place. A spare
+       flip-flop could not be clocked.
+     - high
+     - Every cluster holds one ``sg13g2_buf_8``, the trees' leaf master,
+       which a change makes a new leaf on an ungated parent net with room for
+       one more sink. The layout check confirms such a net within the planned
+       reach of every cluster.
+     - The layout check's clock item on both release 1.2 layouts (same
+       record), with the spare ``sg13g2_buf_8`` of every cluster.
+   * - E3
+     - A routed reach of 150 um needs a 19 by 9 grid and four clusters in
+       each channel segment, 195 clusters and about 2,700 cells (2.1% of the
+       base's placed cells) over 0.86% of the core, against the planned 1% of
+       cells and under 0.5% of utilization. A straight-line 150 um is a routed leg
+       of up to 212 um (41 fF at the slow corner), and the spread of a
+       cluster's cells puts its far kinds up to 179 um from a cell, so a reach
+       check at 150 um would fail on its first run.
+     - medium
+     - The reach is stated as routed wire (x plus y) from each spare kind and
+       set from a survey of the free sites of both release 1.1 layouts. A
+       15 by 7 grid at 186 um put every placed cell within 206 um (base) and
+       212 um (pile-up) of each kind, and a 14 by 7 grid at 200 um within 213
+       and 221 um. The grid is therefore 15 by 7 at 186 um, not
+       14 by 7 at 200 um, with three clusters in each channel segment, 123
+       clusters and 2,460 cells (0.65% of the core). The stated reach is
+       220 um, about 43 fF a leg at the slow corner.
+     - The layout check's reach item at 220 um on both release 1.2 layouts
+       (same record).
+   * - E4
+     - Sign-off's ``frozen`` comparison counts an added flip-flop as a change
+       of the clock tree. Every spare flip-flop has a clock pin, so the
+       planned ``[frozen]`` table fails on each of the 246.
+     - medium
+     - ``except = ["spare_*"]`` under ``[frozen]``, with a written reason.
+       The spare flip-flops are cells that release 1.2 adds, and their clock
+       pins are on tie nets.
+     - Sign-off's ``frozen`` check on both release 1.2 layouts.
+   * - E5
+     - Spares are transistors in the base layers. With release 1.1 on the
+       base masks, a later metal-only change wired to a spare would connect
+       to nothing, and its ``base_layers`` comparison against release 1.1
+       would fail on every spare.
+     - medium
+     - Release 1.2 replaces release 1.1 as the layout for the base masks, with
+       release 1.1's pins, pin order, outline and LEF abstract.
+     - The pin comparison of all six layouts and the LEF comparison in the
+       hand-off check (runs/handoff-03-spares.rst).
+
+Three lesser points were also fixed in the plan. The release 1.2 revisions
+repeat release 1.1's RTL and testbench, so they get no further function checks,
+whose mutant runs would break the landing check's aim of 30 minutes. A change
+through a spare has two routed legs, a leg in and a leg out, about 85 fF at
+the slow corner at the full reach. Spare names separate the kind from the
+index (``spare_<row>_<column>_<kind>_<n>``) and use the kit's names for the
+kinds (``a21oi``, ``o21ai``).

@@ -59,6 +59,86 @@ is listed below.
        +2.877 ns and +2.217 ns, on paths from ``core_reset_n`` through the
        clear's gates. The figures are in the README.
 
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells to both layouts of release 1.1, so that the chip
+can still make a logic change in the metal layers alone once its base masks
+are made. The spares are placed and tied off by an ECO on the routed layouts
+of release 1.1. The RTL, the testbench and every released cell and pin stay
+as they were. The revisions are named ``base-spare`` and
+``pileup-spare``, and the grid, the contents of a cluster and the reach of
+each spare kind are given in the plan's section Spare cells.
+
+Release 1.2 is the layout for the base masks, and it replaces release 1.1
+there. Release 1.1 has no spares, so a later metal-only change wired to a
+spare would connect to nothing in its base layers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Release 1.2 against release 1.1
+   * - Pins, outline, power grid
+     - Unchanged. The pin order file is the same, and the hand-off holds the
+       LEF abstract to release 1.1's.
+   * - Registers and function
+     - Unchanged. ``ID`` reads as in release 1.1, so software cannot tell the
+       two releases apart.
+   * - Scan chains
+     - Unchanged. The spare flip-flops are in no chain, and the hand-off's
+       ``jfr_slice.chains`` is release 1.1's.
+   * - Timing
+     - The spares connect only to their own tie cells, so no released net
+       gains a pin and the clock trees are release 1.1's. A delay can differ
+       only on a released net whose wires the router moved to reach a spare.
+       The views are written from the release 1.2 layout and its own
+       sign-off parasitics.
+   * - Power
+     - The spares never switch and add leakage only.
+   * - Views
+     - ``build/handoff/base-spare`` and ``build/handoff/pileup-spare``, which
+       also hold the spare list ``jfr_slice.spares``.
+
+Spare list
+~~~~~~~~~~
+
+``jfr_slice.spares`` lists every spare by cluster, with its instance name,
+master and location, and the tie nets of each cluster. Instances are named
+``spare_<row>_<column>_<kind>_<n>`` and tie nets
+``spare_<row>_<column>_low_<n>`` and ``spare_<row>_<column>_high_0``. Every
+spare input is on a tie net of its own cluster, and every output is open.
+Each cluster holds small gates, one ``sg13g2_buf_8`` (the leaf master of the
+clock trees) and two scan flip-flops (``sg13g2_sdfrbpq_1``), whose clock,
+data and scan enable are tied low and whose reset is tied inactive.
+
+Using a spare
+~~~~~~~~~~~~~
+
+A change through a spare gate is made in metal as follows:
+
+1. Take the nearest cluster that has a free spare of the kind needed.
+2. Cut each input that the change uses from its tie net and wire it to the
+   logic. Inputs left unused stay tied.
+3. Connect the output to the pins that it must drive.
+
+A spare flip-flop is wired in the same way and needs a clock as well. No
+leaf of the clock trees can take another sink, since each already drives
+eight, the kit's fanout limit, so the cluster's ``sg13g2_buf_8`` is made a
+new leaf instead. Its input is cut from the tie net and joined to an ungated
+parent net of the flip-flop's clock that has room for one more sink, and its
+output drives the flip-flop's clock pin. A parent net behind a clock gate must not be used, because the gate can
+be closed in the cycle in which the flip-flop must capture. The reset pin
+moves to the reset net of its clock domain if the new register needs a
+reset. SCD and SCE are linked into the nearest chain of the same clock domain
+between two flip-flops, so that full scan holds, and the chain file then
+changes with that chain's length.
+
+The ``[frozen]`` table of such a change starts from the release 1.2 layout
+and finds the spares by the pattern ``spare_*``, for example to let a spare
+flip-flop join the clock tree.
+
 Pins
 ----
 
@@ -109,10 +189,10 @@ delivered with the views. It is kept in step with the layout as follows:
 * ``make check-pins`` holds the final DEF of one revision to the committed
   file. Every signal pin must be listed, on its side, layer and point, and
   the lines of each side must follow the pins' positions.
-* ``make check-pins-revisions`` holds both final DEFs to the file and to
-  each other (names, order, layers, shapes and die area). ``make signoff``
-  runs it last, and the hand-off copies the file only after the check of
-  that revision's DEF has passed.
+* ``make check-pins-revisions`` holds the final DEF of every revision and
+  release to the file and to the base's (names, order, layers, shapes and
+  die area). ``make signoff`` runs it last, and the hand-off copies the file
+  only after the check of that revision's DEF has passed.
 
 The pile-up revision's sign-off also holds its pins, pin order and outline
 to the base's routed layout.
@@ -353,16 +433,22 @@ For each revision the Makefile builds the following from a clean checkout:
    * - SDC
      - the ``func`` and ``shift`` constraints with every number resolved
    * - Pin order
-     - the committed pin order file, the same for both revisions
+     - the committed pin order file, the same for every revision
+   * - Scan chains
+     - the chain file, one line per flip-flop in shift order
+   * - Spare list
+     - release 1.2 only, every spare cell by cluster with its master,
+       location and tie nets
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the four routed layouts side by side,
-the base and the pile-up revision of release 1.0 and of release 1.1, into
-``build/handoff/base``, ``build/handoff/pileup``, ``build/handoff/base-eco``
-and ``build/handoff/pileup-eco``. ``make handoff-revision REVISION=pileup``
-(or another of the four) builds one. Each view is written and checked in
+``make handoff`` writes the views of the six routed layouts side by side,
+the base and the pile-up revision of releases 1.0, 1.1 and 1.2, into
+``build/handoff/base``, ``build/handoff/pileup``, ``build/handoff/base-eco``,
+``build/handoff/pileup-eco``, ``build/handoff/base-spare`` and
+``build/handoff/pileup-spare``. ``make handoff-revision REVISION=pileup``
+(or another of the six) builds one. Each view is written and checked in
 ``build/handoff/REVISION-work`` and copied into the hand-off folder only once
 its check has passed, and the folder closes with a SHA256SUMS file. The
 parasitics come from the revision's sign-off folder ``build/signoff/REVISION``,
@@ -400,6 +486,14 @@ missing file stops the hand-off, and no other extraction stands in.
    * - ``jfr_slice.pins``
      - ``doc/jfr_slice.pins``
      - against the revision's final DEF
+   * - ``jfr_slice.chains``
+     - the chain file of the layout (the counter clear's in release 1.1,
+       kept in release 1.2)
+     - the scan shift check and the layout check's scan trace in
+       ``make signoff``
+   * - ``jfr_slice.spares``
+     - the final layout of a release 1.2 revision
+     - the layout check's spare items on the same layout
 
 The GDS has filler cells in every free row site but no metal, poly or
 diffusion fill, and its density was not checked. The chip fills over and
