@@ -1,13 +1,21 @@
 #!/usr/bin/env python3
-"""Compare an abstract LEF of a block with the block's final DEF.
+"""Compare an abstract LEF of a block with the block's final DEF, or with
+the abstract of an earlier release.
 
 usage: check_abstract.py BLOCK.lef FINAL.def OBSTRUCTED_LAYERS SUPPLY_LAYER
+       check_abstract.py --released RELEASED.lef BLOCK.lef
 
 OBSTRUCTED_LAYERS is a comma-separated list such as Metal1,Metal2,TopMetal1.
 Exits 1 when the macro's size differs from the die area, when a pin is
 missing or added, or differs in direction, use, layer or shape, when the
 obstructions cover other layers than those listed or leave part of the
 outline open on one of them, or when a supply pin lies off SUPPLY_LAYER.
+
+With --released, exits 1 when the two abstracts differ in macro name,
+class, size, origin, foreign or symmetry statements, in any pin's name,
+position in the file, direction, use, shape class, antenna figures, layers
+or rectangles, or in the layers of the obstructions. Obstruction rectangles
+may differ only where both abstracts cover the whole outline on that layer.
 """
 
 import re
@@ -35,8 +43,12 @@ def read_lef(path):
         return found
 
     def skip_statement():
-        while take()[0] != ";":
-            pass
+        statement = []
+        while True:
+            word = take()[0]
+            if word == ";":
+                return statement
+            statement.append(word)
 
     while position < len(words):
         word = take()[0]
@@ -57,7 +69,7 @@ def read_lef(path):
 
 
 def read_macro(path, name, take, skip_statement):
-    macro = {"size": None, "class": None, "pins": {}, "obs": {}}
+    macro = {"size": None, "class": None, "pins": {}, "obs": {}, "statements": []}
     while True:
         word = take()[0]
         if word == "END":
@@ -73,7 +85,7 @@ def read_macro(path, name, take, skip_statement):
             macro["class"] = take()[0]
             skip_statement()
         elif word in ("FOREIGN", "ORIGIN", "SYMMETRY", "SITE"):
-            skip_statement()
+            macro["statements"].append(" ".join([word] + skip_statement()))
         elif word == "PIN":
             pin = take()[0]
             macro["pins"][pin] = read_pin(path, pin, take, skip_statement)
@@ -84,7 +96,7 @@ def read_macro(path, name, take, skip_statement):
 
 
 def read_pin(path, name, take, skip_statement):
-    pin = {"direction": None, "use": "SIGNAL", "shapes": {}}
+    pin = {"direction": None, "use": "SIGNAL", "shapes": {}, "statements": []}
     while True:
         word = take()[0]
         if word == "END":
@@ -98,7 +110,7 @@ def read_pin(path, name, take, skip_statement):
             pin["use"] = take()[0]
             skip_statement()
         elif word in ("SHAPE",) or word.startswith("ANTENNA"):
-            skip_statement()
+            pin["statements"].append(" ".join([word] + skip_statement()))
         elif word == "PORT":
             read_shapes(path, f"pin {name}", take, pin["shapes"], "END")
         else:
@@ -209,7 +221,78 @@ def describe(shapes, others):
     return ", ".join(found) or "nothing"
 
 
+def compare_released(released_path, lef_path):
+    try:
+        released = read_lef(released_path)
+        current = read_lef(lef_path)
+    except (ParseError, ValueError, OSError) as error:
+        print(f"FAIL: {error}")
+        return 1
+    if len(released) != 1 or list(released) != list(current):
+        print(f"FAIL: macros {list(current)} against the released {list(released)}, not one and the same")
+        return 1
+    name = next(iter(released))
+    old, new = released[name], current[name]
+    errors = []
+
+    # outline
+    for key in ("class", "size", "statements"):
+        if old[key] != new[key]:
+            errors.append(f"{key}: {new[key]}, released {old[key]}")
+
+    # pins
+    for pin in sorted(set(old["pins"]) - set(new["pins"])):
+        errors.append(f"{pin}: missing")
+    for pin in sorted(set(new["pins"]) - set(old["pins"])):
+        errors.append(f"{pin}: added")
+    common = [pin for pin in old["pins"] if pin in new["pins"]]
+    for released_pin, pin in zip(common, [pin for pin in new["pins"] if pin in old["pins"]]):
+        if released_pin != pin:
+            errors.append(f"pins: {pin} listed where the released abstract lists {released_pin}")
+            break
+    for pin in common:
+        before, after = old["pins"][pin], new["pins"][pin]
+        for key in ("direction", "use", "statements"):
+            if before[key] != after[key]:
+                errors.append(f"{pin}: {key} {after[key]}, released {before[key]}")
+        if before["shapes"] != after["shapes"]:
+            errors.append(f"{pin}: {describe(after['shapes'], before['shapes'])} where the released abstract has "
+                          f"{describe(before['shapes'], after['shapes'])}")
+
+    # obstructions
+    width, height = (round(value * 1000) for value in old["size"] or (0, 0))
+    outline = (0, 0, width, height)
+    notes = []
+    if sorted(old["obs"]) != sorted(new["obs"]):
+        errors.append(f"obstructions on {sorted(new['obs'])}, released on {sorted(old['obs'])}")
+    for layer in sorted(set(old["obs"]) & set(new["obs"])):
+        if old["obs"][layer] == new["obs"][layer]:
+            continue
+        if outline in old["obs"][layer] and outline in new["obs"][layer]:
+            notes.append(f"{layer}: obstruction rectangles differ ({describe({layer: new['obs'][layer]}, old['obs'])} "
+                         f"added, {describe({layer: old['obs'][layer]}, new['obs'])} gone), both cover the outline")
+        else:
+            errors.append(f"{layer}: obstruction has {describe({layer: new['obs'][layer]}, old['obs'])} "
+                          f"where the released abstract has {describe({layer: old['obs'][layer]}, new['obs'])}")
+
+    for line in notes + errors[:50]:
+        print(line)
+    if len(errors) > 50:
+        print(f"... and {len(errors) - 50} more")
+    if errors:
+        print(f"FAIL: {len(errors)} differences between {lef_path} and the released {released_path}")
+        return 1
+    supplies = sum(pin["use"] in ("POWER", "GROUND") for pin in new["pins"].values())
+    shapes = "equal" if not notes else "differing inside the outline on " + ",".join(note.split(":")[0] for note in notes)
+    print(f"PASS: {lef_path} against the released {released_path}: size {width / 1000} by {height / 1000} um, "
+          f"{len(new['pins']) - supplies} signal and {supplies} supply pins equal in name, order, direction, use, "
+          f"layer and shape; obstructions on {','.join(sorted(new['obs']))}, rectangles {shapes}")
+    return 0
+
+
 def main():
+    if len(sys.argv) == 4 and sys.argv[1] == "--released":
+        return compare_released(*sys.argv[2:])
     if len(sys.argv) != 5:
         sys.exit(__doc__.strip())
     lef_path, def_path, obstructed, supply_layer = sys.argv[1:]

@@ -107,9 +107,10 @@ def main():
     if len(errors) > 50:
         print(f"... and {len(errors) - 50} more")
     if errors:
-        print(f"FAIL: {len(errors)} differences")
+        print(f"FAIL: {len(errors)} differences between {sys.argv[2]} and {sys.argv[1]}")
         return 1
-    print(f"PASS: {len(reference_pins)} pins with equal names, order, layers and shapes; die area equal")
+    print(f"PASS: {len(reference_pins)} pins of {sys.argv[2]} equal those of {sys.argv[1]} in name, order, "
+          "layer and shape; die area equal")
     return 0
 
 

@@ -31,11 +31,25 @@ HANDOFF_FILES = jfr_slice.gds jfr_slice.lef jfr_slice.v jfr_slice.pins jfr_slice
   $(foreach corner,$(CORNERS),jfr_slice_$(corner).lib jfr_slice_$(corner).spef) \
   $(foreach mode,$(MODES),jfr_slice_$(mode).sdc)
 
+# release 1.2
+# A spare revision also delivers its spare list, and its abstract must equal
+# that of the release 1.1 revision that it replaces, found beside its own
+# hand-off folder.
+HANDOFF_SPARE_REVISIONS = base-spare pileup-spare
+ifneq ($(filter $(HANDOFF_SPARE_REVISIONS),$(REVISION)),)
+HANDOFF_FILES += jfr_slice.spares
+HANDOFF_RELEASED_LEF = $(dir $(HANDOFF))$(REVISION:-spare=-eco)/jfr_slice.lef
+endif
+
 .PHONY: handoff handoff-revision pin-order check-pins check-pins-revisions check-liberty
-# The views of the four layouts are written side by side, one thread each.
-HANDOFF_REVISIONS = base pileup base-eco pileup-eco
+# The views of the six layouts are written four at a time, one thread each.
+# A spare revision waits for the release 1.1 revision whose abstract it is
+# held to.
+HANDOFF_REVISIONS = base pileup base-eco pileup-eco $(HANDOFF_SPARE_REVISIONS)
 handoff:
 	$(MAKE) --no-print-directory --output-sync=recurse -j 4 $(addprefix handoff-,$(HANDOFF_REVISIONS))
+
+$(foreach revision,$(HANDOFF_SPARE_REVISIONS),$(eval handoff-$(revision): handoff-$(revision:-spare=-eco)))
 
 $(addprefix handoff-,$(HANDOFF_REVISIONS)): handoff-%:
 	$(MAKE) --no-print-directory REVISION=$* handoff-revision
@@ -53,14 +67,20 @@ $(HANDOFF)/jfr_slice.v: $(FLOW_RESULTS)/6_final.gds
 
 # A view is written into the work folder and copied into the hand-off
 # folder only once its check has passed.
-$(HANDOFF)/jfr_slice.lef: $(FLOW_RESULTS)/6_final.def flow/handoff.tcl scripts/check_abstract.py
+$(HANDOFF)/jfr_slice.lef: $(FLOW_RESULTS)/6_final.def flow/handoff.tcl scripts/check_abstract.py $(HANDOFF_RELEASED_LEF)
 	mkdir -p $(@D) $(HANDOFF_WORK)
 	HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_LIBS="" HANDOFF_DEF=$< HANDOFF_VIEW=lef \
 	HANDOFF_OUT=$(HANDOFF_WORK)/jfr_slice.lef \
 	  $(HANDOFF_OPENROAD) flow/handoff.tcl > $(HANDOFF_WORK)/jfr_slice.lef.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/jfr_slice.lef.log; exit 1; }
 	python3 scripts/check_abstract.py $(HANDOFF_WORK)/jfr_slice.lef $< $(HANDOFF_LAYERS) $(SUPPLY_LAYER)
+	$(if $(HANDOFF_RELEASED_LEF),python3 scripts/check_abstract.py --released $(HANDOFF_RELEASED_LEF) $(HANDOFF_WORK)/jfr_slice.lef)
 	cp $(HANDOFF_WORK)/jfr_slice.lef $@
+
+# every spare cell and tie net, by cluster
+$(HANDOFF)/jfr_slice.spares: $(FLOW_RESULTS)/6_final.def scripts/spare_list.py
+	mkdir -p $(@D)
+	python3 scripts/spare_list.py $< $@
 
 # Sign-off's parasitics are the only source: a missing file stops the
 # hand-off rather than letting the flow's own extraction stand in.
@@ -144,13 +164,18 @@ check-pins: $(FLOW_RESULTS)/6_final.def
 
 final_def = build/flow/$(1)/results/ihp-sg13g2/jfr_slice/$(1)/6_final.def
 
+# Every layout is held to the committed pin order and to the base layout's
+# pins and die, and every comparison runs before the target fails.
 check-pins-revisions: $(foreach revision,$(HANDOFF_REVISIONS),$(call final_def,$(revision)))
+	status=0; \
 	for revision in $(HANDOFF_REVISIONS); do \
-	  python3 scripts/check_pin_order.py $(PIN_ORDER) $(call final_def,$$revision) || exit 1; \
-	done
-	python3 scripts/compare_pins.py $(call final_def,base) $(call final_def,pileup)
-	python3 scripts/compare_pins.py $(call final_def,base) $(call final_def,base-eco)
-	python3 scripts/compare_pins.py $(call final_def,base) $(call final_def,pileup-eco)
+	  echo "pins of $$revision:"; \
+	  python3 scripts/check_pin_order.py $(PIN_ORDER) $(call final_def,$$revision) || status=1; \
+	  if [ $$revision != base ]; then \
+	    python3 scripts/compare_pins.py $(call final_def,base) $(call final_def,$$revision) || status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 # Liberty views against flat timing
 # The view is written from the routed block with no derate, so it is judged
