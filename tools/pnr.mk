@@ -36,7 +36,28 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
 $(FLOW_RESULTS)/5_route.def: $(FLOW_RESULTS)/5_route.odb flow/write_def.tcl
 	$(PNR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl RUN_LOG_NAME_STEM=5_4_route_def DEF_STAGE=5_route
 
-ifeq ($(filter $(ECO_REVISIONS),$(REVISION)),)
+ifneq ($(filter $(SPARE_REVISIONS),$(REVISION)),)
+# spare cells on release 1.1's final routed layout
+SPARE_SOURCE_WORK = build/flow/$(SPARE_SOURCE)
+SPARE_SOURCE_RESULTS = $(SPARE_SOURCE_WORK)/results/ihp-sg13g2/jfr_slice/$(SPARE_SOURCE)
+$(FLOW_RESULTS)/6_0_release.odb: $(SPARE_SOURCE_RESULTS)/6_final.odb $(SPARE_SOURCE_RESULTS)/6_final.sdc
+	mkdir -p $(@D)
+	cp $(SPARE_SOURCE_RESULTS)/6_final.sdc $(FLOW_RESULTS)/6_0_release.sdc
+	cp $(SPARE_SOURCE_RESULTS)/6_final.sdc $(FLOW_RESULTS)/5_route.sdc
+	cp $< $@
+
+$(FLOW_WORK)/jfr_slice.chains: $(SPARE_SOURCE_WORK)/jfr_slice.chains
+	mkdir -p $(@D)
+	cp $< $@
+
+$(FLOW_RESULTS)/6_0_4_spare_global_route.odb: $(FLOW_RESULTS)/6_0_release.odb flow/spare_place.tcl
+	$(PNR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/spare_place.tcl RUN_LOG_NAME_STEM=6_0_spare_place
+	@grep -q '^\[INFO FLW-0940\] saved 6_0_4_spare_global_route.odb' $(FLOW_LOGS)/6_0_spare_place.log
+
+$(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_0_4_spare_global_route.odb flow/spare_route.tcl $(FLOW_WORK)/jfr_slice.chains
+	$(PNR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/spare_route.tcl RUN_LOG_NAME_STEM=6_0_spare_route
+	@grep -q '^\[INFO FLW-0957\]' $(FLOW_LOGS)/6_0_spare_route.log
+else ifeq ($(filter $(ECO_REVISIONS),$(REVISION)),)
 # timing repair on the routed layout, with incremental routing
 $(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_PARASITICS)/5_route_slow.spef flow/eco.tcl tools/eco_options.tcl
 	$(PNR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco \
