@@ -11,7 +11,8 @@ FLOW_SETTINGS = flow/config.mk flow/flow.sdc $(filter-out $(FLOW_STAGE_SCRIPTS),
 # content stamps
 # A stamp is rewritten only when the hash of its inputs changes, so the stage
 # behind it is redone on a change of content, not of date.
-STAMPS = build/stamps/$(REVISION)
+STAMP_REVISION ?= $(REVISION)
+STAMPS = build/stamps/$(STAMP_REVISION)
 content_stamp = $(STAMPS)/$(1).sha256
 define stamp_rule
 $(call content_stamp,$(1)): $(2) FORCE
@@ -54,6 +55,21 @@ $(call CLEAR_RTL,base) &: eco/clear/apply.sh $(wildcard eco/clear/base/*.patch) 
 $(call CLEAR_RTL,pileup) &: eco/clear/apply.sh $(wildcard eco/clear/pileup/*.patch) $(CLEAR_pileup_INPUTS) $(wildcard model/*.py)
 	eco/clear/apply.sh pileup $(CLEAR_pileup_SOURCE) build/clear/pileup
 
+# spare cells (release 1.2)
+# The spares are added to each release 1.1 layout by flow/spare_place.tcl and
+# flow/spare_route.tcl. The rtl, bench and netlist are release 1.1's, so a
+# release 1.2 revision shares the synthesis and its stamps with the release
+# 1.1 revision that it starts from.
+SPARE_REVISIONS = base-spare pileup-spare
+ifneq ($(filter $(SPARE_REVISIONS),$(REVISION)),)
+SPARE_SOURCE = $(REVISION:-spare=-eco)
+RELEASED_REVISION = $(REVISION:-spare=)
+CLEAR_DIR = build/clear/$(RELEASED_REVISION)
+SYNTH_RTL ?= $(CLEAR_DIR)/rtl/jfr_pkg.sv $(filter-out $(CLEAR_DIR)/rtl/jfr_pkg.sv,$(call CLEAR_RTL,$(RELEASED_REVISION)))
+SYNTH_DIR ?= build/synth_$(SPARE_SOURCE)
+STAMP_REVISION = $(SPARE_SOURCE)
+endif
+
 ifneq ($(filter $(ECO_REVISIONS),$(REVISION)),)
 RELEASED_REVISION = $(REVISION:-eco=)
 CLEAR_DIR = build/clear/$(RELEASED_REVISION)
@@ -86,22 +102,24 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_VARS = -D revision=$(REVISION) -D rtl=$(REVISION)
 
 REVISIONS = base pileup
-ALL_REVISIONS = $(REVISIONS) $(ECO_REVISIONS)
+FUNCTION_REVISIONS = $(REVISIONS) $(ECO_REVISIONS)
+ALL_REVISIONS = $(FUNCTION_REVISIONS) $(SPARE_REVISIONS)
 
 # landing check
-# The function checks of all four revisions start beside the layouts of
-# release 1.0, three and four threads apiece, since the function checks take
-# the most processor time and depend on no layout. Each routed layout is then
-# proved equal to the rtl, and the counter clear is made on it and checked.
+# The function checks of the four revisions with an rtl of their own start
+# beside the layouts of release 1.0, three and four threads apiece, since the
+# function checks take the most processor time and depend on no layout. Each
+# routed layout is then proved equal to the rtl, the counter clear is made on
+# it and checked, and the spare cells are added to that and checked.
 # The patched copies are made first, since parallel makes would write them
 # at the same time.
 patched-copies: $(PILEUP_RTL) $(call CLEAR_RTL,base) $(call CLEAR_RTL,pileup)
 
 ci: patched-copies
-	$(MAKE) --no-print-directory --output-sync=recurse -j 8 $(addprefix ci-function-,$(ALL_REVISIONS)) \
+	$(MAKE) --no-print-directory --output-sync=recurse -j 8 $(addprefix ci-function-,$(FUNCTION_REVISIONS)) \
 	  $(addprefix ci-,$(ALL_REVISIONS))
 
-$(addprefix ci-function-,$(ALL_REVISIONS)): ci-function-%:
+$(addprefix ci-function-,$(FUNCTION_REVISIONS)): ci-function-%:
 	$(MAKE) --no-print-directory REVISION=$* SIGNOFF_JOBS=3 ci-function
 
 $(addprefix ci-layout-,$(REVISIONS)): ci-layout-%:
@@ -114,6 +132,11 @@ ci-base-eco: ci-layout-base
 ci-pileup-eco: ci-layout-pileup
 $(addprefix ci-,$(ECO_REVISIONS)): ci-%:
 	$(MAKE) --no-print-directory REVISION=$* final ci-equiv check-layout reset-runs
+
+ci-base-spare: ci-base-eco
+ci-pileup-spare: ci-pileup-eco
+$(addprefix ci-,$(SPARE_REVISIONS)): ci-%:
+	$(MAKE) --no-print-directory REVISION=$* final ci-equiv check-layout
 
 ci-layout: final check-layout early check-route
 
@@ -148,6 +171,14 @@ CHECK_PLANNED_UTILISATION_base-eco = $(CHECK_PLANNED_UTILISATION_base)
 CHECK_PLANNED_UTILISATION_pileup-eco = $(CHECK_PLANNED_UTILISATION_pileup)
 CHECK_MAX_UTILISATION_base-eco = 67.7
 CHECK_MAX_UTILISATION_pileup-eco = 71.8
+
+# A release 1.2 revision is checked on its final layout too, with the spares
+# as a group of their own, and with release 1.1's final 67.41% and 71.56%
+# plus the planned 0.652 points of spares, rounded up, as its bound.
+CHECK_PLANNED_UTILISATION_base-spare = $(CHECK_PLANNED_UTILISATION_base)
+CHECK_PLANNED_UTILISATION_pileup-spare = $(CHECK_PLANNED_UTILISATION_pileup)
+CHECK_MAX_UTILISATION_base-spare = 68.1
+CHECK_MAX_UTILISATION_pileup-spare = 72.3
 ifneq ($(RELEASED_REVISION),)
 CHECK_STAGE = final
 CHECK_LAYOUT_DEF = $(FLOW_RESULTS)/6_final.def
@@ -187,16 +218,18 @@ clean-flow:
 
 # whole sign-off of the routed layouts, then the project's own checks
 # Release 1.0's layouts are built side by side with the synthesis of the
-# release 1.1 rtl, and the counter clear is then made on each layout. A whole
-# sign-off run takes up to 25 GB, so the four layouts are signed off one after
-# the other, with the own checks of each beside the next. Every step runs, and
-# the target fails at the end if any of them failed.
+# release 1.1 rtl, the counter clear is then made on each layout and the spare
+# cells are added to that. A whole sign-off run takes up to 25 GB, so the six
+# layouts are signed off one after the other, with the own checks of each
+# beside the next. Every step runs, and the target fails at the end if any of
+# them failed.
 SYNTH_CPUS_base-eco = 8-10
 SYNTH_CPUS_pileup-eco = 11-13
 signoff: patched-copies
 	$(MAKE) --no-print-directory --output-sync=recurse -j 4 $(addprefix layout-,$(REVISIONS)) \
 	  $(addprefix synth-,$(ECO_REVISIONS))
 	$(MAKE) --no-print-directory --output-sync=recurse -j 2 $(addprefix layout-,$(ECO_REVISIONS))
+	$(MAKE) --no-print-directory --output-sync=recurse -j 2 $(addprefix layout-,$(SPARE_REVISIONS))
 	status=0; \
 	for revision in $(ALL_REVISIONS); do \
 	  $(MAKE) --no-print-directory REVISION=$$revision SIGNOFF_JOBS=12 signoff-revision || status=1; \

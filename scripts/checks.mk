@@ -3,8 +3,11 @@
 .PHONY: own-checks scan-shift clock-report xcheck
 
 # The release 1.1 revisions add the reset runs from random start states,
-# which release 1.0's bench fails (runs/resets-01-random-start.rst).
-own-checks: scan-shift clock-report xcheck check-layout $(if $(RELEASED_REVISION),reset-runs)
+# which release 1.0's bench fails (runs/resets-01-random-start.rst). The
+# release 1.2 revisions have the rtl and bench of release 1.1, so they repeat
+# neither simulation of the rtl.
+own-checks: scan-shift clock-report check-layout \
+  $(if $(SPARE_SOURCE),,xcheck $(if $(RELEASED_REVISION),reset-runs))
 
 # scan shift through every chain of the final netlist
 SCAN_SHIFT_DIR = build/scan_shift/$(REVISION)
