@@ -21,7 +21,7 @@ $(call content_stamp,$(1)): $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-.PHONY: all synth floorplan place cts route final gds signoff signoff-revision drc-extra patched-copies ci ci-layout ci-function check-route ci-equiv check-layout early clean-flow
+.PHONY: all synth floorplan floorplan-image place cts route final gds signoff signoff-revision drc-extra patched-copies ci ci-layout ci-function check-route ci-equiv check-layout early clean-flow
 all: final
 
 # pile-up revision
@@ -212,6 +212,17 @@ $(FLOW_REPORTS)/%.png: $(FLOW_RESULTS)/%.def flow/layout_image.tcl
 	IMAGE_LEFS="$(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(KIT_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef" \
 	IMAGE_DEF=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -gui -exit flow/layout_image.tcl > $(FLOW_REPORTS)/$*_image.log 2>&1
+
+# floorplan picture of the base-spare layout for the README, reduced to a
+# colour map to keep it small
+FLOORPLAN_IMAGE_DEF = build/flow/base-spare/results/ihp-sg13g2/jfr_slice/base-spare/6_final.def
+floorplan-image: $(FLOORPLAN_IMAGE_DEF) flow/floorplan_image.tcl
+	mkdir -p build/floorplan_image
+	IMAGE_LEFS="$(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(KIT_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef" \
+	IMAGE_DEF=$< IMAGE_FILE=build/floorplan_image/full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -gui -exit flow/floorplan_image.tcl > build/floorplan_image/image.log 2>&1 \
+	  || { tail -5 build/floorplan_image/image.log; exit 1; }
+	magick build/floorplan_image/full.png -strip PNG8:runs/release-1.2-floorplan.png
 
 clean-flow:
 	rm -rf $(FLOW_WORK)
