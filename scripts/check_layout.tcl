@@ -1,7 +1,7 @@
 # stage
 # A placed layout holds only the netlist and the placement's own cells. A
-# final layout also holds the trees, antenna diodes and the cells of the
-# counter clear, and its whole utilisation is bounded.
+# final layout also holds the trees, antenna diodes, the cells of the
+# counter clear and the spare cells, and its whole utilisation is bounded.
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : ""}]
 if {$stage ni {place final}} {
   puts "FAIL CHECK_STAGE is '$stage', not place or final"
@@ -53,8 +53,8 @@ proc microns {value} {
 # port buffers and repair buffers come from the flow and are held apart, by
 # master or by the names the flow gives them. A remapped gate replaces one of
 # the netlist's and is counted with it.
-set areas [dict create netlist 0.0 sram 0.0 tie 0.0 port 0.0 repair 0.0 tree 0.0 antenna 0.0 clear 0.0]
-set counts [dict create clear 0]
+set areas [dict create netlist 0.0 sram 0.0 tie 0.0 port 0.0 repair 0.0 tree 0.0 antenna 0.0 clear 0.0 spare 0.0]
+set counts [dict create clear 0 spare 0]
 set srams {}
 set unknown 0
 foreach inst [$block getInsts] {
@@ -69,6 +69,8 @@ foreach inst [$block getInsts] {
     continue
   } elseif {$final && [string match eco_clear_* $name]} {
     set group clear
+  } elseif {$final && [string match spare_* $name]} {
+    set group spare
   } elseif {[string match sg13g2_tie* $cell]} {
     set group tie
   } elseif {[regexp {^_[0-9]+_$|[.$\\/]|^remap[0-9]+$} $name]} {
@@ -95,6 +97,22 @@ if {$unknown > 0} {
   fail "$unknown cells of unknown origin"
 }
 
+# spare items
+# They run where spares are found or where a cluster count is asked for, so
+# a layout that should have spares and has none fails.
+proc given {name} {
+  return [expr {[info exists ::env($name)] && $::env($name) ne ""}]
+}
+set spares [expr {[dict get $counts spare] > 0 || [given CHECK_SPARE_CLUSTERS]}]
+if {$spares} {
+  foreach name {CHECK_SPARE_CLUSTERS CHECK_SPARE_REACH} {
+    if {![given $name] || ![string is double -strict $::env($name)]} {
+      fail "$name is not a number, so the spare cells are unchecked"
+      set spares 0
+    }
+  }
+}
+
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set netlist_share [expr {100.0 * ([dict get $areas netlist] + [dict get $areas sram]) / $core_area}]
 set added [expr {[dict get $areas tie] + [dict get $areas port] + [dict get $areas repair]}]
@@ -110,11 +128,15 @@ if {$final} {
   set later [expr {[dict get $areas tree] + [dict get $areas antenna]}]
   set later_share [expr {100.0 * $later / $core_area}]
   set clear_share [expr {100.0 * [dict get $areas clear] / $core_area}]
-  set total [expr {$netlist_share + $added_share + $later_share + $clear_share}]
+  set spare_share [expr {100.0 * [dict get $areas spare] / $core_area}]
+  set total [expr {$netlist_share + $added_share + $later_share + $clear_share + $spare_share}]
   set limit $::env(CHECK_MAX_UTILISATION)
   puts [format "added after placement %.2f%% (clock, reset and scan enable trees %.0f um2, antenna diodes %.0f um2)" \
     $later_share [dict get $areas tree] [dict get $areas antenna]]
   puts [format "counter clear cells %.3f%% (%d cells, %.0f um2)" $clear_share [dict get $counts clear] [dict get $areas clear]]
+  if {$spares} {
+    puts [format "spare cells %.3f%% (%d cells, %.0f um2)" $spare_share [dict get $counts spare] [dict get $areas spare]]
+  }
   puts [format "final layout %.2f%%, at most %s" $total $limit]
   if {$total > $limit} {
     fail [format "final layout at %.2f%%, over %s%%" $total $limit]
@@ -304,7 +326,17 @@ if {$final} {
 
 # scan chains
 # Every scan flop is in exactly one chain of the chain file, 15 chains on
-# core_clk and one on axi_clk, and its scan input is wired.
+# core_clk and one on axi_clk, and its scan input is wired. A spare flop
+# whose clock pin is on a tie net joins a chain only when a change clocks
+# it, so it is left out, and any other spare flop is counted.
+proc tie_net {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  return [expr {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
+}
+
 set chained [dict create]
 set clocks [dict create]
 set orders [dict create]
@@ -333,10 +365,15 @@ if {[dict size $clocks] != 16 || $core_chains != 15} {
 }
 set scan_flops 0
 set unwired 0
+set tied_spares 0
 set flops [dict create]
 foreach inst [$block getInsts] {
   set scan_input [$inst findITerm SCD]
   if {$scan_input eq "NULL"} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]] && [tie_net [[$inst findITerm CLK] getNet]]} {
+    incr tied_spares
     continue
   }
   incr scan_flops
@@ -354,7 +391,11 @@ if {$unwired > 0} {
 if {$scan_flops != [dict size $chained]} {
   fail "$scan_flops scan flops, [dict size $chained] in the chains"
 }
-puts "scan flops $scan_flops in [dict size $clocks] chains"
+if {$spares || $tied_spares > 0} {
+  puts "scan flops $scan_flops in [dict size $clocks] chains, $tied_spares spare flops with their clock pins on tie nets left out"
+} else {
+  puts "scan flops $scan_flops in [dict size $clocks] chains"
+}
 
 # scan stitching
 # Each chain must be wired as the file orders it: scan_in to the first scan
@@ -441,6 +482,359 @@ if {$broken > 0} {
 }
 if {$final} {
   puts "scan links $links, $inverted of them through inverters, $broken not as the chain file orders them"
+}
+
+# spare clusters
+# Every cluster spare_<row>_<column> holds the planned mix, each cell named
+# by its kind and counted from 0 within the kind.
+proc centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+if {$spares} {
+  set mix {
+    inv sg13g2_inv_1 2
+    nand2 sg13g2_nand2_1 2
+    nor2 sg13g2_nor2_1 2
+    and2 sg13g2_and2_1 1
+    or2 sg13g2_or2_1 1
+    xor2 sg13g2_xor2_1 1
+    mux2 sg13g2_mux2_1 1
+    a21oi sg13g2_a21oi_1 1
+    o21ai sg13g2_o21ai_1 1
+    buf sg13g2_buf_8 1
+    sdfrbpq sg13g2_sdfrbpq_1 2
+    tielo sg13g2_tielo 4
+    tiehi sg13g2_tiehi 1
+  }
+  set planned_cells {}
+  foreach {kind cell count} $mix {
+    for {set index 0} {$index < $count} {incr index} {
+      lappend planned_cells "$kind $index $cell"
+    }
+  }
+  set planned_cells [lsort $planned_cells]
+
+  set clusters [dict create]
+  set spare_cells {}
+  set misnamed 0
+  set unplaced 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} {
+      continue
+    }
+    lappend spare_cells $inst
+    if {![regexp {^spare_([0-9]+_[0-9]+)_([a-z0-9]+)_([0-9]+)$} $name -> cluster kind index]} {
+      incr misnamed
+      if {$misnamed <= 5} {
+        puts "  $name names no cluster, kind and index"
+      }
+      continue
+    }
+    dict lappend clusters $cluster "$kind $index [[$inst getMaster] getName]"
+    if {![$inst isPlaced]} {
+      incr unplaced
+    }
+  }
+  set uneven 0
+  dict for {cluster members} $clusters {
+    if {[lsort $members] ne $planned_cells} {
+      incr uneven
+      if {$uneven <= 5} {
+        puts "  cluster spare_$cluster holds [llength $members] cells, not the planned [llength $planned_cells] of the mix"
+      }
+    }
+  }
+  puts "spare clusters [dict size $clusters] of $::env(CHECK_SPARE_CLUSTERS), [llength $spare_cells] cells, $uneven not of the planned mix"
+  if {[dict size $clusters] != $::env(CHECK_SPARE_CLUSTERS)} {
+    fail "[dict size $clusters] spare clusters, not $::env(CHECK_SPARE_CLUSTERS)"
+  }
+  if {$uneven > 0} {
+    fail "$uneven spare clusters differ from the planned mix"
+  }
+  if {$misnamed > 0} {
+    fail "$misnamed spare cells with names outside the pattern"
+  }
+  if {$unplaced > 0} {
+    fail "$unplaced spare cells not placed"
+  }
+}
+
+# spare ties
+# Every spare input is on a tie net of its own cluster, and every output but
+# a tie cell's is open, so no net of the design reaches a spare. Antenna
+# diodes that the router adds to a tie net are allowed on it.
+if {$spares} {
+  set inputs 0
+  set loose 0
+  set driving 0
+  set tie_nets 0
+  set strangers 0
+  foreach inst $spare_cells {
+    set name [$inst getName]
+    set cluster ""
+    regexp {^spare_([0-9]+_[0-9]+)_} $name -> cluster
+    set tie_cell [string match sg13g2_tie* [[$inst getMaster] getName]]
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      set pin "$name/[[$iterm getMTerm] getName]"
+      if {[$iterm isInputSignal]} {
+        incr inputs
+        set source ""
+        if {[tie_net $net]} {
+          set source [[[$net getFirstOutput] getInst] getName]
+        }
+        if {$cluster eq "" || ![string match spare_${cluster}_tie* $source]} {
+          incr loose
+          if {$loose <= 5} {
+            puts "  $pin is on [expr {$net eq "NULL" ? "no net" : [$net getName]}], not on a tie net of its cluster"
+          }
+        }
+      } elseif {$net ne "NULL" && !$tie_cell} {
+        incr driving
+        if {$driving <= 5} {
+          puts "  $pin drives [$net getName]"
+        }
+      } elseif {$net ne "NULL"} {
+        incr tie_nets
+        foreach other [$net getITerms] {
+          set other_name [[$other getInst] getName]
+          if {$other_name eq $name || [string match spare_* $other_name]
+              || [string match sg13g2_antenna* [[[$other getInst] getMaster] getName]]} {
+            continue
+          }
+          incr strangers
+          if {$strangers <= 5} {
+            puts "  tie net [$net getName] of $name reaches $other_name/[[$other getMTerm] getName]"
+          }
+        }
+        foreach bterm [$net getBTerms] {
+          incr strangers
+          if {$strangers <= 5} {
+            puts "  tie net [$net getName] of $name reaches port [$bterm getName]"
+          }
+        }
+      }
+    }
+  }
+  puts "spare inputs $inputs, $loose of them off the tie nets of their cluster, spare outputs connected $driving, tie nets $tie_nets with $strangers other pins"
+  if {$loose > 0} {
+    fail "$loose spare inputs not on a tie net of their cluster"
+  }
+  if {$driving > 0} {
+    fail "$driving spare outputs connected"
+  }
+  if {$strangers > 0} {
+    fail "$strangers pins of other cells on spare tie nets"
+  }
+}
+
+# spare reach
+# Every placed cell, spares included, must have a spare of each kind within
+# the planned reach, measured as |dx| + |dy| between cell centres, the length
+# of a routed leg without detour. The cells are binned, and each bin is
+# measured only against the spares that can be nearest to some point of it.
+proc nearest_candidates {points lx ly ux uy} {
+  set bound 1e30
+  foreach point $points {
+    lassign $point x y
+    set far [expr {max(abs($x - $lx), abs($x - $ux)) + max(abs($y - $ly), abs($y - $uy))}]
+    if {$far < $bound} {
+      set bound $far
+    }
+  }
+  set near {}
+  foreach point $points {
+    lassign $point x y
+    if {max($lx - $x, 0, $x - $ux) + max($ly - $y, 0, $y - $uy) <= $bound} {
+      lappend near $point
+    }
+  }
+  return $near
+}
+
+proc measure_reach {cells kinds spots bin reach} {
+  foreach kind $kinds {
+    set worst($kind) [list -1 "" ""]
+    set beyond($kind) 0
+  }
+  foreach cell $cells {
+    lassign $cell x y name
+    set column [expr {int($x / $bin)}]
+    set row [expr {int($y / $bin)}]
+    set key $column,$row
+    if {![info exists near($key)]} {
+      set lists {}
+      foreach kind $kinds {
+        lappend lists [nearest_candidates [dict get $spots $kind] \
+          [expr {$column * $bin}] [expr {$row * $bin}] [expr {($column + 1) * $bin}] [expr {($row + 1) * $bin}]]
+      }
+      set near($key) $lists
+    }
+    foreach kind $kinds points $near($key) {
+      set best 1e30
+      set nearest ""
+      foreach point $points {
+        lassign $point spare_x spare_y spare
+        set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
+        if {$distance < $best} {
+          set best $distance
+          set nearest $spare
+        }
+      }
+      if {$best > [lindex $worst($kind) 0]} {
+        set worst($kind) [list $best $name $nearest]
+      }
+      if {$best > $reach} {
+        incr beyond($kind)
+      }
+    }
+  }
+  set result {}
+  foreach kind $kinds {
+    lappend result $kind [list {*}$worst($kind) $beyond($kind)]
+  }
+  return $result
+}
+
+if {$spares} {
+  set reach [expr {$::env(CHECK_SPARE_REACH) * $dbu}]
+  set kinds {inv nand2 nor2 and2 or2 xor2 mux2 a21oi o21ai buf sdfrbpq}
+  set spots [dict create]
+  foreach kind $kinds {
+    dict set spots $kind {}
+  }
+  foreach inst $spare_cells {
+    if {[regexp {^spare_[0-9]+_[0-9]+_([a-z0-9]+)_[0-9]+$} [$inst getName] -> kind]
+        && [dict exists $spots $kind] && [$inst isPlaced]} {
+      dict lappend spots $kind [list {*}[centre [$inst getBBox]] [$inst getName]]
+    }
+  }
+  set cells {}
+  foreach inst [$block getInsts] {
+    set cell [[$inst getMaster] getName]
+    if {[[$inst getMaster] getType] eq "BLOCK" || ![$inst isPlaced]
+        || [string match sg13g2_fill* $cell] || [string match sg13g2_decap* $cell]} {
+      continue
+    }
+    lappend cells [list {*}[centre [$inst getBBox]] [$inst getName]]
+  }
+  set measured {}
+  foreach kind $kinds {
+    if {[llength [dict get $spots $kind]] == 0} {
+      fail "no placed spare of kind $kind"
+    } else {
+      lappend measured $kind
+    }
+  }
+  set start [clock seconds]
+  set worst [measure_reach $cells $measured $spots [expr {40 * $dbu}] $reach]
+  dict for {kind figures} $worst {
+    lassign $figures distance name nearest beyond
+    puts [format "spare reach %-7s worst %s at %.1f um from %s, at most %s" \
+      $kind $name [microns $distance] $nearest $::env(CHECK_SPARE_REACH)]
+    if {$beyond > 0} {
+      fail "$beyond cells beyond $::env(CHECK_SPARE_REACH) um of a spare $kind"
+    }
+  }
+  puts "spare reach measured on [llength $cells] cells in [expr {[clock seconds] - $start}] s"
+}
+
+# spare clocks
+# A spare flop is clocked through its cluster's spare buffer, made a new leaf
+# on a net of the core_clk or axi_clk tree. Such a net is reached from the
+# port through buffers alone, so no clock gate is on its way, and it has fewer
+# sinks than the fanout limit of 8 that sign-off holds clocks to. A pin of it,
+# driver or sink, must lie within the reach of the buffer. Every cluster out
+# of reach is listed.
+if {$spares} {
+  set tree_nets 0
+  set open_nets 0
+  set taps {}
+  foreach port {core_clk axi_clk} {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      fail "no clock net at port $port"
+      continue
+    }
+    set queue [list [$bterm getNet]]
+    set seen [dict create]
+    while {[llength $queue] > 0} {
+      set queue [lassign $queue net]
+      if {[dict exists $seen [$net getId]]} {
+        continue
+      }
+      dict set seen [$net getId] 1
+      incr tree_nets
+      set sinks 0
+      set pins {}
+      foreach pin_bterm [$net getBTerms] {
+        lappend pins [centre [$pin_bterm getBBox]]
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [centre [$inst getBBox]]
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        incr sinks
+        if {[regexp {^sg13g2_(buf|dly)} [[$inst getMaster] getName]]} {
+          set output [$inst findITerm X]
+          if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+      if {$sinks < 8} {
+        incr open_nets
+        foreach pin $pins {
+          lappend taps [list {*}$pin [$net getName]]
+        }
+      }
+    }
+  }
+  set worst_distance -1
+  set worst_cluster ""
+  set worst_net ""
+  set far_clusters 0
+  dict for {cluster members} $clusters {
+    set buffer [$block findInst spare_${cluster}_buf_0]
+    set best 1e30
+    set best_net ""
+    if {$buffer ne "NULL"} {
+      lassign [centre [$buffer getBBox]] x y
+      foreach tap $taps {
+        lassign $tap tap_x tap_y tap_net
+        set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+        if {$distance < $best} {
+          set best $distance
+          set best_net $tap_net
+        }
+      }
+    }
+    if {$best > $worst_distance} {
+      set worst_distance $best
+      set worst_cluster spare_$cluster
+      set worst_net $best_net
+    }
+    if {$best > $reach} {
+      incr far_clusters
+      puts [format "  spare_${cluster}_buf_0 is %.1f um from the nearest clock net with room, %s" [microns $best] $best_net]
+    }
+  }
+  if {[dict size $clusters] == 0} {
+    fail "no spare buffer to clock"
+  } else {
+    puts [format "spare clocks %d of %d ungated tree nets with room for a sink, worst cluster %s at %.1f um from %s, at most %s" \
+      $open_nets $tree_nets $worst_cluster [microns $worst_distance] $worst_net $::env(CHECK_SPARE_REACH)]
+  }
+  if {$far_clusters > 0} {
+    fail "$far_clusters spare clusters without an ungated clock net with room within $::env(CHECK_SPARE_REACH) um"
+  }
 }
 
 if {$failures > 0} {

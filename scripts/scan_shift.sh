@@ -7,6 +7,7 @@
 #   netlist with two chains' scan inputs swapped:
 #     sed 's/scan_in\[3\]/scan_in@/; s/scan_in\[4\]/scan_in[3]/; s/scan_in@/scan_in[4]/' NETLIST > bad.v
 #   or a copy of the chain list with the last flop of chain 5 listed at the end of chain 6.
+#   On a layout with spares, a copy with one spare flop clocked from a clock net fails the count.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -45,7 +46,52 @@ summary=$(awk '!/^#/ {
 echo "$summary" | awk '$1 < 15 && $2 != "core_clk" || $1 == 15 && $2 != "axi_clk" || $1 > 15 || $3 != $4 { bad = 1 }
   END { exit bad }' || fail "$chains has a chain on the wrong clock or a gap in its positions"
 listed=$(grep -vc '^#' "$chains")
-scan_flops=$(grep -cE '^ *sg13g2_sdf' "$netlist" || true)
+
+# scan flops and tied spares
+# A spare flop (spare_*) whose clock pin is on a tie net stays out of every
+# chain until a change clocks it, so it is left out of the count. Any other
+# spare flop still counts and fails the comparison.
+counts=$(awk -v RS=';' '
+  {
+    sub(/^[ \t\n]+/, "")
+    cell = $1
+    if (cell !~ /^sg13g2_/)
+      next
+    name = $2
+    sub(/^\\/, "", name)
+    rest = substr($0, index($0, "("))
+    delete pins
+    while (match(rest, /\.[A-Za-z0-9_]+\(/)) {
+      pin = substr(rest, RSTART + 1, RLENGTH - 2)
+      rest = substr(rest, RSTART + RLENGTH)
+      sub(/^[ \t\n]+/, "", rest)
+      # an escaped name ends at white space and may hold brackets
+      match(rest, substr(rest, 1, 1) == "\\" ? "[ \t\n]" : "[ \t\n)]")
+      pins[pin] = substr(rest, 1, RSTART - 1)
+      rest = substr(rest, RSTART)
+    }
+    if (cell ~ /^sg13g2_tie/)
+      for (pin in pins)
+        tie[pins[pin]] = 1
+    if (cell ~ /^sg13g2_sdf/) {
+      flops++
+      if (name ~ /^spare_/)
+        spare_clock[name] = pins["CLK"]
+    }
+  }
+  END {
+    for (name in spare_clock) {
+      spares++
+      if (spare_clock[name] != "" && spare_clock[name] in tie)
+        tied++
+    }
+    print flops + 0, spares + 0, tied + 0
+  }' "$netlist") || fail "could not read the cells of $netlist"
+read -r all_flops spare_flops tied_spares <<< "$counts"
+scan_flops=$((all_flops - tied_spares))
+if [ "$spare_flops" -gt 0 ]; then
+  echo "scan_shift: $tied_spares of $spare_flops spare flops left out, their clock pins on tie nets"
+fi
 [ "$listed" -eq "$scan_flops" ] || fail "$chains lists $listed flops, $netlist has $scan_flops scan flops"
 gates=$(grep -cE '^ *sg13g2_slgcp_1 ' "$netlist" || true)
 plusargs=$(echo "$summary" | awk '{ printf "+length%d=%d ", $1, $3 }')
