@@ -40,17 +40,18 @@ ifneq ($(filter $(SPARE_REVISIONS),$(REVISION)),)
 # spare cells on release 1.1's final routed layout
 SPARE_SOURCE_WORK = build/flow/$(SPARE_SOURCE)
 SPARE_SOURCE_RESULTS = $(SPARE_SOURCE_WORK)/results/ihp-sg13g2/jfr_slice/$(SPARE_SOURCE)
-$(FLOW_RESULTS)/6_0_release.odb: $(SPARE_SOURCE_RESULTS)/6_final.odb $(SPARE_SOURCE_RESULTS)/6_final.sdc
+$(FLOW_RESULTS)/6_0_release.odb: $(SPARE_SOURCE_RESULTS)/6_final.odb $(SPARE_SOURCE_RESULTS)/6_final.sdc $(SPARE_SOURCE_RESULTS)/6_final.def
 	mkdir -p $(@D)
 	cp $(SPARE_SOURCE_RESULTS)/6_final.sdc $(FLOW_RESULTS)/6_0_release.sdc
 	cp $(SPARE_SOURCE_RESULTS)/6_final.sdc $(FLOW_RESULTS)/5_route.sdc
+	cp $(SPARE_SOURCE_RESULTS)/6_final.def $(FLOW_RESULTS)/6_0_release.def
 	cp $< $@
 
 $(FLOW_WORK)/jfr_slice.chains: $(SPARE_SOURCE_WORK)/jfr_slice.chains
 	mkdir -p $(@D)
 	cp $< $@
 
-$(FLOW_RESULTS)/6_0_4_spare_global_route.odb: $(FLOW_RESULTS)/6_0_release.odb flow/spare_place.tcl
+$(FLOW_RESULTS)/6_0_4_spare_global_route.odb: $(FLOW_RESULTS)/6_0_release.odb flow/spare_place.tcl flow/spare_wires.py
 	$(PNR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/spare_place.tcl RUN_LOG_NAME_STEM=6_0_spare_place
 	@grep -q '^\[INFO FLW-0940\] saved 6_0_4_spare_global_route.odb' $(FLOW_LOGS)/6_0_spare_place.log
 
