@@ -1008,8 +1008,12 @@ Placement and routing
 The stage takes each release 1.1 final routed database and never places it
 again. The filler cells are taken out and every released cell is locked. The
 free sites of each row are found from the rows and the placed cells, and the
-cells of each cluster are put on the free sites nearest the cluster's centre,
-largest first, in the orientation of their row. The tie cells and tie nets
+cells of each cluster are put on free sites near the cluster's centre,
+largest first, in the orientation of their row. A site costs its distance
+from the centre plus 1.5 um for each Metal2 wire or Via1 of a released net
+over it, within 10 um of the nearest free site of its run, because the router
+rewires a released net whose wire stands over a new cell's pins. Each tie
+cell goes to the free sites nearest the centre of its loads. The tie cells and tie nets
 are then made, and only the 615 new nets are routed, incrementally, with
 antenna repair on them. Fillers go back around the spares. A database is
 saved after each step.

@@ -141,8 +141,31 @@ set mix {
   tiehi sg13g2_tiehi 1
 }
 
-# The nearest free run to the centre within the box, in rows that lie wholly
-# inside the box's y range, as a row index and a site.
+# released wires at the cells
+# A Metal2 wire or Via1 of a released net over a new cell's pins makes the
+# router rewire that net, so each site pays for the wires over it.
+set wires [dict create]
+exec python3 [file dirname [info script]]/spare_wires.py $::env(RESULTS_DIR)/6_0_release.def $::env(RESULTS_DIR)/6_0_release.wires
+set stream [open $::env(RESULTS_DIR)/6_0_release.wires]
+foreach line [split [string trimright [read $stream]] \n] {
+  dict set wires [lindex $line 0] [lrange $line 1 end]
+}
+close $stream
+set wire_cost [expr {round(1.5 * $dbu)}]
+set window 21
+
+proc wires_over {y from to} {
+  if {![dict exists $::wires $y]} {
+    return 0
+  }
+  set xs [dict get $::wires $y]
+  return [expr {[lsearch -sorted -integer -bisect $xs $to] - [lsearch -sorted -integer -bisect $xs [expr {$from - 1}]]}]
+}
+
+# The cheapest free site near the centre within the box, in rows that lie
+# wholly inside the box's y range, as a row index and a site. A site costs
+# its distance from the centre and the released wires over it, and only
+# sites within a window of the nearest one in each run are weighed.
 proc nearest_site {centre_x centre_y box width} {
   lassign $box x0 y0 x1 y1
   set best ""
@@ -170,11 +193,16 @@ proc nearest_site {centre_x centre_y box width} {
       if {$to - $from < $sites} {
         continue
       }
-      set site [expr {min(max($want, $from), $to - $sites)}]
-      set distance [expr {$dy + abs($origin + $site * $step + $width / 2 - $centre_x)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best [list $index $site $sites]
-        set best_distance $distance
+      set nearest [expr {min(max($want, $from), $to - $sites)}]
+      set first [expr {max($from, $nearest - $::window)}]
+      set last [expr {min($to - $sites, $nearest + $::window)}]
+      for {set site $first} {$site <= $last} {incr site} {
+        set x [expr {$origin + $site * $step}]
+        set distance [expr {$dy + abs($x + $width / 2 - $centre_x) + $::wire_cost * [wires_over $y $x [expr {$x + $width}]]}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best [list $index $site $sites]
+          set best_distance $distance
+        }
       }
     }
     incr index
@@ -200,11 +228,46 @@ proc take {index site sites} {
   dict set ::free $index $runs
 }
 
+# tie plan
+# Five tie cells a cluster keep every tie net within the fanout limit of 8.
+# The high net holds the flip-flops out of reset and ties the NAND2 inputs,
+# and the low nets take the rest, scan enable and clock included.
+set tie_plan {
+  high_0 tiehi_0 {sdfrbpq_0 RESET_B sdfrbpq_1 RESET_B nand2_0 A nand2_0 B nand2_1 A nand2_1 B}
+  low_0 tielo_0 {sdfrbpq_0 D sdfrbpq_0 SCD sdfrbpq_0 SCE sdfrbpq_0 CLK sdfrbpq_1 D sdfrbpq_1 SCD sdfrbpq_1 SCE sdfrbpq_1 CLK}
+  low_1 tielo_1 {inv_0 A inv_1 A nor2_0 A nor2_0 B nor2_1 A nor2_1 B and2_0 A and2_0 B}
+  low_2 tielo_2 {or2_0 A or2_0 B xor2_0 A xor2_0 B mux2_0 A0 mux2_0 A1 mux2_0 S buf_0 A}
+  low_3 tielo_3 {a21oi_0 A1 a21oi_0 A2 a21oi_0 B1 o21ai_0 A1 o21ai_0 A2 o21ai_0 B1}
+}
 # placement
 # The global router follows every change from here on. A cell that finds no
 # run in its own grid cell takes the nearest one in the band or channel of
 # its cluster.
 global_route -start_incremental
+
+# Each tie cell goes to the free sites nearest the centre of its loads, which
+# are placed by then, so that its net stays short.
+set tie_loads [dict create]
+foreach {net_name tie loads} $tie_plan {
+  set cells {}
+  foreach {cell pin} $loads {
+    if {$cell ni $cells} {
+      lappend cells $cell
+    }
+  }
+  dict set tie_loads $tie $cells
+}
+proc load_centre {prefix cells} {
+  set x 0
+  set y 0
+  foreach cell $cells {
+    set box [[$::block findInst ${prefix}_$cell] getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {$x / [llength $cells]}] [expr {$y / [llength $cells]}]]
+}
+
 set spares {}
 set outside 0
 foreach cluster $clusters {
@@ -217,9 +280,13 @@ foreach cluster $clusters {
     set width [$master getWidth]
     for {set n 0} {$n < $count} {incr n} {
       set name spare_${row}_${column}_${kind}_$n
-      set spot [nearest_site $centre_x $centre_y $box $width]
+      lassign [list $centre_x $centre_y] target_x target_y
+      if {[dict exists $tie_loads ${kind}_$n]} {
+        lassign [load_centre spare_${row}_${column} [dict get $tie_loads ${kind}_$n]] target_x target_y
+      }
+      set spot [nearest_site $target_x $target_y $box $width]
       if {$spot eq ""} {
-        set spot [nearest_site $centre_x $centre_y $area $width]
+        set spot [nearest_site $target_x $target_y $area $width]
         if {$spot eq ""} {
           utl::error FLW 942 "no free sites for $name"
         }
@@ -241,16 +308,6 @@ utl::info FLW 944 "[llength $spares] spare cells placed, $outside of them outsid
 save 6_0_2_spare_placed
 
 # ties
-# Five tie cells a cluster keep every tie net within the fanout limit of 8.
-# The high net holds the flip-flops out of reset and ties the NAND2 inputs,
-# and the low nets take the rest, scan enable and clock included.
-set tie_plan {
-  high_0 tiehi_0 {sdfrbpq_0 RESET_B sdfrbpq_1 RESET_B nand2_0 A nand2_0 B nand2_1 A nand2_1 B}
-  low_0 tielo_0 {sdfrbpq_0 D sdfrbpq_0 SCD sdfrbpq_0 SCE sdfrbpq_0 CLK sdfrbpq_1 D sdfrbpq_1 SCD sdfrbpq_1 SCE sdfrbpq_1 CLK}
-  low_1 tielo_1 {inv_0 A inv_1 A nor2_0 A nor2_0 B nor2_1 A nor2_1 B and2_0 A and2_0 B}
-  low_2 tielo_2 {or2_0 A or2_0 B xor2_0 A xor2_0 B mux2_0 A0 mux2_0 A1 mux2_0 S buf_0 A}
-  low_3 tielo_3 {a21oi_0 A1 a21oi_0 A2 a21oi_0 B1 o21ai_0 A1 o21ai_0 A2 o21ai_0 B1}
-}
 set tie_nets 0
 foreach cluster $clusters {
   lassign $cluster row column
