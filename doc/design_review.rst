@@ -334,7 +334,11 @@ every row is covered by a check of the layouts, not by a testbench run.
        one more sink. The layout check confirms such a net within the planned
        reach of every cluster.
      - The layout check's clock item on both release 1.2 layouts (same
-       record), with the spare ``sg13g2_buf_8`` of every cluster.
+       record), with the spare ``sg13g2_buf_8`` of every cluster. Not met:
+       33 clusters of the base layout and 20 of the pile-up layout are
+       farther than 220 um from such a net, because the released tree has no
+       room near them, and the miss is listed in ``signoff/pending``
+       (runs/eco-02-spare-cells.rst).
    * - E3
      - A routed reach of 150 um needs a 19 by 9 grid and four clusters in
        each channel segment, 195 clusters and about 2,700 cells (2.1% of the

@@ -129,7 +129,10 @@ eight, the kit's fanout limit, so the cluster's ``sg13g2_buf_8`` is made a
 new leaf instead. Its input is cut from the tie net and joined to an ungated
 parent net of the flip-flop's clock that has room for one more sink, and its
 output drives the flip-flop's clock pin. A parent net behind a clock gate must not be used, because the gate can
-be closed in the cycle in which the flip-flop must capture. The reset pin
+be closed in the cycle in which the flip-flop must capture. Such a net lies
+within 220 um of most clusters, but 33 clusters of ``base-spare`` and 20 of
+``pileup-spare`` are up to 544 um from the nearest one, and there the leg to
+the new leaf is longer. The reset pin
 moves to the reset net of its clock domain if the new register needs a
 reset. SCD and SCE are linked into the nearest chain of the same clock domain
 between two flip-flops, so that full scan holds, and the chain file then

@@ -1036,7 +1036,10 @@ limit, so no leaf can take it. Instead the cluster's spare ``sg13g2_buf_8`` is
 made a new leaf: its input moves to an ungated parent net of the tree that
 has room for one more sink, and it drives the spare flip-flop, as the counter
 clear's new leaf buffers did. The layout check confirms that such a net lies
-within the planned reach of every cluster. The flip-flop's reset pin moves to
+within the planned reach of every cluster. This does not hold for 33 clusters
+of the base layout and 20 of the pile-up layout, up to 544 um from such a net
+(runs/eco-02-spare-cells.rst), where the leg to the new leaf is longer. The
+flip-flop's reset pin moves to
 the reset net of its domain if needed, and its SCD and SCE join the nearest
 chain of its clock domain between two flip-flops, as the counter clear's
 registers did, so full scan holds. Until then the spare flip-flops are in no

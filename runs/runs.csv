@@ -42,3 +42,7 @@ release-1.1-base-eco,signoff,0.33,0.00,0.05,,0,2642059,0.33
 release-1.1-pileup-eco,signoff,0.11,0.00,0.05,,0,2873857,0.11
 drc-01-base-eco,drc,,,,,0,,
 drc-01-pileup-eco,drc,,,,,0,,
+eco-02-base-spare-first,eco,0.29,0.00,0.04,,0,2678436,
+eco-02-pileup-spare-first,eco,0.11,0.00,0.05,,0,2910235,
+eco-02-base-spare,eco,0.33,0.00,0.03,,0,2678436,
+eco-02-pileup-spare,eco,0.12,0.00,0.05,1,0,2910235,

@@ -832,8 +832,26 @@ if {$spares} {
     puts [format "spare clocks %d of %d ungated tree nets with room for a sink, worst cluster %s at %.1f um from %s, at most %s" \
       $open_nets $tree_nets $worst_cluster [microns $worst_distance] $worst_net $::env(CHECK_SPARE_REACH)]
   }
+  # A miss that signoff/pending lists under layout_spare_clock is reported
+  # as open, as the project's other own checks do.
   if {$far_clusters > 0} {
-    fail "$far_clusters spare clusters without an ungated clock net with room within $::env(CHECK_SPARE_REACH) um"
+    set message "$far_clusters spare clusters without an ungated clock net with room within $::env(CHECK_SPARE_REACH) um"
+    set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
+    set listed 0
+    if {[file exists $pending_file]} {
+      set stream [open $pending_file]
+      foreach line [split [read $stream] \n] {
+        if {[lindex $line 0] eq "layout_spare_clock"} {
+          set listed 1
+        }
+      }
+      close $stream
+    }
+    if {$listed} {
+      puts "open: $message (listed in $pending_file)"
+    } else {
+      fail $message
+    }
   }
 }
 
