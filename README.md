@@ -13,7 +13,7 @@ revision, which subtracts the previous crossing's row mean before the seed
 test. The number of eta rows was set to 5 (of the accepted 5 to 8) because
 that synthesis comes nearest the planned 95,000 cells.
 
-![routed base layout](runs/route-09-base.png)
+![floorplan of the base-spare layout: SRAMs, placed cells, TopMetal1 straps and the spare clusters ringed in red](runs/release-1.2-floorplan.png)
 
 ## Targets and results
 
@@ -85,6 +85,38 @@ came out the same in that run. The release 1.1 figures below are from it.
 
 ![counter clear cells on the base layout](runs/release-1.1-base-eco.png)
 
+## Release 1.2
+
+Release 1.2 adds spare cells to both release 1.1 layouts, so that a later
+change can be made in the metal layers alone, and it replaces release 1.1 as
+the layout for the chip's base masks. The RTL, the testbench, the pins, the
+pin order, the outline and every cell of release 1.1 stay as they are. A
+scripted stage on each release 1.1 final routed database
+(`flow/spare_place.tcl`, `flow/spare_route.tcl`) places 123 clusters of 20
+cells on free sites of a 15 by 7 grid over the middle band and 3 sites in each
+channel segment, ties every input, routes only the 615 tie nets and puts the
+fillers back (the plan's section Spare cells, `runs/eco-02-spare-cells.rst`).
+The revisions are named `base-spare` and `pileup-spare`, each with its own
+sign-off configuration, which holds the pins, pin order, outline, placement
+and clock tree to release 1.1. The hand-off adds a spare list by cluster
+(`doc/integration.rst`).
+
+The release run of release 1.2 has not been made yet. The figures below are
+from the spare stage at commit `dc594fd` (`runs/eco-02-spare-cells.rst`), on
+the release 1.1 layouts as built.
+
+| Figure | Limit | `base-spare` | `pileup-spare` |
+|---|---|---|---|
+| Cells added, of them ties | exactly 2,460 | 2,460, 615 | 2,460, 615 |
+| Cells moved, removed, resized | none | 0, 0, 0 | 0, 0, 0 |
+| Nets rerouted | at most 1,600 | 1,297 | 1,569 |
+| Utilization, final layout | at most 68.1%, 72.3% | 68.06% | 72.21% |
+| Worst reach to a spare kind | 220 um | 215.3 um | 212.8 um |
+| Clusters within 220 um of an ungated clock net with room | all 123 | 90 | 103 |
+| Setup slack, `func`, slow, flow's report on sign-off's extraction | 0 ns | +0.327 ns | +0.115 ns |
+| Hold slack, fast, the same | 0 ns | +0.034 ns | +0.051 ns |
+| Router violations | none | none | none |
+
 ## What is closed and what is open
 
 Closed: both revisions are signed off in the one outline with identical pins,
@@ -96,11 +128,20 @@ timing on the router's own extraction, which lacks the via resistance and the
 corner scaling that sign-off applies; the flow now extracts as sign-off does
 and repairs the routed layout against that (`runs/route-07-correlation.rst`).
 The shift mode keeps over 2 ns through reset trees of its own
-(`runs/shift-01-reset-tree.rst`). The landing check runs all four revisions in
+(`runs/shift-01-reset-tree.rst`). The landing check ran the four revisions of releases 1.0 and 1.1 in
 26 minutes.
 
 Open:
 
+- Release 1.2: its release run has not been made, so neither spare layout is
+  signed off yet. Of the sign-off checks, a whole run on the first base-spare
+  layout passed all that it reached before it was stopped for memory.
+- 33 spare clusters of `base-spare` and 20 of `pileup-spare` lie farther than
+  220 um (up to 544 um) from an ungated clock net with room for one more
+  sink, so a spare flip-flop there needs a longer clock leg. Release 1.1's
+  clock tree has no room near them, and an ECO cannot build any. The miss is
+  listed in `signoff/pending` and reported as open by the layout check; no
+  layout attempt was made (`runs/eco-02-spare-cells.rst`).
 - Global routing still ends with overflow on 14 gcell edges in the base and
   136 in the pile-up revision, where the tower wires converge on the pile-up
   logic and along the inner SRAM rows' pin edges. Detailed routing wires them
@@ -147,7 +188,9 @@ it, and the routed layout is checked for router violations and for slack on
 sign-off's extraction. The final netlist is proved equal to the RTL. When a
 layout is routed, the counter clear is made on it, its netlist is proved
 equal to the patched RTL, the layout check runs on the ECO layout, and the
-bench's reset runs repeat from random start states. It passed in 25 min 45 s
+bench's reset runs repeat from random start states. The spare cells are
+then added to each release 1.1 layout, its netlist is proved equal to the
+release 1.1 RTL and the layout check runs on it. It passed in 25 min 45 s
 from a clean clone at `384510c` on an otherwise idle machine, and in 28 min 5 s
 at `1424683` beside the release run's layouts, against 40 min 52 s at
 `347c5c3`, where every layout waited
@@ -156,14 +199,17 @@ their mutant runs take most of the processor time: the last of them ended after
 28 min, while the layouts, the ECOs and the proofs were done after 25 min.
 
 `make signoff` lays out both revisions of release 1.0, makes the counter clear
-on each, runs the whole sign-off of the four layouts one after the other into
-`build/signoff/REVISION`, then the own checks (scan shift, four-state reset
-check, clock report and layout check on each, and the reset runs from random
-start states on release 1.1) and the pin comparison of the four final DEFs
-with `doc/jfr_slice.pins`, and fails if any of them fails. For release 1.0
+on each and adds the spare cells to that, runs the whole sign-off of the six
+layouts one after the other into `build/signoff/REVISION`, then the own
+checks (scan shift, clock report and layout check on each, the four-state
+reset check on releases 1.0 and 1.1, and the reset runs from random start
+states on release 1.1) and the pin comparison of the six final DEFs with
+`doc/jfr_slice.pins`, and fails if any of them fails. For release 1.0
 alone it took 83 minutes from an empty build folder, and for the four layouts
 of release 1.1 2 h 19 min. `make handoff` writes the hand-off views of the
-four layouts to `build/handoff/REVISION` (`doc/integration.rst`). `make drc-extra REVISION=base-eco` (or another revision) runs the kit's
+six layouts to `build/handoff/REVISION` (`doc/integration.rst`), with the
+spare list for release 1.2. `make floorplan-image` draws the picture above
+from the base-spare layout. `make drc-extra REVISION=base-eco` (or another revision) runs the kit's
 extra DRC rules on that layout, as the drc check alone; it takes about 100
 minutes and is in neither `make ci` nor `make signoff`.
 
@@ -185,6 +231,7 @@ OpenROAD, KLayout, Verilator and the IHP SG13G2 PDK). Build outputs go to
 | `tools/` | the make includes, synthesis script and hooks of the tools |
 | `eco/pileup/` | the pile-up revision as patches to a copy of the RTL and testbench |
 | `eco/clear/` | the counter clear of release 1.1 as patches to a copy of each revision |
+| `flow/spare_*` | the spare cells of release 1.2, a stage on the release 1.1 layouts |
 | `signoff/` | the sign-off configuration, the specification's limits and the open items |
 | `doc/` | the specification, plan, integration notes and review table |
 | `runs/` | the run table and records |
