@@ -128,6 +128,15 @@ within the planned reach of every cluster, does not hold on either layout,
 and the design review's row E2 is not covered. The item is kept as it stands
 and is listed here as a miss until the layouts or the plan change.
 
+These figures are of the first spare layouts. On the layouts of commit
+``dc594fd`` the item found 33 (base) and 20 (pile-up) clusters out of reach
+(runs/eco-02-spare-cells.rst). The miss is listed in ``signoff/pending``
+under ``layout_spare_clock``, and the check then prints it as ``open:`` and
+passes. Without the row it failed, as above, on the same pile-up layout::
+
+    FAIL 20 spare clusters without an ungated clock net with room within 220 um
+    open: 20 spare clusters without an ungated clock net with room within 220 um (listed in signoff/pending)
+
 Bad inputs
 ----------
 
