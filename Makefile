@@ -116,7 +116,7 @@ ALL_REVISIONS = $(FUNCTION_REVISIONS) $(SPARE_REVISIONS)
 patched-copies: $(PILEUP_RTL) $(call CLEAR_RTL,base) $(call CLEAR_RTL,pileup)
 
 ci: patched-copies
-	$(MAKE) --no-print-directory --output-sync=recurse -j 8 $(addprefix ci-function-,$(FUNCTION_REVISIONS)) \
+	$(MAKE) --no-print-directory --output-sync=recurse -j 10 $(addprefix ci-function-,$(FUNCTION_REVISIONS)) \
 	  $(addprefix ci-,$(ALL_REVISIONS))
 
 $(addprefix ci-function-,$(FUNCTION_REVISIONS)): ci-function-%:
@@ -128,15 +128,22 @@ $(addprefix ci-layout-,$(REVISIONS)): ci-layout-%:
 $(addprefix ci-,$(REVISIONS)): ci-%: ci-layout-%
 	$(MAKE) --no-print-directory REVISION=$* ci-equiv
 
-ci-base-eco: ci-layout-base
-ci-pileup-eco: ci-layout-pileup
-$(addprefix ci-,$(ECO_REVISIONS)): ci-%:
-	$(MAKE) --no-print-directory REVISION=$* final ci-equiv check-layout reset-runs
+# The spare cells start as soon as the counter clear's layout is final, beside
+# its checks, and the proof and layout check of each run side by side, since
+# this chain ends last.
+ci-final-base-eco: ci-layout-base
+ci-final-pileup-eco: ci-layout-pileup
+$(addprefix ci-final-,$(ECO_REVISIONS)): ci-final-%:
+	$(MAKE) --no-print-directory REVISION=$* final
 
-ci-base-spare: ci-base-eco
-ci-pileup-spare: ci-pileup-eco
+$(addprefix ci-,$(ECO_REVISIONS)): ci-%: ci-final-%
+	$(MAKE) --no-print-directory REVISION=$* ci-equiv check-layout reset-runs
+
+ci-base-spare: ci-final-base-eco
+ci-pileup-spare: ci-final-pileup-eco
 $(addprefix ci-,$(SPARE_REVISIONS)): ci-%:
-	$(MAKE) --no-print-directory REVISION=$* final ci-equiv check-layout
+	$(MAKE) --no-print-directory REVISION=$* final
+	$(MAKE) --no-print-directory --output-sync=recurse -j 2 REVISION=$* ci-equiv check-layout
 
 ci-layout: final check-layout early check-route
 
