@@ -31,6 +31,22 @@ jfr_slice-base-eco,setup_slack_ns,0.326088
 jfr_slice-base-eco,synth_cells,96860
 jfr_slice-base-eco,timed_endpoints,105362
 jfr_slice-base-eco,wire_length_um,1.08817e+07
+jfr_slice-base-spare,bench_event_cycles,59
+jfr_slice-base-spare,bench_jet_latency_cycles,11
+jfr_slice-base-spare,cell_area_um2,2.67844e+06
+jfr_slice-base-spare,core_area_um2,5.57845e+06
+jfr_slice-base-spare,die_area_um2,5.68254e+06
+jfr_slice-base-spare,excepted_endpoints,6502
+jfr_slice-base-spare,exceptions,8
+jfr_slice-base-spare,hold_slack_ns,0.048668
+jfr_slice-base-spare,max_delays_ns,6.237
+jfr_slice-base-spare,multicycles,3
+jfr_slice-base-spare,period_ns,6.237
+jfr_slice-base-spare,power_mw,111.37
+jfr_slice-base-spare,setup_slack_ns,0.326118
+jfr_slice-base-spare,synth_cells,96860
+jfr_slice-base-spare,timed_endpoints,105362
+jfr_slice-base-spare,wire_length_um,1.09121e+07
 jfr_slice-pileup,bench_event_cycles,59
 jfr_slice-pileup,bench_jet_latency_cycles,11
 jfr_slice-pileup,cell_area_um2,2.87201e+06
@@ -63,3 +79,19 @@ jfr_slice-pileup-eco,setup_slack_ns,0.11476
 jfr_slice-pileup-eco,synth_cells,107682
 jfr_slice-pileup-eco,timed_endpoints,107046
 jfr_slice-pileup-eco,wire_length_um,1.20612e+07
+jfr_slice-pileup-spare,bench_event_cycles,59
+jfr_slice-pileup-spare,bench_jet_latency_cycles,11
+jfr_slice-pileup-spare,cell_area_um2,2.91023e+06
+jfr_slice-pileup-spare,core_area_um2,5.57845e+06
+jfr_slice-pileup-spare,die_area_um2,5.68254e+06
+jfr_slice-pileup-spare,excepted_endpoints,6832
+jfr_slice-pileup-spare,exceptions,8
+jfr_slice-pileup-spare,hold_slack_ns,0.050093
+jfr_slice-pileup-spare,max_delays_ns,6.237
+jfr_slice-pileup-spare,multicycles,3
+jfr_slice-pileup-spare,period_ns,6.237
+jfr_slice-pileup-spare,power_mw,116.661
+jfr_slice-pileup-spare,setup_slack_ns,0.115207
+jfr_slice-pileup-spare,synth_cells,107682
+jfr_slice-pileup-spare,timed_endpoints,107046
+jfr_slice-pileup-spare,wire_length_um,1.20973e+07

@@ -101,21 +101,31 @@ sign-off configuration, which holds the pins, pin order, outline, placement
 and clock tree to release 1.1. The hand-off adds a spare list by cluster
 (`doc/integration.rst`).
 
-The release run of release 1.2 has not been made yet. The figures below are
-from the spare stage at commit `dc594fd` (`runs/eco-02-spare-cells.rst`), on
-the release 1.1 layouts as built.
+Release 1.2 has no release run yet. A run of `make signoff` from a clean
+clone of `d6a1452` (`runs/signoff-02-spare.rst`) gave SIGNOFF PASS for
+`jfr_slice-base-spare` and `jfr_slice-pileup-spare`, and for both release
+1.1 layouts, and the own checks and the pin comparison passed on all six
+layouts. Its sign-offs of release 1.0's two layouts were killed for memory
+while a landing check ran beside them, so the target failed and the run does
+not count as the release. The figures below are from that run, on layouts
+byte for byte those of the spare stage at commit `dc594fd`
+(`runs/eco-02-spare-cells.rst`).
 
-| Figure | Limit | `base-spare` | `pileup-spare` |
+| Target | Limit | Base (`base-spare`) | Pile-up (`pileup-spare`) |
 |---|---|---|---|
-| Cells added, of them ties | exactly 2,460 | 2,460, 615 | 2,460, 615 |
-| Cells moved, removed, resized | none | 0, 0, 0 | 0, 0, 0 |
-| Nets rerouted | at most 1,600 | 1,297 | 1,569 |
+| Setup slack, `func`, slow corner with 5% OCV, fast corner | 0 ns at 6.237 ns | +0.326 ns, +2.222 ns | +0.115 ns, +2.216 ns |
+| Setup slack, `shift`, slow and fast corners | 0 ns at 40 ns | +2.188 ns, +4.718 ns | +2.046 ns, +4.660 ns |
+| Hold slack, both modes, slow and fast corners | 0 ns | +0.183 ns, +0.049 ns | +0.244 ns, +0.050 ns |
+| Spares and ties added, of them ties (sign-off goal) | exactly 2,460 | 2,460, 615 | 2,460, 615 |
+| Cells moved, removed, resized (sign-off goals) | none | 0, 0, 0 | 0, 0, 0 |
+| Nets rerouted (sign-off goal) | at most 1,600 | 1,297 | 1,569 |
 | Utilization, final layout | at most 68.1%, 72.3% | 68.06% | 72.21% |
-| Worst reach to a spare kind | 220 um | 215.3 um | 212.8 um |
+| Worst reach from a placed cell to a spare kind | 220 um | 215.3 um | 212.8 um |
 | Clusters within 220 um of an ungated clock net with room | all 123 | 90 | 103 |
-| Setup slack, `func`, slow, flow's report on sign-off's extraction | 0 ns | +0.327 ns | +0.115 ns |
-| Hold slack, fast, the same | 0 ns | +0.034 ns | +0.051 ns |
-| Router violations | none | none | none |
+| Power, workload, typical corner | | 111.4 mW | 116.7 mW |
+| Static IR drop per rail | 3% | 0.16% | 0.16% |
+| Router violations, DRC, LVS | none | none (kit's main DRC rules) | none (kit's main DRC rules) |
+| Global routing overflow after the incremental route | none | none | 1 gcell edge over its adjusted capacity by 1 track |
 
 ## What is closed and what is open
 
@@ -133,9 +143,12 @@ The shift mode keeps over 2 ns through reset trees of its own
 
 Open:
 
-- Release 1.2: its release run has not been made, so neither spare layout is
-  signed off yet. Of the sign-off checks, a whole run on the first base-spare
-  layout passed all that it reached before it was stopped for memory.
+- Release 1.2 has no release run yet, so it is not released. Its two spare
+  layouts passed whole sign-off in a run that does not count as the release
+  (`runs/signoff-02-spare.rst`), and `make handoff` has not been run on them
+  from a clean checkout. One sign-off with the own checks beside it peaked at
+  41.7 GB of the machine's 47 GB, so the release run must have the machine
+  to itself, with no landing check beside it.
 - 33 spare clusters of `base-spare` and 20 of `pileup-spare` lie farther than
   220 um (up to 544 um) from an ungated clock net with room for one more
   sink, so a spare flip-flop there needs a longer clock leg. Release 1.1's
