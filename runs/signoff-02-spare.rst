@@ -54,6 +54,22 @@ runs on release 1.1), with the spare clock item open as listed in
 ``signoff/pending``. The pin comparison of the six final DEFs passed (577
 signal pins on the committed pin order, 579 pins equal to the base's).
 
+Views
+-----
+
+``make handoff`` then exited 0 after 746 s, writing and checking the views of
+all six layouts. For both spare layouts the LEF abstract is byte for byte
+release 1.1's and passed the comparison with it, and the spare list was
+written and checked::
+
+    spare list: PASS, 123 clusters of 20 cells in the planned mix, 2460 spare cells, 615 tie nets with the planned loads
+
+``make check-liberty`` passed on all six revisions at every corner (``PASS:
+1098 port slacks of the view within 0.01 ns of flat timing``), and ``make
+floorplan-image`` drew ``runs/release-1.2-floorplan.png`` from this run's
+base-spare layout, replacing a picture of the first spare layout. The whole
+run ended after 12,563 s.
+
 Time and memory
 ---------------
 
@@ -69,5 +85,6 @@ Not run
 
 This is not the release run of release 1.2, which must start from a clean
 checkout with nothing beside it. The sign-offs of ``base`` and ``pileup`` did
-not finish here. Their layouts are release 1.0's, byte for byte, signed off
+not finish here, and the Liberty views of those two were written from the
+parasitics that their killed runs had extracted. Their layouts are release 1.0's, byte for byte, signed off
 in the release runs of releases 1.0 and 1.1.

@@ -105,7 +105,8 @@ Release 1.2 has no release run yet. A run of `make signoff` from a clean
 clone of `d6a1452` (`runs/signoff-02-spare.rst`) gave SIGNOFF PASS for
 `jfr_slice-base-spare` and `jfr_slice-pileup-spare`, and for both release
 1.1 layouts, and the own checks and the pin comparison passed on all six
-layouts. Its sign-offs of release 1.0's two layouts were killed for memory
+layouts, and `make handoff` built and checked the views of all six, the spare
+list included. Its sign-offs of release 1.0's two layouts were killed for memory
 while a landing check ran beside them, so the target failed and the run does
 not count as the release. The figures below are from that run, on layouts
 byte for byte those of the spare stage at commit `dc594fd`
@@ -145,8 +146,8 @@ Open:
 
 - Release 1.2 has no release run yet, so it is not released. Its two spare
   layouts passed whole sign-off in a run that does not count as the release
-  (`runs/signoff-02-spare.rst`), and `make handoff` has not been run on them
-  from a clean checkout. One sign-off with the own checks beside it peaked at
+  (`runs/signoff-02-spare.rst`), in which `make handoff` also built and
+  checked their views with the spare list. One sign-off with the own checks beside it peaked at
   41.7 GB of the machine's 47 GB, so the release run must have the machine
   to itself, with no landing check beside it.
 - 33 spare clusters of `base-spare` and 20 of `pileup-spare` lie farther than
