@@ -139,8 +139,8 @@ timing on the router's own extraction, which lacks the via resistance and the
 corner scaling that sign-off applies; the flow now extracts as sign-off does
 and repairs the routed layout against that (`runs/route-07-correlation.rst`).
 The shift mode keeps over 2 ns through reset trees of its own
-(`runs/shift-01-reset-tree.rst`). The landing check ran the four revisions of releases 1.0 and 1.1 in
-26 minutes.
+(`runs/shift-01-reset-tree.rst`). The landing check runs all six layouts'
+checks in about 28 minutes.
 
 Open:
 
@@ -204,13 +204,15 @@ layout is routed, the counter clear is made on it, its netlist is proved
 equal to the patched RTL, the layout check runs on the ECO layout, and the
 bench's reset runs repeat from random start states. The spare cells are
 then added to each release 1.1 layout, its netlist is proved equal to the
-release 1.1 RTL and the layout check runs on it. It passed in 25 min 45 s
-from a clean clone at `384510c` on an otherwise idle machine, and in 28 min 5 s
-at `1424683` beside the release run's layouts, against 40 min 52 s at
-`347c5c3`, where every layout waited
-for its own revision's function check. The function checks set the pace, since
-their mutant runs take most of the processor time: the last of them ended after
-28 min, while the layouts, the ECOs and the proofs were done after 25 min.
+release 1.1 RTL and the layout check runs on it. With the spare cells it
+passed in 27 min 58 s from a clean clone at `e222bb7`, beside the views and
+Liberty checks of a make handoff run for its first 24 minutes. It has not
+been timed on an idle machine with the spare cells. Before them it passed in
+25 min 45 s at `384510c` on an idle machine. The function checks' mutant runs
+take most of the processor time and set the pace, and the spare layouts start
+as soon as the counter clear's layout is final, so that they end beside them.
+A landing check must never run beside a whole sign-off run: two sign-offs
+were killed for memory when it did (`runs/signoff-02-spare.rst`).
 
 `make signoff` lays out both revisions of release 1.0, makes the counter clear
 on each and adds the spare cells to that, runs the whole sign-off of the six
