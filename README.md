@@ -132,7 +132,11 @@ byte for byte those of the spare stage at commit `dc594fd`
 
 Closed: both revisions are signed off in the one outline with identical pins,
 in release 1.0 and, with the counter clear made as an ECO on its layouts, in
-release 1.1. The layout check runs on the ECO layouts as they are, and the
+release 1.1. Release 1.2's spare cells are in both layouts, made by a
+repeatable stage on the release 1.1 databases, and the spare layouts passed
+whole sign-off, the own checks with their spare items (the clock item open),
+the pin and LEF comparisons and the hand-off checks in one run
+(`runs/signoff-02-spare.rst`). The layout check runs on the ECO layouts as they are, and the
 reset runs from random start states pass in both release 1.1 revisions. The
 pile-up revision's setup miss of route-06 was traced to the flow judging
 timing on the router's own extraction, which lacks the via resistance and the
