@@ -48,3 +48,5 @@ eco-02-base-spare,eco,0.33,0.00,0.03,,0,2678436,
 eco-02-pileup-spare,eco,0.12,0.00,0.05,1,0,2910235,
 signoff-02-base-spare,signoff,0.33,0.00,0.05,,0,2678435,0.33
 signoff-02-pileup-spare,signoff,0.12,0.00,0.05,,0,2910234,0.12
+release-1.2-base-spare,signoff,0.33,0.00,0.05,,0,2678435,0.33
+release-1.2-pileup-spare,signoff,0.12,0.00,0.05,1,0,2910234,0.12
