@@ -337,8 +337,10 @@ every row is covered by a check of the layouts, not by a testbench run.
        record), with the spare ``sg13g2_buf_8`` of every cluster. Not met:
        33 clusters of the base layout and 20 of the pile-up layout are
        farther than 220 um from such a net, because the released tree has no
-       room near them, and the miss is listed in ``signoff/pending``
-       (runs/eco-02-spare-cells.rst).
+       room near them. The fix fell short of the finding: the miss is
+       open in ``signoff/pending`` as row ``layout_spare_clock``, and the
+       longer legs that those clusters need are given in the integration
+       guide's section Release 1.2 (runs/eco-02-spare-cells.rst).
    * - E3
      - A routed reach of 150 um needs a 19 by 9 grid and four clusters in
        each channel segment, 195 clusters and about 2,700 cells (2.1% of the

@@ -131,12 +131,39 @@ parent net of the flip-flop's clock that has room for one more sink, and its
 output drives the flip-flop's clock pin. A parent net behind a clock gate must not be used, because the gate can
 be closed in the cycle in which the flip-flop must capture. Such a net lies
 within 220 um of most clusters, but 33 clusters of ``base-spare`` and 20 of
-``pileup-spare`` are up to 544 um from the nearest one, and there the leg to
-the new leaf is longer. The reset pin
+``pileup-spare`` are up to 544 um from the nearest pin of one, and there the
+leg to the new leaf is longer (the layout check's open item
+``layout_spare_clock``). The reset pin
 moves to the reset net of its clock domain if the new register needs a
 reset. SCD and SCE are linked into the nearest chain of the same clock domain
 between two flip-flops, so that full scan holds, and the chain file then
 changes with that chain's length.
+
+In those clusters a change in metal clocks a spare flip-flop in one of two
+ways. ``scripts/spare_clock_legs.py`` measured both on the final layouts of
+the release 1.2 run (runs/release-1.2.rst), in x plus y from the spare
+buffer's centre, which is the routed length of a leg without detour; the
+capacitances are at the slow corner with 0.194 fF/um, as in the plan's
+section Spare cells.
+
+1. A longer leg: the cluster's own ``sg13g2_buf_8`` taps the routed wire of
+   the nearest ungated net with room, which often passes much nearer than
+   its pins. Measured to the routed wires, 14 clusters of ``base-spare`` and
+   11 of ``pileup-spare`` stay beyond 220 um. The longest leg is 508.0 um,
+   about 98.6 fF on the parent net (``base-spare`` cluster 2_5, to
+   ``sram_clock_buffer_2_4_net``), and 390.7 um, about 75.8 fF, in
+   ``pileup-spare`` (cluster 2_14).
+2. A lent buffer: the ``sg13g2_buf_8`` of the nearest cluster that lies
+   within 220 um of such a wire becomes the new leaf and drives a leg to the
+   far cluster's flip-flop, so that the parent net carries only the short
+   tap. The longest such leg is 376.7 um, about 73.1 fF on the buffer's
+   output (``base-spare`` cluster 2_5 from cluster 2_3, whose tap is
+   158.6 um), and 270.6 um, about 52.5 fF, in ``pileup-spare`` (cluster 0_0
+   from cluster 0_1). The lending cluster then has no spare buffer of its
+   own left.
+
+Neither way has been timed: the change's own sign-off must show the clock
+slew, the parent net's load and the skew that the longer leg brings.
 
 The ``[frozen]`` table of such a change starts from the release 1.2 layout
 and finds the spares by the pattern ``spare_*``, for example to let a spare
