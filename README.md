@@ -101,22 +101,25 @@ sign-off configuration, which holds the pins, pin order, outline, placement
 and clock tree to release 1.1. The hand-off adds a spare list by cluster
 (`doc/integration.rst`).
 
-Release 1.2 has no release run yet. A run of `make signoff` from a clean
-clone of `d6a1452` (`runs/signoff-02-spare.rst`) gave SIGNOFF PASS for
-`jfr_slice-base-spare` and `jfr_slice-pileup-spare`, and for both release
-1.1 layouts, and the own checks and the pin comparison passed on all six
-layouts, and `make handoff` built and checked the views of all six, the spare
-list included. Its sign-offs of release 1.0's two layouts were killed for memory
-while a landing check ran beside them, so the target failed and the run does
-not count as the release. The figures below are from that run, on layouts
-byte for byte those of the spare stage at commit `dc594fd`
-(`runs/eco-02-spare-cells.rst`).
+Release 1.2 is commit `03869d4`. From an empty build folder at that commit, alone on the machine, `make
+signoff` laid out release 1.0 again, made the counter clear and the spare
+cells on both layouts and gave SIGNOFF PASS for all six layouts:
+`jfr_slice-base`, `jfr_slice-pileup`, `jfr_slice-base-eco`,
+`jfr_slice-pileup-eco`, `jfr_slice-base-spare` and `jfr_slice-pileup-spare`.
+The own checks passed on all six layouts, with the spare clock item open as
+listed, the pin comparison of the six and the LEF comparison with release 1.1
+passed, and `make handoff` wrote and checked the views of all six with the
+spare lists, whose Liberty views matched flat timing at every corner
+(`runs/release-1.2.rst`). The run took 3 h 32 min alone on the machine and
+peaked at 43.2 GB of memory. The figures of releases 1.0 and 1.1 above came
+out the same in that run. The release 1.2 figures below are from it.
 
 | Target | Limit | Base (`base-spare`) | Pile-up (`pileup-spare`) |
 |---|---|---|---|
 | Setup slack, `func`, slow corner with 5% OCV, fast corner | 0 ns at 6.237 ns | +0.326 ns, +2.222 ns | +0.115 ns, +2.216 ns |
 | Setup slack, `shift`, slow and fast corners | 0 ns at 40 ns | +2.188 ns, +4.718 ns | +2.046 ns, +4.660 ns |
-| Hold slack, both modes, slow and fast corners | 0 ns | +0.183 ns, +0.049 ns | +0.244 ns, +0.050 ns |
+| Hold slack, `func`, slow and fast corners | 0 ns | +0.183 ns, +0.049 ns | +0.244 ns, +0.050 ns |
+| Hold slack, `shift`, slow and fast corners | 0 ns | +0.183 ns, +0.049 ns | +0.244 ns, +0.050 ns |
 | Spares and ties added, of them ties (sign-off goal) | exactly 2,460 | 2,460, 615 | 2,460, 615 |
 | Cells moved, removed, resized (sign-off goals) | none | 0, 0, 0 | 0, 0, 0 |
 | Nets rerouted (sign-off goal) | at most 1,600 | 1,297 | 1,569 |
@@ -131,12 +134,13 @@ byte for byte those of the spare stage at commit `dc594fd`
 ## What is closed and what is open
 
 Closed: both revisions are signed off in the one outline with identical pins,
-in release 1.0 and, with the counter clear made as an ECO on its layouts, in
-release 1.1. Release 1.2's spare cells are in both layouts, made by a
-repeatable stage on the release 1.1 databases, and the spare layouts passed
-whole sign-off, the own checks with their spare items (the clock item open),
-the pin and LEF comparisons and the hand-off checks in one run
-(`runs/signoff-02-spare.rst`). The layout check runs on the ECO layouts as they are, and the
+in release 1.0, in release 1.1 with the counter clear made as an ECO on its
+layouts, and in release 1.2 with the spare cells added to those, all six
+layouts in one release run at `03869d4` (`runs/release-1.2.rst`). Release
+1.2's spare cells are made by a repeatable stage on the release 1.1
+databases, and its layouts passed whole sign-off, the own checks with their
+spare items (the clock item open), the pin and LEF comparisons and the
+hand-off checks with the spare lists. The layout check runs on the ECO layouts as they are, and the
 reset runs from random start states pass in both release 1.1 revisions. The
 pile-up revision's setup miss of route-06 was traced to the flow judging
 timing on the router's own extraction, which lacks the via resistance and the
@@ -148,18 +152,18 @@ checks in about 28 minutes.
 
 Open:
 
-- Release 1.2 has no release run yet, so it is not released. Its two spare
-  layouts passed whole sign-off in a run that does not count as the release
-  (`runs/signoff-02-spare.rst`), in which `make handoff` also built and
-  checked their views with the spare list. One sign-off with the own checks beside it peaked at
-  41.7 GB of the machine's 47 GB, so the release run must have the machine
-  to itself, with no landing check beside it.
 - 33 spare clusters of `base-spare` and 20 of `pileup-spare` lie farther than
-  220 um (up to 544 um) from an ungated clock net with room for one more
-  sink, so a spare flip-flop there needs a longer clock leg. Release 1.1's
-  clock tree has no room near them, and an ECO cannot build any. The miss is
-  listed in `signoff/pending` and reported as open by the layout check; no
-  layout attempt was made (`runs/eco-02-spare-cells.rst`).
+  220 um (up to 544 um) from a pin of an ungated clock net with room for one
+  more sink, so a spare flip-flop there needs a longer clock leg. Release
+  1.1's clock tree has no room near them, and an ECO cannot build any. The
+  miss is listed in `signoff/pending` as `layout_spare_clock` and reported
+  as open by the layout check; no layout attempt was made
+  (`runs/eco-02-spare-cells.rst`). Measured to the routed wires of those
+  nets, 14 and 11 clusters stay beyond 220 um, and the longest leg is
+  508.0 um (about 98.6 fF at the slow corner) in `base-spare` and 390.7 um
+  (75.8 fF) in `pileup-spare`, or 376.7 um and 270.6 um through the spare
+  buffer of a nearer cluster (`runs/release-1.2.rst`, `doc/integration.rst`).
+  No such leg has been timed.
 - Global routing still ends with overflow on 14 gcell edges in the base and
   136 in the pile-up revision, where the tower wires converge on the pile-up
   logic and along the inner SRAM rows' pin edges. Detailed routing wires them
@@ -168,7 +172,8 @@ Open:
   (`[decks] extra_rules = false`, as sign-off itself leaves them out of a
   release of this size). They ran once, as the drc check alone, on both
   release 1.1 layouts of the release run: 862 rules, no marker, about 100
-  minutes each (`runs/drc-01-extra-rules.rst`, `make drc-extra`). The
+  minutes each (`runs/drc-01-extra-rules.rst`, `make drc-extra`). They have
+  not been run on the release 1.2 spare layouts. The
   density rules are not run, since the block carries no fill; the chip
   fills and checks density (`doc/integration.rst`).
 - The Liberty views match flat timing within 10 ps at every corner of both
@@ -225,8 +230,10 @@ checks (scan shift, clock report and layout check on each, the four-state
 reset check on releases 1.0 and 1.1, and the reset runs from random start
 states on release 1.1) and the pin comparison of the six final DEFs with
 `doc/jfr_slice.pins`, and fails if any of them fails. For release 1.0
-alone it took 83 minutes from an empty build folder, and for the four layouts
-of release 1.1 2 h 19 min. `make handoff` writes the hand-off views of the
+alone it took 83 minutes from an empty build folder, for the four layouts
+of release 1.1 2 h 19 min, and for the six layouts of release 1.2 3 h 8 min
+(3 h 32 min with `make handoff` and the Liberty checks). Its sign-offs peak
+at 43.2 GB of memory, so it must have the machine to itself. `make handoff` writes the hand-off views of the
 six layouts to `build/handoff/REVISION` (`doc/integration.rst`), with the
 spare list for release 1.2. `make floorplan-image` draws the picture above
 from the base-spare layout. `make drc-extra REVISION=base-eco` (or another revision) runs the kit's
