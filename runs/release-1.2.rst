@@ -135,6 +135,14 @@ each of the five others matched the base's final DEF::
 
     PASS: 579 pins of build/flow/pileup-spare/results/ihp-sg13g2/jfr_slice/pileup-spare/6_final.def equal those of build/flow/base/results/ihp-sg13g2/jfr_slice/base/6_final.def in name, order, layer and shape; die area equal
 
+Landing check
+-------------
+
+The landing check did not run beside the release run. After it, ``make ci``
+on a clean clone of ``8150e2b`` (the release commit with this record, the
+spare clock leg script and the documents), with an empty home folder, passed
+in 28 min 9 s alone on the machine.
+
 Views
 -----
 
@@ -235,5 +243,4 @@ landing window, so ``make drc-extra`` (about 100 minutes a layout) was left
 for a later change. They ran once on both release 1.1 layouts
 (``runs/drc-01-extra-rules.rst``). The Liberty views were compared with flat
 timing of each routed block, not used in a chip-level run. The spare clock
-legs above were measured, not timed. The landing check did not run beside
-this run.
+legs above were measured, not timed.

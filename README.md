@@ -215,8 +215,8 @@ bench's reset runs repeat from random start states. The spare cells are
 then added to each release 1.1 layout, its netlist is proved equal to the
 release 1.1 RTL and the layout check runs on it. With the spare cells it
 passed in 27 min 58 s from a clean clone at `e222bb7`, beside the views and
-Liberty checks of a make handoff run for its first 24 minutes. It has not
-been timed on an idle machine with the spare cells. Before them it passed in
+Liberty checks of a make handoff run for its first 24 minutes, and in 28 min
+9 s at `8150e2b` alone on the machine. Before the spare cells it passed in
 25 min 45 s at `384510c` on an idle machine. The function checks' mutant runs
 take most of the processor time and set the pace, and the spare layouts start
 as soon as the counter clear's layout is final, so that they end beside them.
