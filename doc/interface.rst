@@ -18,7 +18,10 @@ to both unless a paragraph is marked as the pile-up revision. Release 1.1 adds
 the counter clear to both revisions (see `Counter clear`_). Release 1.0 has no
 ``COMMAND`` register, and its ``ID`` reads a release field of 0. Where a
 sentence below names the core reset as the start of a count, release 1.1 also
-starts the count at a clear.
+starts the count at a clear. Release 1.2 adds spare cells and changes nothing
+that the ports or registers show. Release 1.3 makes ``DROPPED_BCS`` saturate
+(see `Saturation of DROPPED_BCS`_) and reads a release field of 3 in ``ID``;
+it keeps the counter clear, and nothing else changes.
 
 Eta rows
 --------
@@ -427,7 +430,8 @@ next core reset.
 A slot is received when ``tower_valid`` is high in all four of its phases,
 ``tower_first`` is high in phase 0 and ``tower_first`` is low in phases 1 to 3.
 A slot in which ``tower_valid`` was high in any phase but which is not received
-is a dropped BC, and it increments ``DROPPED_BCS`` (16 bits, wrapping). A slot
+is a dropped BC, and it increments ``DROPPED_BCS`` (16 bits; wrapping in
+releases 1.0 to 1.2, saturating at 0xFFFF in release 1.3). A slot
 with ``tower_valid`` low in all four phases is empty and is not counted. An
 unreceived slot, dropped or empty, produces no jet words, and its towers and
 jet list read out later as not received (see `Fragments`_).
@@ -810,10 +814,11 @@ word aligned and address bits [1:0] are ignored.
    * - 0x000
      - ``ID``
      - RO
-     - [31:16] 16'h4A46, [15:12] release (0 for 1.0, 1 for 1.1),
-       [11:8] revision (1 base, 2 pile-up), [7:0] eta rows (5)
-     - 0x4A460105 (base), 0x4A460205 (pile-up); release 1.1: 0x4A461105
-       (base), 0x4A461205 (pile-up)
+     - [31:16] 16'h4A46, [15:12] release (0 for 1.0, 1 for 1.1 and 1.2,
+       3 for 1.3), [11:8] revision (1 base, 2 pile-up), [7:0] eta rows (5)
+     - 0x4A460105 (base), 0x4A460205 (pile-up); releases 1.1 and 1.2:
+       0x4A461105 (base), 0x4A461205 (pile-up); release 1.3: 0x4A463105
+       (base), 0x4A463205 (pile-up)
    * - 0x004
      - ``CONTROL``
      - RW
@@ -838,7 +843,7 @@ word aligned and address bits [1:0] are ignored.
    * - 0x014
      - ``COMMAND``
      - WO
-     - [0] counter clear (release 1.1 only), reads 0
+     - [0] counter clear (release 1.1 and later), reads 0
      - 0x00000000
    * - 0x020 + 4r
      - ``ROW_THRESHOLD`` r (r = 0 to 4)
@@ -868,7 +873,8 @@ word aligned and address bits [1:0] are ignored.
    * - 0x04C
      - ``DROPPED_BCS``
      - RO
-     - [15:0] dropped BCs since core reset or clear
+     - [15:0] dropped BCs since core reset or clear; release 1.3 holds
+       0xFFFF once it is reached (see `Saturation of DROPPED_BCS`_)
      - 0x00000000
 
 Unused bits read 0 and writes to them are ignored. ``LATENCY`` stores any
@@ -993,7 +999,7 @@ Where requests meet
 Counter clear
 -------------
 
-This section applies to release 1.1 of both revisions. Run control clears the
+This section applies to release 1.1 and later releases of both revisions. Run control clears the
 counters of every slice at the start of a run, without a core reset, by
 writing 0x1 to ``COMMAND``. The clear starts a new run for four counts: the
 event number (and ``EVENT_COUNT``), ``DROPPED_ACCEPTS``, ``DROPPED_BCS`` and
@@ -1101,6 +1107,36 @@ synchronous reset of each domain, so a reset never clears part of a counter.
   counter cleared by the clear and another not.
 * A clear in the first cycle in which the AXI side takes a transfer after an
   AXI reset behaves as any other clear.
+
+Saturation of DROPPED_BCS
+-------------------------
+
+This section applies to release 1.3 of both revisions. In releases 1.0 to 1.2
+``DROPPED_BCS`` wraps, so 65,536 dropped BCs (1.64 ms of lost alignment at
+40.08 MHz) read as none. In release 1.3 the count saturates. Run control can
+tell the two apart by the release field of ``ID`` (3 in release 1.3).
+
+* Each dropped BC adds 1 to the count up to 0xFFFF. Once the count reads
+  0xFFFF it holds that value, whatever further BCs are dropped, until a core
+  reset or a counter clear. The 65,535th dropped BC since the start of the
+  count makes it 0xFFFF; every later one leaves it there.
+* A core reset sets the count to 0 at saturation as at any other value (see
+  `Core reset alone`_), and the count then starts again from 0.
+* A counter clear keeps its meaning of `Boundary`_ at saturation: the new run
+  counts the dropped BCs whose phase-3 port cycle is C or later. A dropped BC
+  whose phase-3 port cycle is C itself, the clear's own cycle, therefore counts
+  1 after the clear, although the old run's count was 0xFFFF. A dropped BC
+  whose phase-3 port cycle is before C belongs to the old run.
+* The rules of `Reads near the clear`_ hold unchanged: a read of the old run
+  returns 0xFFFF once the old run has saturated.
+* No other count changes. ``EVENT_COUNT`` and ``DROPPED_ACCEPTS`` count as in
+  release 1.1, and the header's count of dropped accepts saturates at 255 as
+  before.
+
+In register terms, with ``clear`` high in the core cycle that takes the clear
+and ``drop`` high in the phase-3 cycle of a dropped BC, the count after a core
+cycle is ``(clear ? 0 : count) + (drop && (clear || count != 16'hFFFF))``, on
+16 bits.
 
 Pile-up revision
 ----------------
