@@ -55,6 +55,19 @@ $(call CLEAR_RTL,base) &: eco/clear/apply.sh $(wildcard eco/clear/base/*.patch) 
 $(call CLEAR_RTL,pileup) &: eco/clear/apply.sh $(wildcard eco/clear/pileup/*.patch) $(CLEAR_pileup_INPUTS) $(wildcard model/*.py)
 	eco/clear/apply.sh pileup $(CLEAR_pileup_SOURCE) build/clear/pileup
 
+# saturating dropped BC count (release 1.3)
+# The change is a patch to a copy of the counter clear's rtl, testbench and
+# model of each revision. Its layout is the release 1.2 final routed layout,
+# changed in the metal layers alone by flow/metal_change.tcl.
+METAL_REVISIONS = base-metal pileup-metal
+METAL_RTL = $(patsubst rtl/%,build/metal/$(1)/rtl/%,$(sort $(wildcard rtl/*.sv)))
+
+$(call METAL_RTL,base) &: eco/metal/apply.sh $(wildcard eco/metal/base/*.patch) $(call CLEAR_RTL,base)
+	eco/metal/apply.sh base build/clear/base build/metal/base
+
+$(call METAL_RTL,pileup) &: eco/metal/apply.sh $(wildcard eco/metal/pileup/*.patch) $(call CLEAR_RTL,pileup)
+	eco/metal/apply.sh pileup build/clear/pileup build/metal/pileup
+
 # spare cells (release 1.2)
 # The spares are added to each release 1.1 layout by flow/spare_place.tcl and
 # flow/spare_route.tcl. The rtl, bench and netlist are release 1.1's, so a
@@ -68,6 +81,14 @@ CLEAR_DIR = build/clear/$(RELEASED_REVISION)
 SYNTH_RTL ?= $(CLEAR_DIR)/rtl/jfr_pkg.sv $(filter-out $(CLEAR_DIR)/rtl/jfr_pkg.sv,$(call CLEAR_RTL,$(RELEASED_REVISION)))
 SYNTH_DIR ?= build/synth_$(SPARE_SOURCE)
 STAMP_REVISION = $(SPARE_SOURCE)
+endif
+
+ifneq ($(filter $(METAL_REVISIONS),$(REVISION)),)
+SPARE_REVISION = $(REVISION:-metal=-spare)
+RELEASED_REVISION = $(REVISION:-metal=)
+METAL_DIR = build/metal/$(RELEASED_REVISION)
+SYNTH_RTL ?= $(METAL_DIR)/rtl/jfr_pkg.sv $(filter-out $(METAL_DIR)/rtl/jfr_pkg.sv,$(call METAL_RTL,$(RELEASED_REVISION)))
+SYNTH_DIR ?= build/synth_$(REVISION)
 endif
 
 ifneq ($(filter $(ECO_REVISIONS),$(REVISION)),)
@@ -113,7 +134,7 @@ ALL_REVISIONS = $(FUNCTION_REVISIONS) $(SPARE_REVISIONS)
 # it and checked, and the spare cells are added to that and checked.
 # The patched copies are made first, since parallel makes would write them
 # at the same time.
-patched-copies: $(PILEUP_RTL) $(call CLEAR_RTL,base) $(call CLEAR_RTL,pileup)
+patched-copies: $(PILEUP_RTL) $(call CLEAR_RTL,base) $(call CLEAR_RTL,pileup) $(call METAL_RTL,base) $(call METAL_RTL,pileup)
 
 ci: patched-copies
 	$(MAKE) --no-print-directory --output-sync=recurse -j 10 $(addprefix ci-function-,$(FUNCTION_REVISIONS)) \
@@ -148,7 +169,8 @@ $(addprefix ci-,$(SPARE_REVISIONS)): ci-%:
 ci-layout: final check-layout early check-route
 
 ci-function: $(if $(filter pileup,$(REVISION)),$(PILEUP_RTL)) \
-  $(if $(RELEASED_REVISION),$(call CLEAR_RTL,$(RELEASED_REVISION)))
+  $(if $(RELEASED_REVISION),$(call CLEAR_RTL,$(RELEASED_REVISION))) \
+  $(if $(METAL_DIR),$(call METAL_RTL,$(RELEASED_REVISION)))
 	signoff run signoff/jfr_slice.toml $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) \
 	  --only lock,design,bench,coverage,mutants --out build/signoff/ci-function-$(REVISION)
 
@@ -276,7 +298,8 @@ $(addprefix synth-,$(ECO_REVISIONS)): synth-%:
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 signoff-revision: $(FLOW_RESULTS)/6_final.gds $(FLOW_REPORTS)/6_slack.rpt \
-  $(if $(RELEASED_REVISION),$(NETLIST) $(call CLEAR_RTL,$(RELEASED_REVISION)))
+  $(if $(RELEASED_REVISION),$(NETLIST) $(call CLEAR_RTL,$(RELEASED_REVISION))) \
+  $(if $(METAL_DIR),$(call METAL_RTL,$(RELEASED_REVISION)))
 	signoff run signoff/jfr_slice.toml $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(REVISION)
 
 # The kit's extra DRC rules, which sign-off leaves out of a run of a block of
