@@ -103,7 +103,8 @@ if {$unknown > 0} {
 proc given {name} {
   return [expr {[info exists ::env($name)] && $::env($name) ne ""}]
 }
-set spares [expr {[dict get $counts spare] > 0 || [given CHECK_SPARE_CLUSTERS]}]
+set metal [given CHECK_SPARE_USED]
+set spares [expr {[dict get $counts spare] > 0 || [given CHECK_SPARE_CLUSTERS] || $metal}]
 if {$spares} {
   foreach name {CHECK_SPARE_CLUSTERS CHECK_SPARE_REACH} {
     if {![given $name] || ![string is double -strict $::env($name)]} {
@@ -561,27 +562,172 @@ if {$spares} {
   }
 }
 
+# used spares
+# A metal change names every pin of a spare that it connects, one line each
+# as <instance> <pin> <net>, with the net as the DEF writes it. Only the
+# combinational kinds may be taken, and each taken spare has its output
+# listed.
+set used [dict create]
+set used_pins [dict create]
+if {$spares && $metal} {
+  set used_path $::env(CHECK_SPARE_USED)
+  set combinational {inv nand2 nor2 and2 or2 xor2 mux2 a21oi o21ai buf}
+  set bad 0
+  set listed_lines 0
+  if {[catch {open $used_path} stream]} {
+    fail "used spare list $used_path cannot be read"
+    set lines {}
+  } else {
+    set lines [split [read $stream] \n]
+    close $stream
+  }
+  set number 0
+  foreach line $lines {
+    incr number
+    # split on blanks alone, since DEF names hold backslashes and brackets
+    set words [regexp -all -inline {\S+} $line]
+    if {[llength $words] == 0 || [string match #* [lindex $words 0]]} {
+      continue
+    }
+    incr listed_lines
+    set problem ""
+    lassign $words name pin net_name
+    set inst [$block findInst $name]
+    if {[llength $words] != 3} {
+      set problem "does not parse as <instance> <pin> <net>"
+    } elseif {$inst eq "NULL"} {
+      set problem "names $name, which the layout does not hold"
+    } elseif {![regexp {^spare_[0-9]+_[0-9]+_([a-z0-9]+)_[0-9]+$} $name -> kind]} {
+      set problem "names $name, which is not a spare"
+    } elseif {$kind ni $combinational} {
+      set problem "names $name, a spare of kind $kind, which a change may not take"
+    } elseif {[set iterm [$inst findITerm $pin]] eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      set problem "names pin $pin, which $name ([[$inst getMaster] getName]) has no signal pin of"
+    } elseif {[dict exists $used_pins $name/$pin]} {
+      set problem "lists $name/$pin a second time"
+    } elseif {[$block findNet $net_name] eq "NULL"} {
+      set problem "names net $net_name, which the layout does not hold"
+    }
+    if {$problem ne ""} {
+      incr bad
+      if {$bad <= 5} {
+        puts "  $used_path line $number $problem"
+      }
+      continue
+    }
+    dict set used_pins $name/$pin $net_name
+    dict lappend used $name $pin
+  }
+  dict for {name pins} $used {
+    set outputs 0
+    foreach pin $pins {
+      if {![[[$block findInst $name] findITerm $pin] isInputSignal]} {
+        incr outputs
+      }
+    }
+    if {$outputs == 0} {
+      incr bad
+      if {$bad <= 5} {
+        puts "  $used_path lists no output of $name"
+      }
+    }
+  }
+  if {$listed_lines == 0 && [file readable $used_path]} {
+    fail "used spare list $used_path lists no connection"
+  }
+  if {$bad > 0} {
+    fail "$bad faults in the used spare list $used_path"
+  }
+}
+
 # spare ties
 # Every spare input is on a tie net of its own cluster, and every output but
 # a tie cell's is open, so no net of the design reaches a spare. Antenna
-# diodes that the router adds to a tie net are allowed on it.
+# diodes that the router adds to a tie net are allowed on it. A used spare
+# has each listed pin exactly on its listed net, a listed output as the one
+# driver of a net with a load, and every other input on the tie net that
+# the spare stage planned for its kind.
+set planned_ties {
+  inv low_1 nor2 low_1 and2 low_1 or2 low_2 xor2 low_2 mux2 low_2 buf low_2
+  a21oi low_3 o21ai low_3 nand2 high_0
+}
 if {$spares} {
   set inputs 0
   set loose 0
   set driving 0
   set tie_nets 0
   set strangers 0
+  set as_listed 0
+  set unlike 0
+  set still_tied 0
+  set unlisted 0
   foreach inst $spare_cells {
     set name [$inst getName]
     set cluster ""
-    regexp {^spare_([0-9]+_[0-9]+)_} $name -> cluster
+    set kind ""
+    regexp {^spare_([0-9]+_[0-9]+)_([a-z0-9]+)_} $name -> cluster kind
     set tie_cell [string match sg13g2_tie* [[$inst getMaster] getName]]
+    set taken [dict exists $used $name]
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
         continue
       }
       set net [$iterm getNet]
       set pin "$name/[[$iterm getMTerm] getName]"
+      set net_name [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+      if {[dict exists $used_pins $pin]} {
+        set listed [dict get $used_pins $pin]
+        set problem ""
+        if {$net_name ne $listed} {
+          set problem "$pin is on $net_name, listed on $listed"
+        } elseif {![$iterm isInputSignal]} {
+          set drivers 0
+          set loads 0
+          foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+              incr drivers
+            } elseif {[$other isInputSignal]} {
+              incr loads
+            }
+          }
+          foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+              incr drivers
+            } else {
+              incr loads
+            }
+          }
+          if {$drivers != 1 || $loads == 0} {
+            set problem "$pin is on $listed, which has $drivers drivers and $loads loads"
+          }
+        }
+        if {$problem eq ""} {
+          incr as_listed
+        } else {
+          incr unlike
+          if {$unlike <= 5} {
+            puts "  $problem"
+          }
+        }
+        continue
+      }
+      if {$taken} {
+        set tie "spare_${cluster}_[dict get $planned_ties $kind]"
+        if {[$iterm isInputSignal] && $net_name eq $tie && [tie_net $net]} {
+          incr still_tied
+        } elseif {[$iterm isInputSignal]} {
+          incr unlisted
+          if {$unlisted <= 5} {
+            puts "  $pin of a used spare is on $net_name, neither listed nor its planned tie net $tie"
+          }
+        } elseif {$net ne "NULL"} {
+          incr unlisted
+          if {$unlisted <= 5} {
+            puts "  $pin of a used spare drives $net_name, which is not listed"
+          }
+        }
+        continue
+      }
       if {[$iterm isInputSignal]} {
         incr inputs
         set source ""
@@ -621,7 +767,18 @@ if {$spares} {
       }
     }
   }
+  if {$metal} {
+    puts "used spares [dict size $used], connections listed [dict size $used_pins], $as_listed of them as listed, $unlike not,\
+      unlisted inputs on their planned tie nets $still_tied, other connections of used spares $unlisted"
+    puts -nonewline "free "
+  }
   puts "spare inputs $inputs, $loose of them off the tie nets of their cluster, spare outputs connected $driving, tie nets $tie_nets with $strangers other pins"
+  if {$unlike > 0} {
+    fail "$unlike listed spare connections not as listed"
+  }
+  if {$unlisted > 0} {
+    fail "$unlisted connections of used spares neither listed nor on their planned tie nets"
+  }
   if {$loose > 0} {
     fail "$loose spare inputs not on a tie net of their cluster"
   }
@@ -705,13 +862,21 @@ if {$spares} {
   set reach [expr {$::env(CHECK_SPARE_REACH) * $dbu}]
   set kinds {inv nand2 nor2 and2 or2 xor2 mux2 a21oi o21ai buf sdfrbpq}
   set spots [dict create]
+  set free [dict create]
+  set taken_kinds [dict create]
   foreach kind $kinds {
     dict set spots $kind {}
+    dict set free $kind {}
   }
   foreach inst $spare_cells {
     if {[regexp {^spare_[0-9]+_[0-9]+_([a-z0-9]+)_[0-9]+$} [$inst getName] -> kind]
         && [dict exists $spots $kind] && [$inst isPlaced]} {
       dict lappend spots $kind [list {*}[centre [$inst getBBox]] [$inst getName]]
+      if {[dict exists $used [$inst getName]]} {
+        dict incr taken_kinds $kind
+      } else {
+        dict lappend free $kind [list {*}[centre [$inst getBBox]] [$inst getName]]
+      }
     }
   }
   set cells {}
@@ -725,18 +890,31 @@ if {$spares} {
   }
   set measured {}
   foreach kind $kinds {
-    if {[llength [dict get $spots $kind]] == 0} {
+    if {[llength [dict get $free $kind]] == 0} {
       fail "no placed spare of kind $kind"
     } else {
       lappend measured $kind
     }
   }
   set start [clock seconds]
-  set worst [measure_reach $cells $measured $spots [expr {40 * $dbu}] $reach]
+
+  # A used spare is no longer a spare, so a kind whose spares in a cluster
+  # are all used is absent there. The reach over every spare is measured
+  # again for the kinds taken, to show what the change cost.
+  set worst [measure_reach $cells $measured $free [expr {40 * $dbu}] $reach]
+  set before {}
+  if {[dict size $taken_kinds] > 0} {
+    set before [measure_reach $cells [dict keys $taken_kinds] $spots [expr {40 * $dbu}] $reach]
+  }
   dict for {kind figures} $worst {
     lassign $figures distance name nearest beyond
-    puts [format "spare reach %-7s worst %s at %.1f um from %s, at most %s" \
-      $kind $name [microns $distance] $nearest $::env(CHECK_SPARE_REACH)]
+    set note ""
+    if {[dict exists $taken_kinds $kind]} {
+      set note [format ", over the free spares (%d used, %.1f um over all spares)" \
+        [dict get $taken_kinds $kind] [microns [lindex [dict get $before $kind] 0]]]
+    }
+    puts [format "spare reach %-7s worst %s at %.1f um from %s, at most %s%s" \
+      $kind $name [microns $distance] $nearest $::env(CHECK_SPARE_REACH) $note]
     if {$beyond > 0} {
       fail "$beyond cells beyond $::env(CHECK_SPARE_REACH) um of a spare $kind"
     }
