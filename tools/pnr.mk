@@ -58,6 +58,57 @@ $(FLOW_RESULTS)/6_0_4_spare_global_route.odb: $(FLOW_RESULTS)/6_0_release.odb fl
 $(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_0_4_spare_global_route.odb flow/spare_route.tcl $(FLOW_WORK)/jfr_slice.chains
 	$(PNR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/spare_route.tcl RUN_LOG_NAME_STEM=6_0_spare_route
 	@grep -q '^\[INFO FLW-0957\]' $(FLOW_LOGS)/6_0_spare_route.log
+else ifneq ($(filter $(METAL_REVISIONS),$(REVISION)),)
+# metal-only change on release 1.2's final routed layout
+SPARE_WORK = build/flow/$(SPARE_REVISION)
+SPARE_RESULTS = $(SPARE_WORK)/results/ihp-sg13g2/jfr_slice/$(SPARE_REVISION)
+METAL_PLAN = eco/metal/$(RELEASED_REVISION)/plan.txt
+METAL_USED = eco/metal/$(RELEASED_REVISION)/spares_used.txt
+METAL_LEFS = $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(KIT_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+$(FLOW_RESULTS)/6_0_release.odb: $(SPARE_RESULTS)/6_final.odb $(SPARE_RESULTS)/6_final.sdc $(SPARE_RESULTS)/6_final.def
+	mkdir -p $(@D)
+	cp $(SPARE_RESULTS)/6_final.sdc $(FLOW_RESULTS)/6_0_release.sdc
+	cp $(SPARE_RESULTS)/6_final.sdc $(FLOW_RESULTS)/5_route.sdc
+	cp $(SPARE_RESULTS)/6_final.def $(FLOW_RESULTS)/6_0_release.def
+	cp $< $@
+
+$(FLOW_WORK)/jfr_slice.chains: $(SPARE_WORK)/jfr_slice.chains
+	mkdir -p $(@D)
+	cp $< $@
+
+# The committed plan must be what the planner makes of the released layout.
+$(FLOW_RESULTS)/6_0_metal.plan: $(FLOW_RESULTS)/6_0_release.odb scripts/metal_plan.py $(METAL_PLAN) $(METAL_USED)
+	mkdir -p $(FLOW_REPORTS) $(FLOW_LOGS)
+	python3 scripts/metal_plan.py $(RELEASED_REVISION) $(FLOW_RESULTS)/6_0_release.def $@.new $(FLOW_RESULTS)/6_0_metal.used \
+	  $(METAL_LEFS) > $(FLOW_REPORTS)/6_0_metal_plan.rpt
+	cmp $@.new $(METAL_PLAN) && cmp $(FLOW_RESULTS)/6_0_metal.used $(METAL_USED) \
+	  || { echo "metal plan: $(METAL_PLAN) or $(METAL_USED) differs from the planner's output"; exit 1; }
+	mv $@.new $@
+
+$(FLOW_RESULTS)/6_0_1_metal_netlist.odb: $(FLOW_RESULTS)/6_0_metal.plan flow/metal_change.tcl $(FLOW_WORK)/jfr_slice.chains
+	$(PNR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/metal_change.tcl RUN_LOG_NAME_STEM=6_0_metal_change \
+	  METAL_PLAN=$(abspath $(METAL_PLAN))
+	@grep -q '^\[INFO FLW-0960\] saved 6_0_1_metal_netlist.odb' $(FLOW_LOGS)/6_0_metal_change.log
+
+$(FLOW_RESULTS)/6_0_2_metal_scratch.def: $(FLOW_RESULTS)/6_0_1_metal_netlist.odb flow/metal_scratch.py
+	python3 flow/metal_scratch.py $(FLOW_RESULTS)/6_0_1_metal_netlist.def $(FLOW_RESULTS)/6_0_metal.nets \
+	  $(KIT_LEF)/sg13g2_tech.lef $@ > $(FLOW_LOGS)/6_0_metal_scratch.log \
+	  || { tail -3 $(FLOW_LOGS)/6_0_metal_scratch.log; exit 1; }
+
+$(FLOW_RESULTS)/6_0_3_metal_routed.def: $(FLOW_RESULTS)/6_0_2_metal_scratch.def flow/metal_route.tcl
+	$(PNR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/metal_route.tcl RUN_LOG_NAME_STEM=6_0_metal_route \
+	  METAL_LEFS="$(abspath $(METAL_LEFS))"
+	@grep -q '^\[INFO FLW-0976\]' $(FLOW_LOGS)/6_0_metal_route.log
+
+$(FLOW_RESULTS)/6_0_4_metal.def: $(FLOW_RESULTS)/6_0_3_metal_routed.def flow/metal_splice.py
+	python3 flow/metal_splice.py $(FLOW_RESULTS)/6_0_1_metal_netlist.def $(FLOW_RESULTS)/6_0_metal.nets \
+	  $(FLOW_RESULTS)/6_0_3_metal_routed.def $@ \
+	  > $(FLOW_LOGS)/6_0_metal_splice.log || { tail -3 $(FLOW_LOGS)/6_0_metal_splice.log; exit 1; }
+
+$(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_0_4_metal.def flow/metal_final.tcl
+	$(PNR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/metal_final.tcl RUN_LOG_NAME_STEM=6_0_metal_final \
+	  METAL_LEFS="$(abspath $(METAL_LEFS))"
+	@grep -q '^\[INFO FLW-0979\]' $(FLOW_LOGS)/6_0_metal_final.log
 else ifeq ($(filter $(ECO_REVISIONS),$(REVISION)),)
 # timing repair on the routed layout, with incremental routing
 $(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_PARASITICS)/5_route_slow.spef flow/eco.tcl tools/eco_options.tcl
