@@ -93,31 +93,41 @@ over all. The spare list passed on all three copies, for example
 ``spare list: PASS, ..., 7 used spares with 20 connections as listed and 13
 inputs taken off their tie nets``.
 
-The planned base list of the metal stage (54 connections of 18 spares in
-clusters 6_10, 7_9 and 7_10), run on the stage's netlist step DEF of
-base-metal (``6_0_1_metal_netlist.def``, checksum beginning 22ed2e11, taken
-while the stage was in development), passed every connection item and
-failed the reach of five kinds::
+The metal stage's first final layouts of both revisions (``6_final.def``,
+checksums beginning 161f7012 for base-metal and a2628510 for pileup-metal,
+from the stage in development) were checked with the planned lists of
+commit 3e2df5a, 54 connections of 18 spares each, in clusters 6_10, 7_8, 7_9
+and 7_10 (base) and 6_10, 7_10 and 7_11 (pile-up). Both passed every
+connection item and failed the reach of five kinds. The base layout
+printed::
 
     used spares 18, connections listed 54, 54 of them as listed, 0 not, unlisted inputs on their planned tie nets 6, other connections of used spares 0
     spare reach nand2   worst ANTENNA_4 at 378.8 um from spare_7_8_nand2_0, at most 220, over the free spares (4 used, 195.8 um over all spares)
-    spare reach o21ai   worst input28443 at 373.6 um from spare_7_11_o21ai_0, at most 220, over the free spares (3 used, 202.7 um over all spares)
+    FAIL 977 cells beyond 220 um of a spare nand2
+    layout check: 5 failed
 
-========================= ============ ============== ============== ==============
-worst reach (um)          release 1.2  base test      pile-up test   base-metal
-                          (base, pile) list           list           netlist step
-========================= ============ ============== ============== ==============
-nand2                     195.8, 195.4 292.7          195.4          378.8
-nor2                      193.1, 200.9 193.1          200.9          361.6
-or2                       212.5, 212.8 283.3          282.7          368.2
-mux2                      199.6, 199.9 199.6          291.8          199.6
-a21oi                     199.5, 206.9 265.6          206.9          360.8
-o21ai                     202.7, 203.9 202.7          203.9          373.6
-cells beyond 220 um                    92 to 231 a    149 and 175    751 to 1,356
-                                       kind (3 kinds) (2 kinds)      a kind (5 kinds)
-spare list                pass         pass           pass           pass
-layout check              pass         3 failed       2 failed       5 failed
-========================= ============ ============== ============== ==============
+Their spare lists passed (``18 used spares with 54 connections as listed
+and 36 inputs taken off their tie nets``), where the release 1.2 spare list
+failed with 11 and 12 faults.
+
+============== ============ ========== ========== ========== ============ ============
+worst reach    release 1.2  base test  pile-up    base test  base-metal   pileup-metal
+(um)           (base, pile) list       test list  third list final        final
+============== ============ ========== ========== ========== ============ ============
+nand2          195.8, 195.4 292.7      195.4      199.3      378.8        277.0
+nor2           193.1, 200.9 193.1      200.9      193.1      361.6        320.4
+or2            212.5, 212.8 283.3      282.7      212.5      368.2        325.8
+mux2           199.6, 199.9 199.6      291.8      199.6      199.6        199.9
+a21oi          199.5, 206.9 265.6      206.9      199.5      360.8        319.4
+o21ai          202.7, 203.9 202.7      203.9      202.7      373.6        325.5
+kinds failed   none         3          2          none       5            5
+spare list     pass         pass       pass       pass       pass         pass
+layout check   pass         3 failed   2 failed   pass       5 failed     5 failed
+============== ============ ========== ========== ========== ============ ============
+
+Other kinds keep their release 1.2 figures. On the final layouts 751 to
+1,514 cells (base) and 361 to 1,446 (pile-up) lie beyond 220 um of a free
+spare of a failing kind.
 
 Every layout check above printed the clock item as open, with 33 (base) and
 20 (pile-up) clusters beyond 220 um, as on release 1.2.
@@ -170,15 +180,16 @@ Open and not checked
   that takes the only spare of its kind in a cluster. A cluster has one
   OR2, and the plan takes one for the ``ID`` change. Taking the OR2 of
   cluster 7_10 alone raised the OR2 reach to 283.3 um (base) and 282.7 um
-  (pile-up), and the planned base list reaches 361 to 379 um on five
-  kinds. The rule is kept as release 1.2's, since neither the plan nor the
+  (pile-up), and the planned lists reach 361 to 379 um (base) and 277 to
+  326 um (pile-up) on five kinds. The rule is kept as release 1.2's, since neither the plan nor the
   design review changes it, so the layout check fails on both release 1.3
   layouts until the plan sets a rule for the free spares or signoff/pending
   lists the miss.
 * The clock item still counts a cluster's spare buffer when a change has
   used it. No list takes a buffer so far.
 * Neither check was run from ``make``, which does not pass the list yet.
-  The release 1.3 final layouts did not exist when these runs were made.
+  The release 1.3 layouts checked here are the stage's first final layouts,
+  not those of a sign-off run.
 * The output check counts drivers and loads on the net. It does not check
   that the listed nets form the planned logic, which the stage's
   equivalence proof covers.
