@@ -21,7 +21,7 @@ $(call content_stamp,$(1)): $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-.PHONY: all synth floorplan floorplan-image place cts route final gds signoff signoff-revision drc-extra patched-copies ci ci-layout ci-function check-route ci-equiv check-layout early clean-flow
+.PHONY: all synth floorplan floorplan-image place cts route final final-gds gds signoff signoff-revision drc-extra patched-copies ci ci-layout ci-function check-route ci-equiv check-layout early clean-flow
 all: final
 
 # pile-up revision
@@ -118,26 +118,32 @@ route: $(FLOW_RESULTS)/5_route.odb
 
 final gds: $(FLOW_RESULTS)/6_final.gds $(FLOW_REPORTS)/6_slack.rpt $(FLOW_REPORTS)/6_final.png
 
+final-gds: $(FLOW_RESULTS)/6_final.gds
+
 FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/jfr_slice/$(REVISION)
 SIGNOFF_JOBS ?= 8
 SIGNOFF_VARS = -D revision=$(REVISION) -D rtl=$(REVISION)
 
 REVISIONS = base pileup
-FUNCTION_REVISIONS = $(REVISIONS) $(ECO_REVISIONS)
-ALL_REVISIONS = $(FUNCTION_REVISIONS) $(SPARE_REVISIONS)
+FUNCTION_REVISIONS = $(REVISIONS) $(ECO_REVISIONS) $(METAL_REVISIONS)
+ALL_REVISIONS = $(FUNCTION_REVISIONS) $(SPARE_REVISIONS) $(METAL_REVISIONS)
 
 # landing check
-# The function checks of the four revisions with an rtl of their own start
-# beside the layouts of release 1.0, three and four threads apiece, since the
-# function checks take the most processor time and depend on no layout. Each
-# routed layout is then proved equal to the rtl, the counter clear is made on
-# it and checked, and the spare cells are added to that and checked.
+# The function checks of release 1.0 and release 1.3, whose patch holds the
+# counter clear of release 1.1, start beside the layouts of release 1.0,
+# three threads apiece, since the function checks take the most processor
+# time and depend on no layout. Release 1.1's function checks run in make
+# signoff only, to keep the landing check within 30 minutes. Each routed
+# layout is then proved equal to the rtl, the counter clear is made on it and
+# checked, the spare cells are added to that, and the metal change is made
+# on the spare layout, each checked.
 # The patched copies are made first, since parallel makes would write them
 # at the same time.
 patched-copies: $(PILEUP_RTL) $(call CLEAR_RTL,base) $(call CLEAR_RTL,pileup) $(call METAL_RTL,base) $(call METAL_RTL,pileup)
 
+CI_FUNCTION_REVISIONS = $(REVISIONS) $(METAL_REVISIONS)
 ci: patched-copies
-	$(MAKE) --no-print-directory --output-sync=recurse -j 10 $(addprefix ci-function-,$(FUNCTION_REVISIONS)) \
+	$(MAKE) --no-print-directory --output-sync=recurse -j 10 $(addprefix ci-function-,$(CI_FUNCTION_REVISIONS)) \
 	  $(addprefix ci-,$(ALL_REVISIONS))
 
 $(addprefix ci-function-,$(FUNCTION_REVISIONS)): ci-function-%:
@@ -149,9 +155,8 @@ $(addprefix ci-layout-,$(REVISIONS)): ci-layout-%:
 $(addprefix ci-,$(REVISIONS)): ci-%: ci-layout-%
 	$(MAKE) --no-print-directory REVISION=$* ci-equiv
 
-# The spare cells start as soon as the counter clear's layout is final, beside
-# its checks, and the proof and layout check of each run side by side, since
-# this chain ends last.
+# Each later layout starts as soon as the layout that it changes has its
+# GDS, beside that layout's own checks.
 ci-final-base-eco: ci-layout-base
 ci-final-pileup-eco: ci-layout-pileup
 $(addprefix ci-final-,$(ECO_REVISIONS)): ci-final-%:
@@ -160,10 +165,19 @@ $(addprefix ci-final-,$(ECO_REVISIONS)): ci-final-%:
 $(addprefix ci-,$(ECO_REVISIONS)): ci-%: ci-final-%
 	$(MAKE) --no-print-directory REVISION=$* ci-equiv check-layout reset-runs
 
-ci-base-spare: ci-final-base-eco
-ci-pileup-spare: ci-final-pileup-eco
-$(addprefix ci-,$(SPARE_REVISIONS)): ci-%:
+ci-final-base-spare: ci-final-base-eco
+ci-final-pileup-spare: ci-final-pileup-eco
+$(addprefix ci-final-,$(SPARE_REVISIONS)): ci-final-%:
+	$(MAKE) --no-print-directory REVISION=$* final-gds
+
+$(addprefix ci-,$(SPARE_REVISIONS)): ci-%: ci-final-%
 	$(MAKE) --no-print-directory REVISION=$* final
+	$(MAKE) --no-print-directory --output-sync=recurse -j 2 REVISION=$* ci-equiv check-layout
+
+ci-base-metal: ci-final-base-spare
+ci-pileup-metal: ci-final-pileup-spare
+$(addprefix ci-,$(METAL_REVISIONS)): ci-%:
+	$(MAKE) --no-print-directory --output-sync=recurse -j 2 REVISION=$* final-gds synth
 	$(MAKE) --no-print-directory --output-sync=recurse -j 2 REVISION=$* ci-equiv check-layout
 
 ci-layout: final check-layout early check-route
@@ -210,7 +224,22 @@ CHECK_MAX_UTILISATION_base-spare = 68.1
 CHECK_MAX_UTILISATION_pileup-spare = 72.3
 CHECK_SPARE_CLUSTERS_base-spare = 123
 CHECK_SPARE_CLUSTERS_pileup-spare = 123
-CHECK_SPARE_REACH = $(if $(SPARE_SOURCE),220)
+CHECK_SPARE_REACH = $(if $(SPARE_SOURCE)$(SPARE_REVISION),220)
+
+# A release 1.3 revision has the cells and bounds of release 1.2, and its
+# spares are checked against the plan's list of those it uses. Where the
+# change takes a cluster's only spare of a kind, the nearest free one is in
+# a neighbouring cluster, so the reach over the free spares of such a kind
+# is bounded by two cluster pitches (373 um) and the spread of a cluster's
+# cells, 400 um. Every other kind and the spare clocks keep 220 um.
+CHECK_PLANNED_UTILISATION_base-metal = $(CHECK_PLANNED_UTILISATION_base)
+CHECK_PLANNED_UTILISATION_pileup-metal = $(CHECK_PLANNED_UTILISATION_pileup)
+CHECK_MAX_UTILISATION_base-metal = $(CHECK_MAX_UTILISATION_base-spare)
+CHECK_MAX_UTILISATION_pileup-metal = $(CHECK_MAX_UTILISATION_pileup-spare)
+CHECK_SPARE_CLUSTERS_base-metal = 123
+CHECK_SPARE_CLUSTERS_pileup-metal = 123
+CHECK_SPARE_USED = $(if $(SPARE_REVISION),eco/metal/$(RELEASED_REVISION)/spares_used.txt)
+CHECK_SPARE_REACH_USED = $(if $(SPARE_REVISION),400)
 ifneq ($(RELEASED_REVISION),)
 CHECK_STAGE = final
 CHECK_LAYOUT_DEF = $(FLOW_RESULTS)/6_final.def
@@ -223,6 +252,7 @@ check-layout: $(CHECK_LAYOUT_DEF)
 	CHECK_MAX_ADDED_UTILISATION=5.0 CHECK_MAX_UTILISATION=$(CHECK_MAX_UTILISATION_$(REVISION)) \
 	CHECK_ASPECT=1.4 CHECK_ASPECT_TOLERANCE=0.01 CHECK_HALO=10 CHECK_TOP_LAYER=Metal5 \
 	CHECK_SPARE_CLUSTERS=$(CHECK_SPARE_CLUSTERS_$(REVISION)) CHECK_SPARE_REACH=$(CHECK_SPARE_REACH) \
+	CHECK_SPARE_USED=$(CHECK_SPARE_USED) CHECK_SPARE_REACH_USED=$(CHECK_SPARE_REACH_USED) \
 	  openroad -no_init -exit scripts/check_layout.tcl
 
 # constraints on the placed design
@@ -269,11 +299,15 @@ clean-flow:
 # them failed.
 SYNTH_CPUS_base-eco = 8-10
 SYNTH_CPUS_pileup-eco = 11-13
+SYNTH_CPUS_base-metal = 8-10
+SYNTH_CPUS_pileup-metal = 11-13
 signoff: patched-copies
 	$(MAKE) --no-print-directory --output-sync=recurse -j 4 $(addprefix layout-,$(REVISIONS)) \
 	  $(addprefix synth-,$(ECO_REVISIONS))
 	$(MAKE) --no-print-directory --output-sync=recurse -j 2 $(addprefix layout-,$(ECO_REVISIONS))
 	$(MAKE) --no-print-directory --output-sync=recurse -j 2 $(addprefix layout-,$(SPARE_REVISIONS))
+	$(MAKE) --no-print-directory --output-sync=recurse -j 2 $(addprefix layout-,$(METAL_REVISIONS)) \
+	  $(addprefix synth-,$(METAL_REVISIONS))
 	status=0; \
 	for revision in $(ALL_REVISIONS); do \
 	  $(MAKE) --no-print-directory REVISION=$$revision SIGNOFF_JOBS=12 signoff-revision || status=1; \
@@ -292,7 +326,7 @@ signoff: patched-copies
 $(addprefix layout-,$(ALL_REVISIONS)): layout-%:
 	$(MAKE) --no-print-directory REVISION=$* final
 
-$(addprefix synth-,$(ECO_REVISIONS)): synth-%:
+$(addprefix synth-,$(ECO_REVISIONS) $(METAL_REVISIONS)): synth-%:
 	$(MAKE) --no-print-directory REVISION=$* SYNTH_THREADS=3 SYNTH_CPUS=$(SYNTH_CPUS_$*) synth
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv

@@ -901,22 +901,41 @@ if {$spares} {
   # A used spare is no longer a spare, so a kind whose spares in a cluster
   # are all used is absent there. The reach over every spare is measured
   # again for the kinds taken, to show what the change cost.
-  set worst [measure_reach $cells $measured $free [expr {40 * $dbu}] $reach]
+  # The kinds taken are held to their own bound, CHECK_SPARE_REACH_USED.
+  set used_bound $::env(CHECK_SPARE_REACH)
+  if {$metal && [given CHECK_SPARE_REACH_USED]} {
+    set used_bound $::env(CHECK_SPARE_REACH_USED)
+  }
+  set untaken {}
+  set taken {}
+  foreach kind $measured {
+    if {[dict exists $taken_kinds $kind]} {
+      lappend taken $kind
+    } else {
+      lappend untaken $kind
+    }
+  }
+  set worst [measure_reach $cells $untaken $free [expr {40 * $dbu}] $reach]
+  if {[llength $taken] > 0} {
+    set worst [dict merge $worst [measure_reach $cells $taken $free [expr {40 * $dbu}] [expr {$used_bound * $dbu}]]]
+  }
   set before {}
   if {[dict size $taken_kinds] > 0} {
     set before [measure_reach $cells [dict keys $taken_kinds] $spots [expr {40 * $dbu}] $reach]
   }
-  dict for {kind figures} $worst {
-    lassign $figures distance name nearest beyond
+  foreach kind [concat $untaken $taken] {
+    lassign [dict get $worst $kind] distance name nearest beyond
+    set bound $::env(CHECK_SPARE_REACH)
     set note ""
     if {[dict exists $taken_kinds $kind]} {
+      set bound $used_bound
       set note [format ", over the free spares (%d used, %.1f um over all spares)" \
         [dict get $taken_kinds $kind] [microns [lindex [dict get $before $kind] 0]]]
     }
     puts [format "spare reach %-7s worst %s at %.1f um from %s, at most %s%s" \
-      $kind $name [microns $distance] $nearest $::env(CHECK_SPARE_REACH) $note]
+      $kind $name [microns $distance] $nearest $bound $note]
     if {$beyond > 0} {
-      fail "$beyond cells beyond $::env(CHECK_SPARE_REACH) um of a spare $kind"
+      fail "$beyond cells beyond $bound um of a spare $kind"
     }
   }
   puts "spare reach measured on [llength $cells] cells in [expr {[clock seconds] - $start}] s"

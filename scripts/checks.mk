@@ -5,7 +5,8 @@
 # The release 1.1 revisions add the reset runs from random start states,
 # which release 1.0's bench fails (runs/resets-01-random-start.rst). The
 # release 1.2 revisions have the rtl and bench of release 1.1, so they repeat
-# neither simulation of the rtl.
+# neither simulation of the rtl. The release 1.3 revisions have an rtl of
+# their own and run both.
 own-checks: scan-shift clock-report check-layout \
   $(if $(SPARE_SOURCE),,xcheck $(if $(RELEASED_REVISION),reset-runs))
 
@@ -51,6 +52,12 @@ XCHECK_BENCH_base-eco = build/clear/base/tb/jfr_slice_xcheck_tb.sv
 XCHECK_BENCH_pileup-eco = build/clear/pileup/tb/jfr_slice_xcheck_tb.sv
 XCHECK_INPUTS_base-eco = $(call CLEAR_RTL,base)
 XCHECK_INPUTS_pileup-eco = $(call CLEAR_RTL,pileup)
+XCHECK_RTL_base-metal = build/metal/base/rtl
+XCHECK_RTL_pileup-metal = build/metal/pileup/rtl
+XCHECK_BENCH_base-metal = build/metal/base/tb/jfr_slice_xcheck_tb.sv
+XCHECK_BENCH_pileup-metal = build/metal/pileup/tb/jfr_slice_xcheck_tb.sv
+XCHECK_INPUTS_base-metal = $(call METAL_RTL,base)
+XCHECK_INPUTS_pileup-metal = $(call METAL_RTL,pileup)
 XCHECK_WORK_DIR = build/xcheck/$(REVISION)
 
 xcheck: $(XCHECK_INPUTS_$(REVISION))
@@ -64,8 +71,12 @@ RESET_RUNS_SOURCE_base-eco = build/clear/base
 RESET_RUNS_SOURCE_pileup-eco = build/clear/pileup
 RESET_RUNS_INPUTS_base-eco = $(call CLEAR_RTL,base)
 RESET_RUNS_INPUTS_pileup-eco = $(call CLEAR_RTL,pileup)
+RESET_RUNS_SOURCE_base-metal = build/metal/base
+RESET_RUNS_SOURCE_pileup-metal = build/metal/pileup
+RESET_RUNS_INPUTS_base-metal = $(call METAL_RTL,base)
+RESET_RUNS_INPUTS_pileup-metal = $(call METAL_RTL,pileup)
 RESET_RUNS_WORK_DIR = build/reset_runs/$(REVISION)
 
 reset-runs: $(RESET_RUNS_INPUTS_$(REVISION))
-	@[ -n "$(RESET_RUNS_SOURCE_$(REVISION))" ] || { echo "reset-runs: REVISION must be base-eco or pileup-eco" >&2; exit 2; }
+	@[ -n "$(RESET_RUNS_SOURCE_$(REVISION))" ] || { echo "reset-runs: REVISION must be a release 1.1 or 1.3 revision" >&2; exit 2; }
 	scripts/reset_runs.sh $(RESET_RUNS_SOURCE_$(REVISION)) $(RESET_RUNS_WORK_DIR)

@@ -41,15 +41,26 @@ HANDOFF_FILES += jfr_slice.spares
 HANDOFF_RELEASED_LEF = $(dir $(HANDOFF))$(REVISION:-spare=-eco)/jfr_slice.lef
 endif
 
+# release 1.3
+# A metal revision delivers its spare list too, with the spares that the
+# change uses marked, and its abstract must equal release 1.2's.
+HANDOFF_METAL_REVISIONS = base-metal pileup-metal
+ifneq ($(filter $(HANDOFF_METAL_REVISIONS),$(REVISION)),)
+HANDOFF_FILES += jfr_slice.spares
+HANDOFF_RELEASED_LEF = $(dir $(HANDOFF))$(REVISION:-metal=-spare)/jfr_slice.lef
+HANDOFF_SPARES_USED = eco/metal/$(REVISION:-metal=)/spares_used.txt
+endif
+
 .PHONY: handoff handoff-revision pin-order check-pins check-pins-revisions check-liberty
-# The views of the six layouts are written four at a time, one thread each.
-# A spare revision waits for the release 1.1 revision whose abstract it is
-# held to.
-HANDOFF_REVISIONS = base pileup base-eco pileup-eco $(HANDOFF_SPARE_REVISIONS)
+# The views of the eight layouts are written four at a time, one thread each.
+# A spare or metal revision waits for the revision whose abstract it is held
+# to.
+HANDOFF_REVISIONS = base pileup base-eco pileup-eco $(HANDOFF_SPARE_REVISIONS) $(HANDOFF_METAL_REVISIONS)
 handoff:
 	$(MAKE) --no-print-directory --output-sync=recurse -j 4 $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
 $(foreach revision,$(HANDOFF_SPARE_REVISIONS),$(eval handoff-$(revision): handoff-$(revision:-spare=-eco)))
+$(foreach revision,$(HANDOFF_METAL_REVISIONS),$(eval handoff-$(revision): handoff-$(revision:-metal=-spare)))
 
 $(addprefix handoff-,$(HANDOFF_REVISIONS)): handoff-%:
 	$(MAKE) --no-print-directory REVISION=$* handoff-revision
@@ -78,9 +89,9 @@ $(HANDOFF)/jfr_slice.lef: $(FLOW_RESULTS)/6_final.def flow/handoff.tcl scripts/c
 	cp $(HANDOFF_WORK)/jfr_slice.lef $@
 
 # every spare cell and tie net, by cluster
-$(HANDOFF)/jfr_slice.spares: $(FLOW_RESULTS)/6_final.def scripts/spare_list.py
+$(HANDOFF)/jfr_slice.spares: $(FLOW_RESULTS)/6_final.def scripts/spare_list.py $(HANDOFF_SPARES_USED)
 	mkdir -p $(@D)
-	python3 scripts/spare_list.py $< $@
+	python3 scripts/spare_list.py $< $@ $(HANDOFF_SPARES_USED)
 
 # Sign-off's parasitics are the only source: a missing file stops the
 # hand-off rather than letting the flow's own extraction stand in.
