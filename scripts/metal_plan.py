@@ -10,18 +10,20 @@ not found or is not what the plan expects, or when no spare of a kind is
 free.
 
 The all-ones test of DROPPED_BCS is a tree of two-input gates on the count's
-Q nets: NAND pairs, NOR of two NANDs (four ones), NAND of two of those, and
-an OR of the two halves (all_ones_n). sat = NOR(all_ones_n, clear) is high
-at 0xFFFF with no clear in the cycle, and the count's increment, active low
-(increment_n), reaches its loads through OR(increment_n, sat). The ID's
-release field gains bit 13 by OR(read data bit 13's D, word-0 read).
+Q nets: NAND pairs, NOR of two NANDs (four ones) and AND of two of those
+(eight ones), one such half in each of the two spare clusters nearest the
+count, and a NAND of the halves (all_ones_n) beside the increment's loads.
+sat = NOR(all_ones_n, clear) is high at 0xFFFF with no clear in the cycle,
+and the count's increment, active low (increment_n), reaches its loads
+through OR(increment_n, sat). The ID's release field gains bit 13 by
+OR(read data bit 13's D, word-0 read).
 
 A NAND is taken from a nand2, or from an a21oi (B1 left on its tie, low) or
-an o21ai (A2 left on its tie, low), whichever free one is nearest. Every
-other gate is of its own kind. Each gate is placed nearest to the pins
-that it connects, in the order of the tree from the count's flip-flops.
+an o21ai (A2 left on its tie, low). A spare whose pins lie under other
+nets' Metal2 is left out, since that wiring is held.
 """
 
+import itertools
 import math
 import os
 import re
@@ -41,8 +43,8 @@ TRACK_PITCH = 0.48
 
 # kind, master, and the pins that a two-input function takes
 NAND_KINDS = [("nand2", ("A", "B")), ("a21oi", ("A1", "A2")), ("o21ai", ("A1", "B1"))]
-PINS = {"nor2": ("A", "B"), "or2": ("A", "B")}
-OUTPUT = {"nand2": "Y", "a21oi": "Y", "o21ai": "Y", "nor2": "Y", "or2": "X"}
+PINS = {"nor2": ("A", "B"), "or2": ("A", "B"), "and2": ("A", "B")}
+OUTPUT = {"nand2": "Y", "a21oi": "Y", "o21ai": "Y", "nor2": "Y", "or2": "X", "and2": "X"}
 
 
 def fail(message):
@@ -326,106 +328,97 @@ def main():
     def nearest_point(net, at):
         return min(net_points(net), key=lambda p: distance(p, at))
 
-    def function_of(kind):
-        return "nand" if kind in dict(NAND_KINDS) else kind
+    # Each half of the count is reduced to one AND of eight inside the
+    # cluster nearest to its flip-flops, with that cluster's four NAND gates
+    # (two nand2, the a21oi and the o21ai), two nor2 and its and2, so that the
+    # tree crosses between clusters only once, where the halves meet beside
+    # the increment's loads. Pairs and gates are matched inside a cluster by
+    # the shortest total of legs.
+    def in_cluster(key, kinds):
+        return [n for kind in kinds for n in free.get(kind, []) if n.startswith(f"spare_{key[0]}_{key[1]}_")]
 
-    def as_kind(kind, pins, function):
-        names = dict(NAND_KINDS)[kind] if function == "nand" else PINS[kind]
-        return dict(zip(names, pins.values()))
+    def pairings(items):
+        if not items:
+            yield []
+            return
+        first = items[0]
+        for index in range(1, len(items)):
+            rest = items[1:index] + items[index + 1:]
+            for tail in pairings(rest):
+                yield [(first, items[index])] + tail
 
-    def cost(gates, where):
-        total = 0.0
-        for _name, _kind, inst, pins, _out, out_net in gates:
-            here = centre(inst)
-            for net in pins.values():
-                total += distance(where[net], here) if net in where else distance(nearest_point(net, here), here)
-        return total
+    def reduce_half(key, bits):
+        nands = in_cluster(key, [k for k, _ in NAND_KINDS])
+        nors = in_cluster(key, ["nor2"])
+        ands = in_cluster(key, ["and2"])
+        if len(nands) < 4 or len(nors) < 2 or not ands:
+            fail(f"cluster spare_{key[0]}_{key[1]} lacks the free gates for eight count bits")
+        best = None
+        for pairs in pairings(bits):
+            for order in itertools.permutations(nands[:4]):
+                legs = sum(distance(centre(count[a]), centre(n)) + distance(centre(count[b]), centre(n))
+                           for (a, b), n in zip(pairs, order))
+                for groups in pairings([0, 1, 2, 3]):
+                    for nor_order in itertools.permutations(nors[:2]):
+                        total = legs
+                        for (i, j), n in zip(groups, nor_order):
+                            total += distance(centre(order[i]), centre(n)) + distance(centre(order[j]), centre(n))
+                            total += distance(centre(n), centre(ands[0]))
+                        if best is None or total < best[0]:
+                            best = (total, pairs, order, groups, nor_order)
+        _total, pairs, order, groups, nor_order = best
+        for inst in list(order) + list(nor_order) + [ands[0]]:
+            free[SPARE.match(inst).group(3)].remove(inst)
+        pair_nets = []
+        for (a, b), inst in zip(pairs, order):
+            kind = SPARE.match(inst).group(3)
+            net = f"metal_ones_{a}_{b}_n"
+            place(f"ones_{a}_{b}", kind, inst, [q_net[a], q_net[b]], net)
+            pair_nets.append(net)
+        four_nets = []
+        for (i, j), inst in zip(groups, nor_order):
+            net = f"metal_ones_{min(pairs[i] + pairs[j])}_four"
+            place(f"ones_four_{net}", "nor2", inst, [pair_nets[i], pair_nets[j]], net)
+            four_nets.append(net)
+        net = f"metal_ones_half_{key[0]}_{key[1]}"
+        place(f"ones_half_{key[0]}_{key[1]}", "and2", ands[0], four_nets, net)
+        return net
 
-    def place(gates, where, index, kind, inst):
-        name, old_kind, _old, pins, _out, out_net = gates[index]
-        function = function_of(old_kind)
-        gates[index] = (name, kind, inst, as_kind(kind, pins, function), OUTPUT[kind], out_net)
-        where[out_net] = centre(inst)
+    def place(name, kind, inst, inputs, output):
+        pins = dict(NAND_KINDS)[kind] if kind in dict(NAND_KINDS) else PINS[kind]
+        gates.append((name, kind, inst, dict(zip(pins, inputs)), OUTPUT[kind], output))
+        where[output] = centre(inst)
 
-    def improve(gates, where, free):
-        best = cost(gates, where)
-        changed = True
-        while changed:
-            changed = False
-            for index in range(len(gates)):
-                function = function_of(gates[index][1])
-                kinds = [k for k, _ in NAND_KINDS] if function == "nand" else [function]
-                options = [(k, n) for k in kinds for n in free.get(k, [])]
-                options += [(g[1], g[2], j) for j, g in enumerate(gates) if j != index and g[1] in kinds]
-                for option in options:
-                    saved = (list(gates), dict(where), {k: list(v) for k, v in free.items()})
-                    kind, inst = option[0], option[1]
-                    old_kind, old_inst = gates[index][1], gates[index][2]
-                    if len(option) == 2:
-                        free[kind].remove(inst)
-                        free.setdefault(old_kind, []).append(old_inst)
-                        place(gates, where, index, kind, inst)
-                    else:
-                        place(gates, where, option[2], old_kind, old_inst)
-                        place(gates, where, index, kind, inst)
-                    trial = cost(gates, where)
-                    if trial < best - 1e-6:
-                        best = trial
-                        changed = True
-                    else:
-                        gates[:], where_restore, free_restore = saved
-                        where.clear()
-                        where.update(where_restore)
-                        free.clear()
-                        free.update(free_restore)
+    # the count's bits split between the two clusters nearest them that have
+    # the gates, eight each
+    def complete(key):
+        return (len(in_cluster(key, [k for k, _ in NAND_KINDS])) >= 4 and len(in_cluster(key, ["nor2"])) >= 2
+                and len(in_cluster(key, ["and2"])) >= 1)
 
-    # pairs of neighbouring count bits
-    bits = list(range(16))
-    pairs = []
-    candidates = sorted((distance(centre(count[a]), centre(count[b])), a, b)
-                        for a in bits for b in bits if a < b)
-    taken = set()
-    for _d, a, b in candidates:
-        if a not in taken and b not in taken:
-            pairs.append((a, b))
-            taken |= {a, b}
-    pairs.sort()
-    pair_net = []
-    for a, b in pairs:
-        pair_net.append(gate(f"ones_{a}_{b}", "nand", [q_net[a], q_net[b]], f"metal_ones_{a}_{b}_n"))
+    halves = [key for key in nearest_clusters if complete(key)][:2]
+    if len(halves) < 2:
+        fail("fewer than two of the nearest clusters have the free gates for eight count bits")
+    cluster_centre = {key: middle([centre(n) for n in members[key]]) for key in halves}
+    order = sorted(range(16), key=lambda bit: distance(centre(count[bit]), cluster_centre[halves[0]])
+                   - distance(centre(count[bit]), cluster_centre[halves[1]]))
+    half_nets = [reduce_half(halves[0], sorted(order[:8])), reduce_half(halves[1], sorted(order[8:]))]
 
-    # fours: pair the pair gates by distance
-    def pair_up(items):
-        out, used = [], set()
-        order = sorted((distance(where[x], where[y]), i, j) for i, x in enumerate(items)
-                       for j, y in enumerate(items) if i < j)
-        for _d, i, j in order:
-            if i not in used and j not in used:
-                out.append((items[i], items[j]))
-                used |= {i, j}
-        return out
-
-    four_net = []
-    for n, (x, y) in enumerate(pair_up(pair_net)):
-        four_net.append(gate(f"ones_four_{n}", "nor2", [x, y], f"metal_ones_four_{n}"))
-    half_net = []
-    for n, (x, y) in enumerate(pair_up(four_net)):
-        half_net.append(gate(f"ones_half_{n}", "nand", [x, y], f"metal_ones_half_{n}_n"))
-    all_ones_n = gate("all_ones", "or2", half_net, "metal_all_ones_n")
-
-    # The greedy order leaves long legs between the tree's levels, so each
-    # gate then moves to another free spare, or swaps with a gate that can
-    # take its place, while that shortens the tree's wires.
-    improve(gates, where, free)
+    # the halves meet, and the increment is blocked, beside its loads
+    increment_loads = [(inst, pin) for inst, pin in loads(increment)]
+    load_centre = middle([centre(inst) for inst, _pin in increment_loads])
+    kind, inst = take([k for k, _ in NAND_KINDS], load_centre)
+    place("all_ones", kind, inst, half_nets, "metal_all_ones_n")
 
     # clear: the nearest net of the clear's tree with room
-    at = where[all_ones_n]
     roomy = [n for n in clear_nets if len(loads(n)) < FANOUT_LIMIT]
     if not roomy:
         fail("no net of the counter clear's tree has room for one more load")
-    clear = min(roomy, key=lambda n: distance(nearest_point(n, at), at))
-    sat = gate("saturated", "nor2", [all_ones_n, clear], "metal_saturated")
-    blocked = gate("increment_blocked", "or2", [increment, sat], "metal_increment_n")
+    clear = min(roomy, key=lambda n: distance(nearest_point(n, load_centre), load_centre))
+    kind, inst = take(["nor2"], load_centre)
+    place("saturated", kind, inst, ["metal_all_ones_n", clear], "metal_saturated")
+    kind, inst = take(["or2"], load_centre)
+    place("increment_blocked", kind, inst, [increment, "metal_saturated"], "metal_increment_n")
+    blocked = "metal_increment_n"
     increment_loads = [(inst, pin) for inst, pin in loads(increment)]
 
     # ID bit 13

@@ -26,15 +26,11 @@ read_sdc $sdc_copy
 set_propagated_clock [all_clocks]
 
 proc worst {pin delay} {
-  with_output_to_variable text {
-    report_checks -through $pin -path_delay $delay -digits 3
+  set slack [get_property $pin [expr {$delay eq "max" ? "slack_max" : "slack_min"}]]
+  if {![string is double -strict $slack] || abs($slack) > 1e20} {
+    return ""
   }
-  foreach line [split $text \n] {
-    if {[regexp {(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $line -> value]} {
-      return $value
-    }
-  }
-  return ""
+  return [format %.3f $slack]
 }
 
 # pins of the plan: each spare's output, each moved load, the count's D pins

@@ -15,8 +15,8 @@ reason = "release 1.3 changes the layout of release 1.2 in Metal1 to Metal4 and 
 # Goals from the plan before the first run: no cell is added, moved,
 # removed or resized. The plan routes 18 new nets and routes again below
 # Via4 the 16 count bits, the increment, the clear, read data bit 13's D
-# net, the word-0 read and the 12 tie nets whose spare inputs it takes,
-# 50 nets, and every other net keeps its wiring.
+# net, the word-0 read and the 10 tie nets whose spare inputs it takes,
+# 48 nets, and every other net keeps its wiring.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -35,4 +35,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 50
+max = 48
