@@ -378,7 +378,7 @@ def main():
         four_nets = []
         for (i, j), inst in zip(groups, nor_order):
             net = f"metal_ones_{min(pairs[i] + pairs[j])}_four"
-            place(f"ones_four_{net}", "nor2", inst, [pair_nets[i], pair_nets[j]], net)
+            place(f"ones_four_{min(pairs[i] + pairs[j])}", "nor2", inst, [pair_nets[i], pair_nets[j]], net)
             four_nets.append(net)
         net = f"metal_ones_half_{key[0]}_{key[1]}"
         place(f"ones_half_{key[0]}_{key[1]}", "and2", ands[0], four_nets, net)
