@@ -169,6 +169,43 @@ The ``[frozen]`` table of such a change starts from the release 1.2 layout
 and finds the spares by the pattern ``spare_*``, for example to let a spare
 flip-flop join the clock tree.
 
+Release 1.3
+-----------
+
+Release 1.3 is the layout for the metal masks over release 1.2's base
+masks. ``DROPPED_BCS`` saturates at 0xFFFF until a core reset or a counter
+clear, and ``ID`` reads 0x4A463105 (base) or 0x4A463205 (pile-up), so run
+control can tell the saturating count from the wrapping one by the release
+field. The revisions are named ``base-metal`` and ``pileup-metal``.
+
+The change was made on the release 1.2 final routed layouts with 18 spare
+gates of each layout and the existing nets, as the plan's section Metal-only
+change (release 1.3) describes. Every cell, filler and pin, the clock tree,
+the scan chains and the wiring on Via4 and above are those of release 1.2,
+and the LEF abstract is release 1.2's. Only Metal1 to Metal4 and Via1 to
+Via3 differ, in the 48 nets of each layout that the change routes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Release 1.3 against release 1.2
+   * - Pins, outline, power grid, abstract
+     - Unchanged.
+   * - Registers and function
+     - ``DROPPED_BCS`` saturates, and ``ID`` reads release 3. Nothing else
+       changes.
+   * - Scan chains, clock tree
+     - Unchanged. The change adds no register.
+   * - Spares
+     - 18 of the 1,476 spare gates of each layout (inverters and two-input
+       gates, 12 a cluster) are used, in the three clusters next to the
+       count. The
+       hand-off's spare list marks them with their nets. The free spares of a
+       kind that the change took now reach up to 368.2 um (base) and
+       314.6 um (pile-up) from a cell, against about 215 um in release 1.2.
+
 Pins
 ----
 

@@ -1054,6 +1054,136 @@ connected, that every placed cell is within the planned reach of each spare
 kind, and that an ungated clock net with room for one more sink lies within
 that reach of every cluster.
 
+Metal-only change (release 1.3)
+-------------------------------
+
+Release 1.3 makes ``DROPPED_BCS`` saturate and sets the ``ID`` release field
+to 3 (see the interface specification, section Saturation of DROPPED_BCS).
+The base masks are those of release 1.2, so the change is made on each
+release 1.2 final routed database in the metal layers alone, with spare
+gates and existing nets. The revisions are ``base-metal`` and
+``pileup-metal``. Their RTL, model and testbench are release 1.1's copies
+with the patch of ``eco/metal``, and equivalence compares each final netlist
+with the synthesized patched RTL.
+
+Logic
+~~~~~
+
+The count is clocked by the ungated ``core_clk``, and synthesis feeds all of
+its increment through one active-low net, the only input of the count's
+next-state logic besides its own Q nets, the clear register's output and the
+core reset. The change blocks that net at 0xFFFF when no clear is in the
+cycle, so a clear still takes a drop in its own cycle at saturation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Spares
+     - Function
+   * - pairs
+     - 8 NAND (nand2, or an a21oi or o21ai with its third input left on its
+       tie)
+     - NAND of two Q nets
+   * - fours
+     - 4 nor2
+     - NOR of two pairs, high when four bits are 1
+   * - halves
+     - 2 and2
+     - AND of two fours, one half in each of the two clusters nearest the
+       count's flip-flops
+   * - all ones
+     - 1 NAND
+     - ``all_ones_n``, low at 0xFFFF
+   * - saturated
+     - 1 nor2
+     - NOR of ``all_ones_n`` and the clear register's output
+   * - blocked increment
+     - 1 or2
+     - OR of the active-low increment and ``saturated``, which takes the
+       increment's loads
+   * - ``ID`` bit 13
+     - 1 or2
+     - OR of read data bit 13's D net and the existing word-0 read decode of
+       release 1.1, which loads the read data register with ``ID``
+
+The all-ones test uses only the Q nets, never the increment's carries. The
+core reset acts as before, through the count's next-state logic.
+
+Spares and legs
+~~~~~~~~~~~~~~~
+
+``scripts/metal_plan.py`` plans the patch from the release 1.2 final DEF and
+writes ``eco/metal/<revision>/plan.txt`` and ``spares_used.txt``. It finds the
+count, its increment, the clear and the ``ID`` decode by name and structure,
+and stops if the increment has a load outside the count or the count's cone
+has another input. Each half of the count (the eight bits nearest a cluster)
+is reduced inside one cluster, with that cluster's four NAND gates, two nor2
+and its and2, so that the tree crosses between clusters only once. The last
+three gates are the free spares nearest the increment's loads, and the
+``ID`` OR2 is the reachable OR2 nearest its nets. A spare whose pin lies
+under another net's Metal2 wire is left out, since that wire is held: the
+first plan took such an OR2 and the router found no clean access to it. A
+first tree that crossed clusters at every level missed setup by 0.856 ns at
+the slow corner in the base layout, which led to the halves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Spares used
+     - Clusters
+     - Longest leg (um, x plus y)
+     - Nets routed
+   * - base
+     - 18
+     - spare_7_9, spare_6_10, spare_7_10
+     - 210.1
+     - 48
+   * - pile-up
+     - 18
+     - spare_7_10, spare_6_10, spare_7_11
+     - 366.2
+     - 48
+
+Stage
+~~~~~
+
+``flow/metal_change.tcl`` makes the plan's connections by query on the
+release 1.2 database, checks that each spare is free (inputs on its own
+cluster's ties, output open) and that no cell changes, and saves a
+database. ``flow/metal_scratch.py`` writes a scratch layout from that DEF in
+which every other net is a special net whose shapes stand as they are, so
+the router neither rips it up nor reroutes it. The changed nets lose their
+wiring below Via4 and keep their pins, and every Via4 that a changed net
+keeps becomes a pin on Metal4 of that net, so the new wiring below joins the
+kept wiring above. ``flow/metal_route.tcl`` routes them on Metal2 to Metal4
+(Metal1 for pin access) at four threads, and counts a router violation only
+where a changed net is among its sources: one among held nets alone lies in
+their rectangles, which stand for the wiring only in the scratch layout.
+``flow/metal_splice.py`` then puts the new wiring into the DEF, where every
+held net keeps its own lines, and ``flow/metal_final.tcl`` reads it back,
+checks every cell and filler against the release 1.2 layout and the
+antenna rules, and saves the database from which the final views are
+written. Antennas are fixed by routing alone, and no step adds a cell. A tie
+net that loses a spare input is routed again in its cluster; the other tie
+nets keep their wiring.
+
+Sign-off and own checks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each revision's sign-off configuration holds the release 1.2 final layout's
+base layers, pins, pin order, outline, placement and clock tree, with the
+masks that must not change (Via4, Metal5, TopVia1 and TopMetal1) in
+``[frozen] layers``. Its goals are no cell added, moved, removed or resized
+and at most 48 nets rerouted, the plan's count. The layout check and the
+spare list take the plan's list of used spares: those connections are
+checked exactly and the other spares as in release 1.2. Where the change
+takes a cluster's only spare of a kind, the nearest free one is in a
+neighbouring cluster, so the reach over the free spares of such a kind is
+bounded by two cluster pitches and a cluster's spread, 400 um, and every
+other kind keeps 220 um.
+
 Targets and results
 -------------------
 
