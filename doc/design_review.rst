@@ -387,3 +387,97 @@ through a spare has two routed legs, a leg in and a leg out, about 85 fF at
 the slow corner at the full reach. Spare names separate the kind from the
 index (``spare_<row>_<column>_<kind>_<n>``) and use the kit's names for the
 kinds (``a21oi``, ``o21ai``).
+
+Metal-only change (release 1.3)
+-------------------------------
+
+Release 1.3 makes ``DROPPED_BCS`` saturate and reads release 3 in ``ID``,
+made in metal alone on the release 1.2 layouts (the plan's section
+Metal-only change (release 1.3)). Its plan was reviewed once, before it was
+issued, by one reviewer who had no part in it and who read it with release
+1.1's and 1.2's ECO scripts, patches, sign-off configurations, own checks and
+records. The plan was changed as each row states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Release 1.1's clear loads the increment alone into bit 0 and 0 above,
+       so a drop in the clear's cycle counts 1 after it. An all-ones test
+       that blocks the increment makes that drop load 0 at 0xFFFF. The
+       truncated 16-bit sum has no carry out, and the increment's carries
+       would loop through the gate that blocks them.
+     - high
+     - The test is built from the count's Q nets and blocks the increment
+       only when no clear is in the cycle: the next count is
+       ``(clear ? 0 : count) + (drop && (clear || count != 16'hFFFF))``.
+       The specification states the clear and the core reset at saturation.
+     - ``test=saturation`` clears at 0xFFFF in each slot phase of a dropped
+       slot, on the RTL and both final netlists; a copy that blocks the
+       increment at 0xFFFF regardless of the clear fails it in phase 3 alone
+       (runs/saturation-01-long-run.rst). Equivalence of each final netlist
+       with the patched RTL.
+   * - F2
+     - Sign-off's ``frozen`` check fails any net whose shapes differ on a
+       listed layer. Listing Metal1 to Metal4 and Via1 to Via3 would fail
+       every changed net and leave the upper masks unchecked.
+     - high
+     - ``layers = ["Via4", "Metal5", "TopVia1", "TopMetal1"]``, the masks
+       that must not change. A changed net keeps its wiring from Via4 up,
+       and only its wiring below is cut and rebuilt.
+     - Each release 1.3 sign-off's ``frozen`` check
+       (runs/eco-03-metal-change.rst).
+   * - F3
+     - The extra DRC rules take about 100 minutes a layout and 32 GB for two
+       side by side. Beside a sign-off (43.2 GB) they exceed the machine's
+       47 GB, and after the eight-layout release run they end past six
+       hours.
+     - high
+     - The pair runs alone on the machine in the development session and is
+       not part of the release run.
+     - ``make drc-extra`` on both release 1.3 layouts, side by side and
+       alone (runs/drc-02-metal-extra-rules.rst).
+   * - F4
+     - The bench's list holds twelve runs, the most that sign-off takes, and
+       saturation needs over 262,000 core cycles for each case. Gate-level
+       simulation and mutants repeat every listed run, and two more
+       function-check revisions would take the landing check past 30
+       minutes.
+     - medium
+     - The short cases join the counter clear run, and saturation is a long
+       run outside the list on the RTL and both final netlists. Mutants that
+       only the long run reaches are listed as survivors with that reason.
+       The landing check runs release 1.3's function checks in place of
+       release 1.1's.
+     - The counter clear run and ``test=saturation`` on both revisions, with
+       their durations (runs/saturation-01-long-run.rst, tb/README.rst).
+   * - F5
+     - The layout check fails any spare input off its tie net and any
+       connected spare output, and the spare list fails where a cluster's
+       tie nets differ from the plan, so every release 1.3 layout would
+       fail ``make signoff`` and ``make handoff``. Using a cluster's gates
+       also lengthens the reach of the free spares there.
+     - medium
+     - Both take the planned list of used spares, check those connections
+       exactly and the other spares as before, and report the reach over
+       the free spares with its new worst figure.
+     - Each changed item seen to fail once on a changed copy, and both
+       release 1.3 layouts checked (runs/layout-04-metal-spare-checks.rst).
+
+The lesser points were fixed in the plan as well. The ``ID`` change is one
+spare OR2 on the D net of read data bit 13, fed by the word-0 read decode
+that release 1.1 added, which equivalence and the ``ID`` reads of the bench
+cover. The count is clocked by the ungated ``core_clk``, so the slot gate
+does not bear on it. Antenna repair by diodes would add cells and break
+``base_layers``, so antennas are fixed by routing alone, and the stage checks
+them with no diode. Held nets return as ordinary wiring, since special
+wiring would count every held net as rerouted, and sign-off counts the 48
+nets of the plan. The all-ones tree uses each cluster's AND2, AOI21, OAI21
+and NAND2 as well as its NOR2, so it fits in three clusters next to the
+count.
