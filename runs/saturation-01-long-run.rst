@@ -15,8 +15,8 @@ the short cases into ``test=clear`` and the saturation into
 Runs on the RTL
 ---------------
 
-Each run was started alone on four cores, with every register starting from 0
-as in sign-off. The test runs 1,315,777 cycles with 328,732 dropped BCs, five
+Each run was pinned to four cores, with every register starting from 0 as
+in sign-off. The test runs 1,315,777 cycles with 328,732 dropped BCs, five
 clears and 54 register reads::
 
     NOTE 328732 dropped BCs, 5 clears
@@ -37,10 +37,10 @@ clears and 54 register reads::
      - 26 s (25 s simulation)
    * - release 1.2 RTL with the release 1.3 bench, base
      - fail, 27 errors
-     - not timed
+     - 26 s (25 s simulation)
    * - release 1.2 RTL with the release 1.3 bench, pile-up
      - fail, 27 errors
-     - not timed
+     - 28 s (27 s simulation)
 
 The release 1.2 RTL is the counter clear's copy in ``build/clear/<revision>``
 with only the new ``tb.patch`` applied. It fails on the ``ID`` read of
@@ -79,14 +79,72 @@ case::
      - 1
 
 A copy of the release 1.3 RTL that blocks the increment at 0xFFFF whatever
-the clear (the review's finding F1) passes every step but the clear in phase
+the clear (finding F1 of the design review) passes every step but the clear in phase
 3, where the new run reads 0 and then 2::
 
     ERROR 1315659 [saturation] DROPPED_BCS reads 0x0000 after a clear in phase 3 of a dropped slot, expected 0x0001
     ERROR 1315691 [saturation] DROPPED_BCS reads 0x0002 two drops after the clear in phase 3, expected 0x0003
 
+Runs on the final netlists
+--------------------------
+
+``tb/saturation_run.sh --netlist`` builds the same bench around a final
+netlist, with the kit's cells read from the slow corner's Liberty, the bench's
+model of the clock gate and the kit's SRAM model, and no delays. The release
+1.3 netlists were those of the development runs of the metal stage in
+``build/flow/base-metal`` and ``build/flow/pileup-metal`` (MD5 ``391e3e97``
+and ``61097812``), copied before the runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist and bench
+     - ``test=saturation``
+     - Duration
+   * - ``base-spare`` (release 1.2), base bench
+     - fail, 27 errors, the same as on the release 1.2 RTL
+     - 574 s (566 s simulation)
+   * - ``base-metal``, base bench
+     - pass
+     - 564 s (556 s simulation)
+   * - ``pileup-metal``, pile-up bench
+     - pass
+     - 625 s (618 s simulation)
+
+The release 1.2 netlist fails as its RTL does::
+
+    ERROR 27 [saturation] read of 0x000 gave 0x4a461105, expected 0x4a463105
+    ERROR 266289 [saturation] DROPPED_BCS reads 0x03e7 after 1000 drops past saturation, expected 0xffff
+
+Function checks and faults
+--------------------------
+
+Sign-off's function checks on the release 1.3 RTL of both revisions
+(``--only lock,design,bench,coverage,mutants``, four threads, one at a time)
+passed with the bench of ``11b87fb``::
+
+    base-metal    PASS  bench  16 of 16 items passed, 786 s   PASS  mutants  2 of 2 items passed, 1060 s
+    pileup-metal  PASS  bench  16 of 16 items passed, 811 s   PASS  mutants  2 of 2 items passed, 1067 s
+
+Their first draw left the survivors of release 1.1 (base 23, 30 and 100,
+pile-up 24 and 100) and put no mutant on a line of the change. Six copies of
+the base RTL with a fault on the count's line were run through the twelve
+listed runs and the saturation run. Four pass every listed run and fail only
+the saturation run: the increment blocked at 0xFFFF whatever the clear, the
+clear's term stuck at 1, and the all-ones constant with bit 15 or bit 0
+inverted. The compare inverted fails ``test=phase``, ``test=random`` and
+``test=clear``, and a drop lost in the clear's cycle at any count fails
+``test=clear``, first in its new case::
+
+    ERROR 991 [clear] DROPPED_BCS reads 0 after a drop in the clear's cycle, expected 1
+
 What was not run
 ----------------
 
-The runs start from a zero state only. The bench's own reads are checked
-against the specification and not against the model.
+The runs start from a zero state only, not from the random start states of
+sign-off's gate-level check. The netlist runs use no delays and the slow
+corner's Liberty functions. The release 1.3 netlists were not yet those of a
+sign-off run, so the netlist runs must be repeated on the released ones.
+The bench's reads are checked against the specification, not against the
+model. The model's saturating count has unit tests of its own
+(``test_model.py``, class ``CounterClear``, 8 tests passed on the base copy).

@@ -81,8 +81,8 @@ SIM_START=${SIM_START:-zero} SIM_JOBS=${SIM_JOBS:-4} "$simulate" "$work/sim" "$f
   > "$log" 2>&1 || status=$?
 finish=$(date +%s)
 built=$(stat -c %Y "$work/sim/build.log" 2> /dev/null || echo "$finish")
+took="$((SECONDS - start)) s, of which $((finish - built)) s simulation"
 grep -E '^(ERROR|SUMMARY|NOTE)' "$log" || true
-[ "$status" -eq 0 ] || fail "simulation exited with $status, see $log"
-[ "$(grep -v '^- ' "$log" | grep -v '^$' | tail -n 1)" = "BENCH PASS" ] || fail "no BENCH PASS at the end of $log"
-echo "saturation_run: PASS (test=saturation on the $mode of $source, $((SECONDS - start)) s," \
-  "of which $((finish - built)) s simulation)"
+[ "$status" -eq 0 ] || fail "simulation exited with $status after $took, see $log"
+[ "$(grep -v '^- ' "$log" | grep -v '^$' | tail -n 1)" = "BENCH PASS" ] || fail "no BENCH PASS at the end of $log ($took)"
+echo "saturation_run: PASS (test=saturation on the $mode of $source, $took)"
