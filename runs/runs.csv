@@ -52,3 +52,5 @@ release-1.2-base-spare,signoff,0.33,0.00,0.05,,0,2678435,0.33
 release-1.2-pileup-spare,signoff,0.12,0.00,0.05,1,0,2910234,0.12
 layout-04,check,,,,,,,
 saturation-01,bench,,,,,,,
+eco-03-base-metal,signoff,0.33,0.00,0.05,,0,2678435,0.33
+eco-03-pileup-metal,signoff,0.12,0.00,0.05,,0,2910234,0.12

@@ -31,6 +31,22 @@ jfr_slice-base-eco,setup_slack_ns,0.326088
 jfr_slice-base-eco,synth_cells,96860
 jfr_slice-base-eco,timed_endpoints,105362
 jfr_slice-base-eco,wire_length_um,1.08817e+07
+jfr_slice-base-metal,bench_event_cycles,59
+jfr_slice-base-metal,bench_jet_latency_cycles,11
+jfr_slice-base-metal,cell_area_um2,2.67844e+06
+jfr_slice-base-metal,core_area_um2,5.57845e+06
+jfr_slice-base-metal,die_area_um2,5.68254e+06
+jfr_slice-base-metal,excepted_endpoints,6502
+jfr_slice-base-metal,exceptions,8
+jfr_slice-base-metal,hold_slack_ns,0.048668
+jfr_slice-base-metal,max_delays_ns,6.237
+jfr_slice-base-metal,multicycles,3
+jfr_slice-base-metal,period_ns,6.237
+jfr_slice-base-metal,power_mw,111.375
+jfr_slice-base-metal,setup_slack_ns,0.326117
+jfr_slice-base-metal,synth_cells,96414
+jfr_slice-base-metal,timed_endpoints,105362
+jfr_slice-base-metal,wire_length_um,1.09161e+07
 jfr_slice-base-spare,bench_event_cycles,59
 jfr_slice-base-spare,bench_jet_latency_cycles,11
 jfr_slice-base-spare,cell_area_um2,2.67844e+06
@@ -79,6 +95,22 @@ jfr_slice-pileup-eco,setup_slack_ns,0.11476
 jfr_slice-pileup-eco,synth_cells,107682
 jfr_slice-pileup-eco,timed_endpoints,107046
 jfr_slice-pileup-eco,wire_length_um,1.20612e+07
+jfr_slice-pileup-metal,bench_event_cycles,59
+jfr_slice-pileup-metal,bench_jet_latency_cycles,11
+jfr_slice-pileup-metal,cell_area_um2,2.91023e+06
+jfr_slice-pileup-metal,core_area_um2,5.57845e+06
+jfr_slice-pileup-metal,die_area_um2,5.68254e+06
+jfr_slice-pileup-metal,excepted_endpoints,6832
+jfr_slice-pileup-metal,exceptions,8
+jfr_slice-pileup-metal,hold_slack_ns,0.05007
+jfr_slice-pileup-metal,max_delays_ns,6.237
+jfr_slice-pileup-metal,multicycles,3
+jfr_slice-pileup-metal,period_ns,6.237
+jfr_slice-pileup-metal,power_mw,116.664
+jfr_slice-pileup-metal,setup_slack_ns,0.115207
+jfr_slice-pileup-metal,synth_cells,108720
+jfr_slice-pileup-metal,timed_endpoints,107046
+jfr_slice-pileup-metal,wire_length_um,1.21009e+07
 jfr_slice-pileup-spare,bench_event_cycles,59
 jfr_slice-pileup-spare,bench_jet_latency_cycles,11
 jfr_slice-pileup-spare,cell_area_um2,2.91023e+06

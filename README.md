@@ -131,7 +131,59 @@ out the same in that run. The release 1.2 figures below are from it.
 | Router violations, DRC, LVS | none | none (kit's main DRC rules) | none (kit's main DRC rules) |
 | Global routing overflow after the incremental route | none | none | 1 gcell edge over its adjusted capacity by 1 track |
 
+## Release 1.3
+
+Release 1.3 makes `DROPPED_BCS` saturate at 0xFFFF until a core reset or a
+counter clear, with a drop in the clear's own cycle still counting 1, and
+`ID` reads release 3 (0x4A463105 base, 0x4A463205 pile-up); nothing else
+changes (the specification's section Saturation of DROPPED_BCS). It is the
+layout for the metal masks over release 1.2's base masks. The RTL, model and
+testbench change is a patch per revision in `eco/metal/` on top of the
+counter clear. The layout change is made on each release 1.2 final routed
+database by a scripted stage (`flow/metal_*`) with 18 spare gates and
+existing nets, planned gate by gate by `scripts/metal_plan.py` into
+`eco/metal/<revision>/plan.txt` (the plan's section Metal-only change
+(release 1.3), `runs/eco-03-metal-change.rst`). Every other net is held while
+the 48 changed nets are routed on Metal2 to Metal4, so no cell, filler, pin or
+wire from Via4 up changes. The revisions are named `base-metal` and
+`pileup-metal`, each with its own sign-off configuration, whose `[frozen]`
+table holds release 1.2's base layers, pins, pin order, outline, placement
+and clock tree and the masks Via4, Metal5, TopVia1 and TopMetal1.
+
+Release 1.3 has had no release run yet. The figures below are from the
+development runs at `d54073d`, in which the whole sign-off of each layout,
+alone on the machine, gave SIGNOFF PASS for `jfr_slice-base-metal` and
+`jfr_slice-pileup-metal`, and the own checks passed on both with the spare
+clock item open as listed (`runs/eco-03-metal-change.rst`). The long
+saturation run passed on the RTL and both final netlists, 9.4 and 10.4
+minutes on the netlists (`runs/saturation-01-long-run.rst`).
+
+| Target | Limit | Base (`base-metal`) | Pile-up (`pileup-metal`) |
+|---|---|---|---|
+| Function change | | `DROPPED_BCS` saturates; `ID` 0x4A463105 | `DROPPED_BCS` saturates; `ID` 0x4A463205 |
+| Spares used (of 1,476 spare gates) | | 18, in clusters 7_9, 6_10, 7_10 | 18, in clusters 7_10, 6_10, 7_11 |
+| Setup slack, `func`, slow corner with 5% OCV, fast corner | 0 ns at 6.237 ns | +0.326 ns, +2.222 ns | +0.115 ns, +2.216 ns |
+| Setup slack, `shift`, slow and fast corners | 0 ns at 40 ns | +2.179 ns, +4.715 ns | +2.026 ns, +4.660 ns |
+| Hold slack, `func`, slow and fast corners | 0 ns | +0.183 ns, +0.049 ns | +0.244 ns, +0.050 ns |
+| Hold slack, `shift`, slow and fast corners | 0 ns | +0.183 ns, +0.049 ns | +0.244 ns, +0.050 ns |
+| Slack through the changed paths, setup slow, hold fast (flow's extraction) | 0 ns | +0.471 ns, +0.194 ns | +0.481 ns, +0.294 ns |
+| Cells added, moved, removed, resized (sign-off goals) | none | 0, 0, 0, 0 | 0, 0, 0, 0 |
+| Nets rerouted (sign-off goal) | at most 48 | 48 | 48 |
+| Masks changed | Metal1 to Metal4, Via1 to Via3 only | Metal1 to Metal4, Via1 to Via3 | Metal1 to Metal4, Via1 to Via3 |
+| Utilization, final layout |  | 68.06% | 72.21% |
+| Worst reach to a free spare of a kind used, of the others | 400 um, 220 um | 368.2 um, 215.3 um | 314.6 um, 211.1 um |
+| Power, workload, typical corner |  | 111.4 mW | 116.7 mW |
+| Static IR drop per rail | 3% | 0.16% | 0.16% |
+| Router violations, DRC, LVS | none | none (kit's main DRC rules) | none (kit's main DRC rules) |
+
 ## What is closed and what is open
+
+Release 1.3 is built but not released: its metal change is made by a
+repeatable stage on the release 1.2 databases, both layouts gave SIGNOFF
+PASS in whole development runs with every cell, filler and wire from Via4 up
+as in release 1.2, the own checks pass on both, and the long saturation run
+passes on the RTL and both final netlists. Its release run of eight layouts
+is still to come.
 
 Closed: both revisions are signed off in the one outline with identical pins,
 in release 1.0, in release 1.1 with the counter clear made as an ECO on its
@@ -152,6 +204,15 @@ checks in about 28 minutes.
 
 Open:
 
+- Release 1.3 has no release run: `make signoff` has not yet run all eight
+  layouts together from a clean clone, and `make handoff` has not built the
+  views of all eight.
+- Four faults of the count's saturation logic pass the twelve listed runs and
+  are caught only by the long saturation run outside them, which sign-off's
+  mutant runs do not reach (`tb/README.rst`).
+- Where the change took a cluster's only spare of a kind, the nearest free
+  spare of that kind is now up to 368.2 um (base) and 314.6 um (pile-up)
+  from a cell, against the planned 220 um (`runs/eco-03-metal-change.rst`).
 - 33 spare clusters of `base-spare` and 20 of `pileup-spare` lie farther than
   220 um (up to 544 um) from a pin of an ungated clock net with room for one
   more sink, so a spare flip-flop there needs a longer clock leg. Release
@@ -203,7 +264,9 @@ The test command, which the landing check runs, is
     make ci
 
 It runs the sign-off command on the function (lock, design, bench, coverage,
-mutants) of all four revisions from the start, beside the synthesis and
+mutants) of release 1.0's two revisions and release 1.3's two from the start
+(release 1.3's patch holds release 1.1's counter clear, so release 1.1's
+function checks run only in `make signoff`), beside the synthesis and
 layout of release 1.0's two revisions through detailed routing, the ECO
 stage and the final report. Each placed layout is held to its revision's
 planned utilization and the scan targets, the early constraint check runs on
@@ -213,7 +276,9 @@ layout is routed, the counter clear is made on it, its netlist is proved
 equal to the patched RTL, the layout check runs on the ECO layout, and the
 bench's reset runs repeat from random start states. The spare cells are
 then added to each release 1.1 layout, its netlist is proved equal to the
-release 1.1 RTL and the layout check runs on it. With the spare cells it
+release 1.1 RTL and the layout check runs on it. The metal change of
+release 1.3 is then made on each spare layout, its netlist is proved equal to
+the release 1.3 RTL and the layout check runs on it with the used spares. With the spare cells it
 passed in 27 min 58 s from a clean clone at `e222bb7`, beside the views and
 Liberty checks of a make handoff run for its first 24 minutes, and in 28 min
 9 s at `8150e2b` alone on the machine. Before the spare cells it passed in
@@ -224,19 +289,23 @@ A landing check must never run beside a whole sign-off run: two sign-offs
 were killed for memory when it did (`runs/signoff-02-spare.rst`).
 
 `make signoff` lays out both revisions of release 1.0, makes the counter clear
-on each and adds the spare cells to that, runs the whole sign-off of the six
-layouts one after the other into `build/signoff/REVISION`, then the own
-checks (scan shift, clock report and layout check on each, the four-state
-reset check on releases 1.0 and 1.1, and the reset runs from random start
-states on release 1.1) and the pin comparison of the six final DEFs with
-`doc/jfr_slice.pins`, and fails if any of them fails. For release 1.0
+on each, adds the spare cells to that and makes the metal change of release
+1.3 on the spare layouts, runs the whole sign-off of the eight layouts one
+after the other into `build/signoff/REVISION`, then the own checks (scan
+shift, clock report and layout check on each, the four-state reset check on
+releases 1.0, 1.1 and 1.3, and the reset runs from random start states on
+releases 1.1 and 1.3) and the pin comparison of the eight final DEFs with
+`doc/jfr_slice.pins`, and fails if any of them fails. It has not yet been
+run for all eight layouts; release 1.2's six took the times below. For release 1.0
 alone it took 83 minutes from an empty build folder, for the four layouts
 of release 1.1 2 h 19 min, and for the six layouts of release 1.2 3 h 8 min
 (3 h 32 min with `make handoff` and the Liberty checks). Its sign-offs peak
 at 43.2 GB of memory, so it must have the machine to itself. `make handoff` writes the hand-off views of the
-six layouts to `build/handoff/REVISION` (`doc/integration.rst`), with the
-spare list for release 1.2. `make floorplan-image` draws the picture above
-from the base-spare layout. `make drc-extra REVISION=base-eco` (or another revision) runs the kit's
+eight layouts to `build/handoff/REVISION` (`doc/integration.rst`), with the
+spare list for releases 1.2 and 1.3, where it marks the spares used. `make floorplan-image` draws the picture above
+from the base-spare layout. `tb/saturation_run.sh` runs release 1.3's long saturation test, outside the
+bench's list, on an RTL copy or with `--netlist` on a final netlist
+(`tb/README.rst`). `make drc-extra REVISION=base-eco` (or another revision) runs the kit's
 extra DRC rules on that layout, as the drc check alone; it takes about 100
 minutes and is in neither `make ci` nor `make signoff`.
 
@@ -259,6 +328,8 @@ OpenROAD, KLayout, Verilator and the IHP SG13G2 PDK). Build outputs go to
 | `eco/pileup/` | the pile-up revision as patches to a copy of the RTL and testbench |
 | `eco/clear/` | the counter clear of release 1.1 as patches to a copy of each revision |
 | `flow/spare_*` | the spare cells of release 1.2, a stage on the release 1.1 layouts |
+| `eco/metal/` | release 1.3 as patches to the counter clear's copies, and the generated plan of the metal change |
+| `flow/metal_*` | the metal-only change of release 1.3, a stage on the release 1.2 layouts |
 | `signoff/` | the sign-off configuration, the specification's limits and the open items |
 | `doc/` | the specification, plan, integration notes and review table |
 | `runs/` | the run table and records |
