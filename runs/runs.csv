@@ -54,3 +54,5 @@ layout-04,check,,,,,,,
 saturation-01,bench,,,,,,,
 eco-03-base-metal,signoff,0.33,0.00,0.05,,0,2678435,0.33
 eco-03-pileup-metal,signoff,0.12,0.00,0.05,,0,2910234,0.12
+drc-02-base-metal,drc,,,,,0,,
+drc-02-pileup-metal,drc,,,,,0,,

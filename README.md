@@ -175,6 +175,7 @@ minutes on the netlists (`runs/saturation-01-long-run.rst`).
 | Power, workload, typical corner |  | 111.4 mW | 116.7 mW |
 | Static IR drop per rail | 3% | 0.16% | 0.16% |
 | Router violations, DRC, LVS | none | none (kit's main DRC rules) | none (kit's main DRC rules) |
+| Kit's extra DRC rules (drc-02) | none | no marker | no marker |
 
 ## What is closed and what is open
 
@@ -233,8 +234,11 @@ Open:
   (`[decks] extra_rules = false`, as sign-off itself leaves them out of a
   release of this size). They ran once, as the drc check alone, on both
   release 1.1 layouts of the release run: 862 rules, no marker, about 100
-  minutes each (`runs/drc-01-extra-rules.rst`, `make drc-extra`). They have
-  not been run on the release 1.2 spare layouts. The
+  minutes each (`runs/drc-01-extra-rules.rst`, `make drc-extra`), and on both
+  release 1.3 layouts, the layouts for the metal masks: no marker, 1 h 30 min
+  each side by side, with the machine's memory nearly full
+  (`runs/drc-02-metal-extra-rules.rst`). They have not been run on the
+  release 1.2 spare layouts. The
   density rules are not run, since the block carries no fill; the chip
   fills and checks density (`doc/integration.rst`).
 - The Liberty views match flat timing within 10 ps at every corner of both
