@@ -193,3 +193,27 @@ Open and not checked
 * The output check counts drivers and loads on the net. It does not check
   that the listed nets form the planned logic, which the stage's
   equivalence proof covers.
+
+Reach of the kinds taken
+------------------------
+
+The 220 um rule cannot hold over the free spares once the change takes a
+cluster's only spare of a kind: the nearest free one is then in a
+neighbouring cluster. The layout check therefore holds the kinds taken to a
+bound of their own, ``CHECK_SPARE_REACH_USED``, which the Makefile sets to
+400 um for the release 1.3 revisions (two cluster pitches, 373 um, and the
+spread of a cluster's cells). The other kinds and the spare clock item keep
+220 um. On the final layouts of the sign-off runs (commit ``d54073d``,
+planned lists of that commit, 18 spares and 54 connections each), the check
+passed with::
+
+    spare reach or2     worst input28423 at 368.2 um from spare_7_11_or2_0, at most 400, over the free spares (2 used, 212.5 um over all spares)
+    spare reach sdfrbpq worst _105264_ at 215.3 um from spare_4_10_sdfrbpq_1, at most 220
+    layout check: passed
+
+(base; the pile-up layout's worst over the free spares is 314.6 um, OR2).
+With the bound lowered to 350 um on the same base layout it failed::
+
+    FAIL 26 cells beyond 350 um of a spare or2
+    FAIL 6 cells beyond 350 um of a spare a21oi
+    layout check: 2 failed
