@@ -253,6 +253,27 @@ the patched RTL with the equivalence tool outside sign-off, as the landing
 check does.
 
 
+Repeat, views and landing check
+-------------------------------
+
+The landing check (``.ci/run``) on a clean clone of ``4260b11`` with an empty
+HOME, alone on the machine, passed in 22 min 27 s. It made the metal change
+on both layouts that it routed, proved both netlists equal to the patched
+RTL and ran the layout check on them, and its two final DEFs are byte for
+byte those of the sign-off runs (MD5 ``4105d8b9`` base, ``ba3e5ac4``
+pile-up), so the stage repeats exactly at its four threads.
+
+The pin comparison of all eight final layouts passed (``make
+check-pins-revisions``, 16 items). The hand-off views of both release 1.3
+revisions were built and checked with ``make REVISION=base-metal
+handoff-revision`` (and ``pileup-metal``) on the sign-off runs' parasitics:
+the LEF abstract passed its check against the layout and against release
+1.2's and is byte for byte release 1.2's, both SDC views read back with no
+warning, and the spare list passed with 18 used spares and 54 connections
+as listed, each used spare marked. ``make handoff`` of all eight layouts was
+not run, since release 1.1's sign-off parasitics were no longer in the build
+folder; the release run builds it.
+
 What failed on the way
 ----------------------
 

@@ -207,7 +207,10 @@ Open:
 
 - Release 1.3 has no release run: `make signoff` has not yet run all eight
   layouts together from a clean clone, and `make handoff` has not built the
-  views of all eight.
+  views of all eight. The views of the two release 1.3 layouts were built
+  and checked one revision at a time, with the LEF abstract byte for byte
+  release 1.2's, and the pin comparison of all eight passed
+  (`runs/eco-03-metal-change.rst`).
 - Four faults of the count's saturation logic pass the twelve listed runs and
   are caught only by the long saturation run outside them, which sign-off's
   mutant runs do not reach (`tb/README.rst`).
@@ -282,7 +285,10 @@ bench's reset runs repeat from random start states. The spare cells are
 then added to each release 1.1 layout, its netlist is proved equal to the
 release 1.1 RTL and the layout check runs on it. The metal change of
 release 1.3 is then made on each spare layout, its netlist is proved equal to
-the release 1.3 RTL and the layout check runs on it with the used spares. With the spare cells it
+the release 1.3 RTL and the layout check runs on it with the used spares. With
+the metal change it passed in 22 min 27 s from a clean clone at `4260b11`,
+alone on the machine, and rebuilt both release 1.3 layouts byte for byte.
+With the spare cells it
 passed in 27 min 58 s from a clean clone at `e222bb7`, beside the views and
 Liberty checks of a make handoff run for its first 24 minutes, and in 28 min
 9 s at `8150e2b` alone on the machine. Before the spare cells it passed in
