@@ -150,13 +150,27 @@ wire from Via4 up changes. The revisions are named `base-metal` and
 table holds release 1.2's base layers, pins, pin order, outline, placement
 and clock tree and the masks Via4, Metal5, TopVia1 and TopMetal1.
 
-Release 1.3 has had no release run yet. The figures below are from the
-development runs at `d54073d`, in which the whole sign-off of each layout,
-alone on the machine, gave SIGNOFF PASS for `jfr_slice-base-metal` and
-`jfr_slice-pileup-metal`, and the own checks passed on both with the spare
-clock item open as listed (`runs/eco-03-metal-change.rst`). The long
-saturation run passed on the RTL and both final netlists, 9.4 and 10.4
-minutes on the netlists (`runs/saturation-01-long-run.rst`).
+Release 1.3 is commit `ce8fe03`. From an empty build folder at that commit,
+alone on the machine, `make signoff` laid out release 1.0 again, made the
+counter clear, the spare cells and the metal change on both layouts and gave
+SIGNOFF PASS for all eight layouts: `jfr_slice-base`, `jfr_slice-pileup`,
+`jfr_slice-base-eco`, `jfr_slice-pileup-eco`, `jfr_slice-base-spare`,
+`jfr_slice-pileup-spare`, `jfr_slice-base-metal` and
+`jfr_slice-pileup-metal`. The own checks passed on all eight layouts, with
+the spare clock item open as listed, the pin comparison of the eight and the
+LEF comparison with release 1.2 passed, and `make handoff` wrote and checked
+the views of all eight with the spare lists, where release 1.3's mark the 18
+spares used, and whose Liberty views matched flat timing at every corner
+(`runs/release-1.3.rst`). The run took 3 h 43 min alone on the machine and
+peaked at 41.7 GB of memory. The figures of releases 1.0 to 1.2 above came out
+the same in that run. The release 1.3 figures below are from it (the slack
+through the changed paths timed after it on its layouts), except the
+kit's extra DRC rules, which ran in a run of their own at `5417e13` on GDS
+files streamed from the same final DEFs (`runs/drc-02-metal-extra-rules.rst`,
+recorded at `a9546e5`). The long saturation run, outside the bench's list,
+passed on both release 1.3 RTL copies and on both final netlists, which are
+byte for byte those of this run (`runs/saturation-01-long-run.rst`, with the
+bench of `11b87fb`, recorded at `34388f2`).
 
 | Target | Limit | Base (`base-metal`) | Pile-up (`pileup-metal`) |
 |---|---|---|---|
@@ -179,17 +193,21 @@ minutes on the netlists (`runs/saturation-01-long-run.rst`).
 
 ## What is closed and what is open
 
-Release 1.3 is built but not released: its metal change is made by a
-repeatable stage on the release 1.2 databases, both layouts gave SIGNOFF
-PASS in whole development runs with every cell, filler and wire from Via4 up
-as in release 1.2, the own checks pass on both, and the long saturation run
-passes on the RTL and both final netlists. Its release run of eight layouts
-is still to come.
+Release 1.3 is released at `ce8fe03`: its metal change is made by a
+repeatable stage on the release 1.2 databases, and the release run of all
+eight layouts from a clean clone gave SIGNOFF PASS on each, with every cell,
+filler and wire from Via4 up of both release 1.3 layouts as in release 1.2.
+The own checks, the pin comparison of the eight and the LEF comparison with
+release 1.2 passed, and the views of all eight were built and checked with
+the spare lists (`runs/release-1.3.rst`). The long saturation run passes on
+the RTL and both final netlists. Release 1.3 is the layout for the metal
+masks over release 1.2's base masks.
 
 Closed: both revisions are signed off in the one outline with identical pins,
 in release 1.0, in release 1.1 with the counter clear made as an ECO on its
 layouts, and in release 1.2 with the spare cells added to those, all six
-layouts in one release run at `03869d4` (`runs/release-1.2.rst`). Release
+layouts in one release run at `03869d4` (`runs/release-1.2.rst`) and again
+with release 1.3's two in the release run at `ce8fe03`. Release
 1.2's spare cells are made by a repeatable stage on the release 1.1
 databases, and its layouts passed whole sign-off, the own checks with their
 spare items (the clock item open), the pin and LEF comparisons and the
@@ -200,17 +218,17 @@ timing on the router's own extraction, which lacks the via resistance and the
 corner scaling that sign-off applies; the flow now extracts as sign-off does
 and repairs the routed layout against that (`runs/route-07-correlation.rst`).
 The shift mode keeps over 2 ns through reset trees of its own
-(`runs/shift-01-reset-tree.rst`). The landing check runs all six layouts'
-checks in about 28 minutes.
+(`runs/shift-01-reset-tree.rst`). The landing check runs the checks of all
+eight layouts in 22 to 26 minutes (22 min 27 s at `4260b11`, alone).
 
 Open:
 
-- Release 1.3 has no release run: `make signoff` has not yet run all eight
-  layouts together from a clean clone, and `make handoff` has not built the
-  views of all eight. The views of the two release 1.3 layouts were built
-  and checked one revision at a time, with the LEF abstract byte for byte
-  release 1.2's, and the pin comparison of all eight passed
-  (`runs/eco-03-metal-change.rst`).
+- The flow platform's copies of the kit's Liberty files differ from the
+  kit's own. Timed on them, the base's worst setup through the metal change
+  reads +0.661 ns against +0.471 ns on the kit's files, which sign-off, the
+  clock report and the figures here use. How far the flow's own repair
+  timing rests on the platform's copies has not been examined
+  (`runs/release-1.3.rst`).
 - Four faults of the count's saturation logic pass the twelve listed runs and
   are caught only by the long saturation run outside them, which sign-off's
   mutant runs do not reach (`tb/README.rst`).
@@ -305,12 +323,12 @@ after the other into `build/signoff/REVISION`, then the own checks (scan
 shift, clock report and layout check on each, the four-state reset check on
 releases 1.0, 1.1 and 1.3, and the reset runs from random start states on
 releases 1.1 and 1.3) and the pin comparison of the eight final DEFs with
-`doc/jfr_slice.pins`, and fails if any of them fails. It has not yet been
-run for all eight layouts; release 1.2's six took the times below. For release 1.0
-alone it took 83 minutes from an empty build folder, for the four layouts
-of release 1.1 2 h 19 min, and for the six layouts of release 1.2 3 h 8 min
-(3 h 32 min with `make handoff` and the Liberty checks). Its sign-offs peak
-at 43.2 GB of memory, so it must have the machine to itself. `make handoff` writes the hand-off views of the
+`doc/jfr_slice.pins`, and fails if any of them fails. For the eight
+layouts of release 1.3 it took 3 h 22 min from an empty build folder (3 h 43
+min with `make handoff` and the Liberty checks, `runs/release-1.3.rst`). For
+release 1.0 alone it took 83 minutes, for the four layouts of release 1.1
+2 h 19 min, and for the six layouts of release 1.2 3 h 8 min. Its sign-offs
+peak at 41.7 to 43.2 GB of memory, so it must have the machine to itself. `make handoff` writes the hand-off views of the
 eight layouts to `build/handoff/REVISION` (`doc/integration.rst`), with the
 spare list for releases 1.2 and 1.3, where it marks the spares used. `make floorplan-image` draws the picture above
 from the base-spare layout. `tb/saturation_run.sh` runs release 1.3's long saturation test, outside the
