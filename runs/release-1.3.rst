@@ -276,3 +276,11 @@ views were compared with flat timing of each routed block, not used in a
 chip-level run. The spare clock legs were not measured again
 (``runs/release-1.2.rst``); the metal change adds no flip-flop and moves no
 clock net. The landing check did not run beside the release run.
+
+Landing check
+-------------
+
+After the run, ``.ci/run`` on a clean clone of ``711c653`` (the release
+commit with this record and the documents), with an empty home folder,
+passed in 24 min 10 s alone on the machine. Its two release 1.3 final DEFs
+are byte for byte this run's (MD5 ``4105d8b9`` and ``ba3e5ac4``).

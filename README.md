@@ -305,7 +305,8 @@ release 1.1 RTL and the layout check runs on it. The metal change of
 release 1.3 is then made on each spare layout, its netlist is proved equal to
 the release 1.3 RTL and the layout check runs on it with the used spares. With
 the metal change it passed in 22 min 27 s from a clean clone at `4260b11`,
-alone on the machine, and rebuilt both release 1.3 layouts byte for byte.
+alone on the machine, and rebuilt both release 1.3 layouts byte for byte,
+and in 24 min 10 s at `711c653`, alone after the release run.
 With the spare cells it
 passed in 27 min 58 s from a clean clone at `e222bb7`, beside the views and
 Liberty checks of a make handoff run for its first 24 minutes, and in 28 min
