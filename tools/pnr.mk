@@ -133,8 +133,11 @@ $(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_0_release.odb $(RELEASED_WORK)/p
 	@grep -q '^\[INFO FLW-0992\]' $(FLOW_LOGS)/6_0_counter_clear.log
 endif
 
+# The merge stamps the time of writing into the GDS, so the dates are cleared
+# to make a rebuild byte for byte equal.
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_1_fill.odb
 	$(PNR_FLOW) do-6_final.sdc do-6_report elapsed do-gds
+	python3 scripts/gds_dates.py clear $@
 
 $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v: $(FLOW_RESULTS)/6_final.gds
 
