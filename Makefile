@@ -1,12 +1,46 @@
+# the flow and the kit
+ifeq ($(strip $(FLOW_HOME)),)
+$(error FLOW_HOME is not set; it must name the folder of the flow's makefile and platforms)
+endif
+ifeq ($(strip $(PDK_ROOT)),)
+$(error PDK_ROOT is not set; it must name the folder that holds the ihp-sg13g2 kit)
+endif
+
 REVISION ?= base
 FLOW_WORK = build/flow/$(REVISION)
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/jfr_slice/$(REVISION)
 FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/jfr_slice/$(REVISION)
-KIT_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+
+# view sets
+# The released layouts keep the flow platform's copies of the kit's views from
+# synthesis to the GDS merge, since they must rebuild byte for byte. A layout
+# that a later release lays out anew reads the kit's own views from synthesis
+# on.
+RELEASED_REVISIONS = base pileup base-eco pileup-eco base-spare pileup-spare base-metal pileup-metal
+VIEW_SET ?= $(if $(filter $(RELEASED_REVISIONS),$(REVISION)),platform,kit)
+PLATFORM_VIEWS = $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_NAME = RM_IHPSG13_1P_256x64_c2_bm_bist
+ifeq ($(VIEW_SET),platform)
+LAYOUT_LEFS = $(PLATFORM_VIEWS)/lef/sg13g2_tech.lef $(PLATFORM_VIEWS)/lef/sg13g2_stdcell.lef \
+  $(PLATFORM_VIEWS)/lef/$(SRAM_NAME).lef
+FLOW_CONFIG = flow/config.mk
+KIT_LEF = $(PLATFORM_VIEWS)/lef
+else ifeq ($(VIEW_SET),kit)
+LAYOUT_LEFS = $(KIT_VIEWS)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_VIEWS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(KIT_VIEWS)/sg13g2_sram/lef/$(SRAM_NAME).lef
+SYNTH_LIBS = $(KIT_VIEWS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(KIT_VIEWS)/sg13g2_sram/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+SYNTH_LEFS = $(wordlist 1,2,$(LAYOUT_LEFS))
+FLOW_CONFIG = flow/config_kit.mk
+else
+$(error VIEW_SET must be platform or kit, not $(VIEW_SET))
+endif
 FLOW_PARASITICS = $(FLOW_WORK)/parasitics
 FLOW_STAGE_SCRIPTS = flow/eco.tcl flow/extract.tcl flow/write_def.tcl flow/final_report.tcl \
   flow/place_report.tcl flow/layout_image.tcl flow/handoff%
-FLOW_SETTINGS = flow/config.mk flow/flow.sdc $(filter-out $(FLOW_STAGE_SCRIPTS),$(wildcard flow/*.tcl))
+FLOW_SETTINGS = flow/config.mk $(if $(filter kit,$(VIEW_SET)),flow/config_kit.mk) flow/flow.sdc \
+  $(filter-out $(FLOW_STAGE_SCRIPTS),$(wildcard flow/*.tcl))
 
 # content stamps
 # A stamp is rewritten only when the hash of its inputs changes, so the stage
@@ -21,7 +55,7 @@ $(call content_stamp,$(1)): $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-.PHONY: all synth floorplan floorplan-image place cts route final final-gds gds signoff signoff-revision drc-extra patched-copies ci ci-layout ci-function check-route ci-equiv check-layout early clean-flow
+.PHONY: all synth floorplan floorplan-image place cts route final final-gds gds layouts signoff signoff-all signoff-revision drc-extra patched-copies ci ci-layout ci-function check-route ci-equiv check-layout early clean-flow
 all: final
 
 # pile-up revision
@@ -246,7 +280,7 @@ CHECK_LAYOUT_DEF = $(FLOW_RESULTS)/6_final.def
 endif
 
 check-layout: $(CHECK_LAYOUT_DEF)
-	CHECK_LEFS="$(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(KIT_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef" \
+	CHECK_LEFS="$(LAYOUT_LEFS)" \
 	CHECK_DEF=$< CHECK_CHAINS=$(FLOW_WORK)/jfr_slice.chains CHECK_STAGE=$(CHECK_STAGE) \
 	CHECK_PLANNED_UTILISATION=$(CHECK_PLANNED_UTILISATION_$(REVISION)) CHECK_UTILISATION_TOLERANCE=1.2 \
 	CHECK_MAX_ADDED_UTILISATION=5.0 CHECK_MAX_UTILISATION=$(CHECK_MAX_UTILISATION_$(REVISION)) \
@@ -265,14 +299,14 @@ early: $(FLOW_RESULTS)/3_place.def
 EXTRACT_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 $(FLOW_PARASITICS)/%_slow.spef $(FLOW_PARASITICS)/%_typ.spef $(FLOW_PARASITICS)/%_fast.spef &: $(FLOW_RESULTS)/%.def flow/extract.tcl
 	mkdir -p $(@D)
-	EXTRACT_LEFS="$(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(KIT_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef" \
+	EXTRACT_LEFS="$(LAYOUT_LEFS)" \
 	EXTRACT_DEF=$< EXTRACT_RULES=$(EXTRACT_RULES) EXTRACT_PREFIX=$(FLOW_PARASITICS)/$* \
 	  openroad -no_init -exit flow/extract.tcl > $(FLOW_PARASITICS)/$*.log 2>&1 \
 	  || { tail -20 $(FLOW_PARASITICS)/$*.log; exit 1; }
 
 # layout pictures
 $(FLOW_REPORTS)/%.png: $(FLOW_RESULTS)/%.def flow/layout_image.tcl
-	IMAGE_LEFS="$(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(KIT_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef" \
+	IMAGE_LEFS="$(LAYOUT_LEFS)" \
 	IMAGE_DEF=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -gui -exit flow/layout_image.tcl > $(FLOW_REPORTS)/$*_image.log 2>&1
 
@@ -281,7 +315,7 @@ $(FLOW_REPORTS)/%.png: $(FLOW_RESULTS)/%.def flow/layout_image.tcl
 FLOORPLAN_IMAGE_DEF = build/flow/base-spare/results/ihp-sg13g2/jfr_slice/base-spare/6_final.def
 floorplan-image: $(FLOORPLAN_IMAGE_DEF) flow/floorplan_image.tcl
 	mkdir -p build/floorplan_image
-	IMAGE_LEFS="$(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(KIT_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef" \
+	IMAGE_LEFS="$(LAYOUT_LEFS)" \
 	IMAGE_DEF=$< IMAGE_FILE=build/floorplan_image/full.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -gui -exit flow/floorplan_image.tcl > build/floorplan_image/image.log 2>&1 \
 	  || { tail -5 build/floorplan_image/image.log; exit 1; }
@@ -292,36 +326,22 @@ clean-flow:
 
 # whole sign-off of the routed layouts, then the project's own checks
 # Release 1.0's layouts are built side by side with the synthesis of the
-# release 1.1 rtl, the counter clear is then made on each layout and the spare
-# cells are added to that. A whole sign-off run takes up to 25 GB, so the six
-# layouts are signed off one after the other, with the own checks of each
-# beside the next. Every step runs, and the target fails at the end if any of
-# them failed.
+# release 1.1 rtl, the counter clear is then made on each layout, the spare
+# cells are added to that and the metal change is made on the spare layout.
+# A whole sign-off run takes up to 25 GB, so the layouts are signed off one
+# after the other, with the own checks of one layout at a time beside them.
+# Every step runs, and the target fails at the end if any of them failed.
 SYNTH_CPUS_base-eco = 8-10
 SYNTH_CPUS_pileup-eco = 11-13
 SYNTH_CPUS_base-metal = 8-10
 SYNTH_CPUS_pileup-metal = 11-13
-signoff: patched-copies
+layouts: patched-copies
 	$(MAKE) --no-print-directory --output-sync=recurse -j 4 $(addprefix layout-,$(REVISIONS)) \
 	  $(addprefix synth-,$(ECO_REVISIONS))
 	$(MAKE) --no-print-directory --output-sync=recurse -j 2 $(addprefix layout-,$(ECO_REVISIONS))
 	$(MAKE) --no-print-directory --output-sync=recurse -j 2 $(addprefix layout-,$(SPARE_REVISIONS))
 	$(MAKE) --no-print-directory --output-sync=recurse -j 2 $(addprefix layout-,$(METAL_REVISIONS)) \
 	  $(addprefix synth-,$(METAL_REVISIONS))
-	status=0; \
-	for revision in $(ALL_REVISIONS); do \
-	  $(MAKE) --no-print-directory REVISION=$$revision SIGNOFF_JOBS=12 signoff-revision || status=1; \
-	  { $(MAKE) --no-print-directory -k REVISION=$$revision own-checks > build/own-checks-$$revision.log 2>&1; \
-	    echo $$? > build/own-checks-$$revision.status; } & \
-	done; \
-	wait; \
-	for revision in $(ALL_REVISIONS); do \
-	  cat build/own-checks-$$revision.log; \
-	  [ "$$(cat build/own-checks-$$revision.status)" = 0 ] || { echo "own checks of $$revision: FAIL"; status=1; }; \
-	done; \
-	$(MAKE) --no-print-directory check-pins-revisions || status=1; \
-	if [ $$status -ne 0 ]; then echo "make signoff: FAIL, see the lines above"; fi; \
-	exit $$status
 
 $(addprefix layout-,$(ALL_REVISIONS)): layout-%:
 	$(MAKE) --no-print-directory REVISION=$* final
@@ -329,12 +349,83 @@ $(addprefix layout-,$(ALL_REVISIONS)): layout-%:
 $(addprefix synth-,$(ECO_REVISIONS) $(METAL_REVISIONS)): synth-%:
 	$(MAKE) --no-print-directory REVISION=$* SYNTH_THREADS=3 SYNTH_CPUS=$(SYNTH_CPUS_$*) synth
 
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+# manifest of signed-off layouts
+# Each finished sign-off that ends SIGNOFF PASS writes its layout's entry in
+# the manifest, and no other run can. A layout of an earlier release is on
+# masks, so a rebuild whose DEF, GDS or netlists differ from its entry is an
+# error that no sign-off clears. Where only its sign-off inputs differ, it is
+# signed off again; otherwise its recorded verdict stands. The current
+# release's layouts are signed off whole in every run.
+MANIFEST = signoff/manifest.json
+CURRENT_REVISIONS = $(METAL_REVISIONS)
+EARLIER_REVISIONS = $(filter-out $(CURRENT_REVISIONS),$(ALL_REVISIONS))
+OWN_CHECKS = for revision in $(ALL_REVISIONS); do \
+	  $(MAKE) --no-print-directory -k REVISION=$$revision own-checks > build/own-checks-$$revision.log 2>&1; \
+	  echo $$? > build/own-checks-$$revision.status; \
+	done
+OWN_CHECKS_RESULT = for revision in $(ALL_REVISIONS); do \
+	  cat build/own-checks-$$revision.log; \
+	  [ "$$(cat build/own-checks-$$revision.status)" = 0 ] || { echo "own checks of $$revision: FAIL"; status=1; }; \
+	done
+
+# every layout signed off whole, as at a release
+signoff-all: layouts
+	rm -f build/own-checks-*.status
+	status=0; \
+	{ $(OWN_CHECKS); } & \
+	for revision in $(ALL_REVISIONS); do \
+	  $(MAKE) --no-print-directory REVISION=$$revision SIGNOFF_JOBS=12 signoff-revision || status=1; \
+	done; \
+	wait; \
+	$(OWN_CHECKS_RESULT); \
+	$(MAKE) --no-print-directory check-pins-revisions || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff-all: FAIL, see the lines above"; fi; \
+	exit $$status
+
+# the current release signed off whole, the earlier layouts against the manifest
+signoff: layouts
+	rm -f build/own-checks-*.status
+	status=0; \
+	{ $(OWN_CHECKS); } & \
+	for revision in $(EARLIER_REVISIONS); do \
+	  $(MAKE) --no-print-directory signoff-earlier-$$revision || status=1; \
+	done; \
+	for revision in $(CURRENT_REVISIONS); do \
+	  $(MAKE) --no-print-directory REVISION=$$revision SIGNOFF_JOBS=12 signoff-revision || status=1; \
+	done; \
+	wait; \
+	$(OWN_CHECKS_RESULT); \
+	$(MAKE) --no-print-directory check-pins-revisions || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: FAIL, see the lines above"; fi; \
+	exit $$status
+
+$(addprefix signoff-earlier-,$(ALL_REVISIONS)): signoff-earlier-%:
+	@case " $(EARLIER_REVISIONS) " in *" $* "*) ;; *) echo "$* is a layout of the current release"; exit 2 ;; esac
+	python3 scripts/manifest.py outputs $(MANIFEST) $*
+	status=0; python3 scripts/manifest.py inputs $(MANIFEST) $* || status=$$?; \
+	if [ $$status = 0 ]; then \
+	  python3 scripts/manifest.py verdict $(MANIFEST) $*; \
+	elif [ $$status = 3 ]; then \
+	  $(MAKE) --no-print-directory REVISION=$* SIGNOFF_JOBS=12 signoff-revision; \
+	else \
+	  exit 1; \
+	fi
+
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. The
+# run's printout is kept beside its folder, which the run empties, for the
+# verdict line of the manifest.
 SIGNOFF_FLAGS ?=
+SIGNOFF_LOG = $(SIGNOFF_DIR).log
 signoff-revision: $(FLOW_RESULTS)/6_final.gds $(FLOW_REPORTS)/6_slack.rpt \
   $(if $(RELEASED_REVISION),$(NETLIST) $(call CLEAR_RTL,$(RELEASED_REVISION))) \
   $(if $(METAL_DIR),$(call METAL_RTL,$(RELEASED_REVISION)))
-	signoff run signoff/jfr_slice.toml $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(REVISION)
+	mkdir -p $(dir $(SIGNOFF_DIR))
+	{ signoff run signoff/jfr_slice.toml $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR); \
+	  echo $$? > $(SIGNOFF_LOG).status; } | tee $(SIGNOFF_LOG)
+	[ "$$(cat $(SIGNOFF_LOG).status)" = 0 ]
+	python3 scripts/manifest.py write $(MANIFEST) $(REVISION) $(SIGNOFF_DIR) $(SIGNOFF_LOG) \
+	  signoff/jfr_slice.toml $(SIGNOFF_VARS) --def $(FLOW_RESULTS)/6_final.def --gds $(FLOW_RESULTS)/6_final.gds \
+	  --netlist $(FLOW_RESULTS)/6_final.v --synth $(NETLIST)
 
 # The kit's extra DRC rules, which sign-off leaves out of a run of a block of
 # this size, on one layout: the drc check alone, from a copy of the

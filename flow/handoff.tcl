@@ -3,6 +3,7 @@ foreach lef $::env(HANDOFF_LEFS) {
   read_lef $lef
 }
 foreach lib $::env(HANDOFF_LIBS) {
+  puts "liberty: $lib"
   read_liberty $lib
 }
 read_def $::env(HANDOFF_DEF)

@@ -1,5 +1,6 @@
 # a hand-off constraint file, read alone on the hand-off netlist
 foreach lib $::env(CHECK_LIBS) {
+  puts "liberty: $lib"
   read_liberty $lib
 }
 read_verilog $::env(CHECK_NETLIST)

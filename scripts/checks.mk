@@ -1,6 +1,6 @@
 # the project's own checks beside sign-off
 
-.PHONY: own-checks scan-shift clock-report xcheck
+.PHONY: own-checks scan-shift clock-report xcheck metal-timing
 
 # The release 1.1 revisions add the reset runs from random start states,
 # which release 1.0's bench fails (runs/resets-01-random-start.rst). The
@@ -31,7 +31,7 @@ clock-report-%: $(FLOW_RESULTS)/6_final.def $(FLOW_PARASITICS)/6_final_slow.spef
 	mkdir -p $(CLOCK_DIR)
 	status=0; \
 	CLOCK_CORNER=$* CLOCK_WORK=$(CLOCK_DIR) CLOCK_LIBS="$(CLOCK_LIBS_$*)" \
-	CLOCK_LEFS="$(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(KIT_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef" \
+	CLOCK_LEFS="$(LAYOUT_LEFS)" \
 	CLOCK_DEF=$< CLOCK_SPEF=$(FLOW_PARASITICS)/6_final_$*.spef CLOCK_SDC=$(FLOW_RESULTS)/6_final.sdc \
 	CLOCK_PORT_SKEW_NS=$(CLOCK_PORT_SKEW_NS) \
 	  openroad -no_init -no_splash -exit scripts/clock_report.tcl > $(CLOCK_DIR)/$*.log 2>&1 || status=$$?; \
@@ -80,3 +80,18 @@ RESET_RUNS_WORK_DIR = build/reset_runs/$(REVISION)
 reset-runs: $(RESET_RUNS_INPUTS_$(REVISION))
 	@[ -n "$(RESET_RUNS_SOURCE_$(REVISION))" ] || { echo "reset-runs: REVISION must be a release 1.1 or 1.3 revision" >&2; exit 2; }
 	scripts/reset_runs.sh $(RESET_RUNS_SOURCE_$(REVISION)) $(RESET_RUNS_WORK_DIR)
+
+# slack through the pins of the metal change, on the kit's Liberty
+METAL_TIMING_DIR = build/metal_timing/$(REVISION)
+
+metal-timing: metal-timing-slow metal-timing-fast
+
+metal-timing-%: $(FLOW_RESULTS)/6_final.def $(FLOW_PARASITICS)/6_final_slow.spef
+	@[ -n "$(METAL_DIR)" ] || { echo "metal-timing: REVISION must be a release 1.3 revision" >&2; exit 2; }
+	mkdir -p $(METAL_TIMING_DIR)
+	TIMING_CORNER=$* TIMING_LIBS="$(CLOCK_LIBS_$*)" TIMING_LEFS="$(LAYOUT_LEFS)" TIMING_DEF=$< \
+	TIMING_SPEF=$(FLOW_PARASITICS)/6_final_$*.spef TIMING_SDC=$(FLOW_RESULTS)/6_final.sdc \
+	TIMING_PLAN=eco/metal/$(RELEASED_REVISION)/plan.txt TIMING_WORK=$(METAL_TIMING_DIR) \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/metal_timing.tcl > $(METAL_TIMING_DIR)/$*.log 2>&1 \
+	  || { tail -20 $(METAL_TIMING_DIR)/$*.log; exit 1; }
+	grep '^timing' $(METAL_TIMING_DIR)/$*.log

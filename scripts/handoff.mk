@@ -1,6 +1,7 @@
 # hand-off views of the routed block
 
-HANDOFF = build/handoff/$(REVISION)
+HANDOFF_ROOT ?= build/handoff
+HANDOFF = $(HANDOFF_ROOT)/$(REVISION)
 HANDOFF_WORK = $(HANDOFF)-work
 SIGNOFF_DIR = build/signoff/$(REVISION)
 HANDOFF_CPUS ?=
@@ -8,9 +9,7 @@ HANDOFF_TASKSET = $(if $(HANDOFF_CPUS),taskset -c $(HANDOFF_CPUS))
 HANDOFF_OPENROAD = $(HANDOFF_TASKSET) openroad -no_init -no_splash -threads 1 -exit
 HANDOFF_STA = $(HANDOFF_TASKSET) sta -no_init -no_splash -exit
 
-KIT_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
-SRAM_NAME = RM_IHPSG13_1P_256x64_c2_bm_bist
-HANDOFF_LEFS = $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(KIT_LEF)/$(SRAM_NAME).lef
+HANDOFF_LEFS = $(LAYOUT_LEFS)
 HANDOFF_LAYERS = Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1
 SUPPLY_LAYER = TopMetal1
 
@@ -19,10 +18,21 @@ CORNERS = slow typ fast
 CORNER_slow = slow_1p08V_125C
 CORNER_typ = typ_1p20V_25C
 CORNER_fast = fast_1p32V_m40C
-LIBS_slow = $(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT_LIB)/$(SRAM_NAME)_slow_1p08V_125C.lib
-LIBS_typ = $(KIT_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT_LIB)/$(SRAM_NAME)_typ_1p20V_25C.lib
-LIBS_fast = $(KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(KIT_LIB)/$(SRAM_NAME)_fast_1p32V_m55C.lib
 signoff_spef = $(SIGNOFF_DIR)/parasitics/$(CORNER_$(1)).spef
+
+# Liberty of each corner
+# Every view and its flat timing read the list that sign-off timed this
+# layout with, from its run folder, and each session's list is held to it
+# before a view is delivered. LIBS_<corner> on the command line replaces the
+# list, and the check then fails.
+liberty_list = $(HANDOFF_WORK)/liberty_$(1).list
+handoff_libs = $(or $(LIBS_$(1)),$$(cat $(call liberty_list,$(1))))
+check_libs = python3 scripts/signoff_libs.py check $(SIGNOFF_DIR) $(CORNER_$(1))
+
+$(HANDOFF_WORK)/liberty_%.list: $(SIGNOFF_DIR)/report.json scripts/signoff_libs.py
+	mkdir -p $(@D)
+	python3 scripts/signoff_libs.py list $(SIGNOFF_DIR) $(CORNER_$*) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	mv $@.new $@
 
 MODES = func shift
 PIN_ORDER = doc/jfr_slice.pins
@@ -51,21 +61,31 @@ HANDOFF_RELEASED_LEF = $(dir $(HANDOFF))$(REVISION:-metal=-spare)/jfr_slice.lef
 HANDOFF_SPARES_USED = eco/metal/$(REVISION:-metal=)/spares_used.txt
 endif
 
-.PHONY: handoff handoff-revision pin-order check-pins check-pins-revisions check-liberty
-# The views of the eight layouts are written four at a time, one thread each.
-# A spare or metal revision waits for the revision whose abstract it is held
-# to.
+.PHONY: handoff handoff-all handoff-revision pin-order check-pins check-pins-revisions check-liberty
+# make handoff writes the current release's views, and make handoff-all those
+# of every layout after make signoff-all, four at a time, one thread each. A
+# spare or metal revision's abstract is held to the one that it replaces, so
+# those abstracts are written first, in order.
 HANDOFF_REVISIONS = base pileup base-eco pileup-eco $(HANDOFF_SPARE_REVISIONS) $(HANDOFF_METAL_REVISIONS)
 handoff:
+	$(MAKE) --no-print-directory --output-sync=recurse -j 4 $(addprefix handoff-,$(CURRENT_REVISIONS))
+
+handoff-all:
 	$(MAKE) --no-print-directory --output-sync=recurse -j 4 $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
-$(foreach revision,$(HANDOFF_SPARE_REVISIONS),$(eval handoff-$(revision): handoff-$(revision:-spare=-eco)))
-$(foreach revision,$(HANDOFF_METAL_REVISIONS),$(eval handoff-$(revision): handoff-$(revision:-metal=-spare)))
+$(foreach revision,$(HANDOFF_SPARE_REVISIONS),$(eval handoff-lef-$(revision): handoff-lef-$(revision:-spare=-eco)))
+$(foreach revision,$(HANDOFF_METAL_REVISIONS),$(eval handoff-lef-$(revision): handoff-lef-$(revision:-metal=-spare)))
 
-$(addprefix handoff-,$(HANDOFF_REVISIONS)): handoff-%:
+$(addprefix handoff-lef-,$(HANDOFF_REVISIONS)): handoff-lef-%:
+	$(MAKE) --no-print-directory REVISION=$* $(HANDOFF_ROOT)/$*/jfr_slice.lef
+
+$(addprefix handoff-,$(HANDOFF_REVISIONS)): handoff-%: handoff-lef-%
 	$(MAKE) --no-print-directory REVISION=$* handoff-revision
 
+# Every view is checked before it is delivered, and the Liberty views are
+# checked against flat timing as well.
 handoff-revision: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
+	$(MAKE) --no-print-directory check-liberty
 	cd $(HANDOFF) && sha256sum $(HANDOFF_FILES) > SHA256SUMS
 
 $(HANDOFF)/jfr_slice.gds: $(FLOW_RESULTS)/6_final.gds
@@ -93,27 +113,31 @@ $(HANDOFF)/jfr_slice.spares: $(FLOW_RESULTS)/6_final.def scripts/spare_list.py $
 	mkdir -p $(@D)
 	python3 scripts/spare_list.py $< $@ $(HANDOFF_SPARES_USED)
 
-# Sign-off's parasitics are the only source: a missing file stops the
-# hand-off rather than letting the flow's own extraction stand in.
+# Sign-off's parasitics and Liberty lists are the only source: a missing
+# file stops the hand-off rather than letting the flow's own stand in.
+SIGNOFF_MISSING = echo "hand-off: $@ is missing. Run make signoff-all, or name a sign-off folder of this layout with SIGNOFF_DIR."; exit 1
 $(SIGNOFF_DIR)/parasitics/%.spef:
-	@echo "hand-off: $@ is missing. Run make signoff REVISION=$(REVISION), or name a sign-off folder of this layout with SIGNOFF_DIR."
-	@exit 1
+	@$(SIGNOFF_MISSING)
+
+$(SIGNOFF_DIR)/report.json:
+	@$(SIGNOFF_MISSING)
 
 # constraints of each mode, resolved at the slow corner and read back alone
 # on the hand-off netlist
 $(HANDOFF)/jfr_slice_%.sdc: constraints/jfr_slice_%.sdc constraints/jfr_slice_common.sdc $(FLOW_RESULTS)/6_final.def \
-    $(call signoff_spef,slow) $(HANDOFF)/jfr_slice.v flow/handoff.tcl scripts/check_sdc.tcl
+    $(call signoff_spef,slow) $(call liberty_list,slow) $(HANDOFF)/jfr_slice.v flow/handoff.tcl scripts/check_sdc.tcl
 	mkdir -p $(@D) $(HANDOFF_WORK)
-	HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_LIBS="$(LIBS_slow)" HANDOFF_DEF=$(FLOW_RESULTS)/6_final.def \
+	HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_LIBS="$(call handoff_libs,slow)" HANDOFF_DEF=$(FLOW_RESULTS)/6_final.def \
 	HANDOFF_VIEW=sdc HANDOFF_SDC=$< HANDOFF_SPEF=$(call signoff_spef,slow) \
 	HANDOFF_OUT=$(HANDOFF_WORK)/jfr_slice_$*.sdc \
 	  $(HANDOFF_OPENROAD) flow/handoff.tcl > $(HANDOFF_WORK)/jfr_slice_$*.sdc.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/jfr_slice_$*.sdc.log; exit 1; }
-	CHECK_LIBS="$(LIBS_slow)" CHECK_NETLIST=$(HANDOFF)/jfr_slice.v CHECK_TOP=jfr_slice \
+	CHECK_LIBS="$(call handoff_libs,slow)" CHECK_NETLIST=$(HANDOFF)/jfr_slice.v CHECK_TOP=jfr_slice \
 	CHECK_SDC=$(HANDOFF_WORK)/jfr_slice_$*.sdc CHECK_CLOCKS="core_clk axi_clk" \
 	  $(HANDOFF_STA) scripts/check_sdc.tcl > $(HANDOFF_WORK)/jfr_slice_$*.sdc.check.log 2>&1 \
 	  || { grep -v '^\[INFO' $(HANDOFF_WORK)/jfr_slice_$*.sdc.check.log | tail -20; exit 1; }
 	grep '^sdc check' $(HANDOFF_WORK)/jfr_slice_$*.sdc.check.log
+	$(call check_libs,slow) $(HANDOFF_WORK)/jfr_slice_$*.sdc.log $(HANDOFF_WORK)/jfr_slice_$*.sdc.check.log
 	cp $(HANDOFF_WORK)/jfr_slice_$*.sdc $@
 
 # The timing views take the chip's drivers from the chip, so their
@@ -130,21 +154,24 @@ $(HANDOFF)/jfr_slice_$(1).spef: $(call signoff_spef,$(1))
 	mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_WORK)/slews_$(1).tcl: $(FLOW_RESULTS)/6_final.def $(call signoff_spef,$(1)) $(HANDOFF)/jfr_slice_func.sdc flow/handoff.tcl
+$(HANDOFF_WORK)/slews_$(1).tcl: $(FLOW_RESULTS)/6_final.def $(call signoff_spef,$(1)) $(call liberty_list,$(1)) \
+    $(HANDOFF)/jfr_slice_func.sdc flow/handoff.tcl
 	mkdir -p $$(@D)
-	HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_LIBS="$(LIBS_$(1))" HANDOFF_DEF=$$< \
+	HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_LIBS="$$(call handoff_libs,$(1))" HANDOFF_DEF=$$< \
 	HANDOFF_VIEW=slews HANDOFF_SDC=$(HANDOFF)/jfr_slice_func.sdc HANDOFF_SPEF=$(call signoff_spef,$(1)) \
 	HANDOFF_OUT=$$@ \
 	  $(HANDOFF_OPENROAD) flow/handoff.tcl > $$@.log 2>&1 || { rm -f $$@; tail -20 $$@.log; exit 1; }
 
-$(HANDOFF)/jfr_slice_$(1).lib: $(FLOW_RESULTS)/6_final.def $(call signoff_spef,$(1)) \
-    $(HANDOFF_WORK)/jfr_slice_func_model.sdc $(HANDOFF_WORK)/slews_$(1).tcl flow/handoff.tcl
+$(HANDOFF)/jfr_slice_$(1).lib: $(FLOW_RESULTS)/6_final.def $(call signoff_spef,$(1)) $(call liberty_list,$(1)) \
+    $(HANDOFF_WORK)/jfr_slice_func_model.sdc $(HANDOFF_WORK)/slews_$(1).tcl flow/handoff.tcl scripts/signoff_libs.py
 	mkdir -p $$(@D)
-	HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_LIBS="$(LIBS_$(1))" HANDOFF_DEF=$$< \
+	HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_LIBS="$$(call handoff_libs,$(1))" HANDOFF_DEF=$$< \
 	HANDOFF_VIEW=lib HANDOFF_SDC=$(HANDOFF_WORK)/jfr_slice_func_model.sdc HANDOFF_SPEF=$(call signoff_spef,$(1)) \
-	HANDOFF_SLEWS=$(HANDOFF_WORK)/slews_$(1).tcl HANDOFF_CORNER=$(1) HANDOFF_OUT=$$@ \
+	HANDOFF_SLEWS=$(HANDOFF_WORK)/slews_$(1).tcl HANDOFF_CORNER=$(1) HANDOFF_OUT=$(HANDOFF_WORK)/jfr_slice_$(1).lib \
 	  $(HANDOFF_OPENROAD) flow/handoff.tcl > $(HANDOFF_WORK)/jfr_slice_$(1).lib.log 2>&1 \
-	  || { rm -f $$@; tail -20 $(HANDOFF_WORK)/jfr_slice_$(1).lib.log; exit 1; }
+	  || { tail -20 $(HANDOFF_WORK)/jfr_slice_$(1).lib.log; exit 1; }
+	$(call check_libs,$(1)) $(HANDOFF_WORK)/slews_$(1).tcl.log $(HANDOFF_WORK)/jfr_slice_$(1).lib.log
+	cp $(HANDOFF_WORK)/jfr_slice_$(1).lib $$@
 endef
 $(foreach corner,$(CORNERS),$(eval $(call handoff_corner,$(corner))))
 
@@ -206,23 +233,27 @@ liberty_work = $(HANDOFF_WORK)/liberty_$(1)
 check-liberty: $(foreach corner,$(CORNERS),check-liberty-$(corner))
 
 check-liberty-%: $(HANDOFF)/jfr_slice_%.lib $(HANDOFF)/jfr_slice_func.sdc $(HANDOFF_WORK)/jfr_slice_func_model.sdc $(HANDOFF_WORK)/slews_%.tcl \
-    scripts/check_liberty_flat.tcl scripts/check_liberty_model.tcl scripts/compare_port_slacks.py
+    $(call liberty_list,%) scripts/check_liberty_flat.tcl scripts/check_liberty_model.tcl scripts/compare_port_slacks.py
 	mkdir -p $(call liberty_work,$*)
 	set -e; \
+	libs="$(call handoff_libs,$*)"; \
 	for name in view budget; do \
 	  if [ $$name = view ]; then sdc=$(HANDOFF_WORK)/jfr_slice_func_model.sdc; slews=$(HANDOFF_WORK)/slews_$*.tcl; \
 	  else sdc=$(HANDOFF)/jfr_slice_func.sdc; slews=; fi; \
-	  CHECK_LEFS="$(HANDOFF_LEFS)" CHECK_LIBS="$(LIBS_$*)" CHECK_DEF=$(FLOW_RESULTS)/6_final.def \
+	  for lib in $$libs; do echo "liberty: $$lib"; done > $(call liberty_work,$*)/$$name.log; \
+	  CHECK_LEFS="$(HANDOFF_LEFS)" CHECK_LIBS="$$libs" CHECK_DEF=$(FLOW_RESULTS)/6_final.def \
 	  CHECK_SPEF=$(call signoff_spef,$*) CHECK_SDC=$$sdc CHECK_SLEWS=$$slews CHECK_NAME=$$name \
 	  CHECK_WORK=$(call liberty_work,$*) \
-	    $(HANDOFF_OPENROAD) scripts/check_liberty_flat.tcl > $(call liberty_work,$*)/$$name.log 2>&1 \
+	    $(HANDOFF_OPENROAD) scripts/check_liberty_flat.tcl >> $(call liberty_work,$*)/$$name.log 2>&1 \
 	    || { tail -20 $(call liberty_work,$*)/$$name.log; exit 1; }; \
 	done; \
 	for timing in view_nominal budget_nominal budget_ocv; do \
-	  CHECK_LIBS="$(firstword $(LIBS_$*)) $<" CHECK_TOP=jfr_slice CHECK_WORK=$(call liberty_work,$*) CHECK_TIMING=$$timing \
+	  CHECK_LIBS="$${libs%% *} $<" CHECK_TOP=jfr_slice CHECK_WORK=$(call liberty_work,$*) CHECK_TIMING=$$timing \
 	    $(HANDOFF_STA) scripts/check_liberty_model.tcl > $(call liberty_work,$*)/$${timing}_view.log 2>&1 \
 	    || { tail -20 $(call liberty_work,$*)/$${timing}_view.log; exit 1; }; \
 	done
+	@echo "liberty check, $* corner, Liberty list of the flat timing:"
+	@$(call check_libs,$*) $(call liberty_work,$*)/view.log $(call liberty_work,$*)/budget.log
 	@echo "liberty check, $* corner, driver and derates left out as the view is written:"
 	@python3 scripts/compare_port_slacks.py $(call liberty_work,$*)/view_nominal_flat.tsv \
 	  $(call liberty_work,$*)/view_nominal_view.tsv $(LIBERTY_TOLERANCE_NS) $(LIBERTY_EXCLUDED)

@@ -4,7 +4,14 @@
 #   session, on the release 1.2 layout (before) or the release 1.3 layout (after). A pin with no path
 #   through it prints no slack.
 set corner $::env(TIMING_CORNER)
+
+# the kit's own Liberty, as the layout's other own checks read it
+set kit [file normalize [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref]]
 foreach lib $::env(TIMING_LIBS) {
+  if {[string first $kit/ [file normalize $lib]] != 0} {
+    puts "timing: $lib is not the kit's own Liberty"
+    exit 1
+  }
   read_liberty $lib
 }
 foreach lef $::env(TIMING_LEFS) {
