@@ -7,7 +7,7 @@ LAYPNR ?= $(shell command -v laypnr)
 # them running in order, so its makes run serially even under a parallel
 # parent: two free job slots let the netlist copy and the first stage race.
 PNR_FLOW = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
   OPENROAD_EXE=$(LAYPNR) \
   REVISION=$(REVISION) \
   FLOW_NETLIST=$(abspath $(NETLIST)) \
@@ -64,7 +64,7 @@ SPARE_WORK = build/flow/$(SPARE_REVISION)
 SPARE_RESULTS = $(SPARE_WORK)/results/ihp-sg13g2/jfr_slice/$(SPARE_REVISION)
 METAL_PLAN = eco/metal/$(RELEASED_REVISION)/plan.txt
 METAL_USED = eco/metal/$(RELEASED_REVISION)/spares_used.txt
-METAL_LEFS = $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(KIT_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+METAL_LEFS = $(LAYOUT_LEFS)
 $(FLOW_RESULTS)/6_0_release.odb: $(SPARE_RESULTS)/6_final.odb $(SPARE_RESULTS)/6_final.sdc $(SPARE_RESULTS)/6_final.def
 	mkdir -p $(@D)
 	cp $(SPARE_RESULTS)/6_final.sdc $(FLOW_RESULTS)/6_0_release.sdc
@@ -92,7 +92,7 @@ $(FLOW_RESULTS)/6_0_1_metal_netlist.odb: $(FLOW_RESULTS)/6_0_metal.plan flow/met
 
 $(FLOW_RESULTS)/6_0_2_metal_scratch.def: $(FLOW_RESULTS)/6_0_1_metal_netlist.odb flow/metal_scratch.py
 	python3 flow/metal_scratch.py $(FLOW_RESULTS)/6_0_1_metal_netlist.def $(FLOW_RESULTS)/6_0_metal.nets \
-	  $(KIT_LEF)/sg13g2_tech.lef $@ > $(FLOW_LOGS)/6_0_metal_scratch.log \
+	  $(firstword $(LAYOUT_LEFS)) $@ > $(FLOW_LOGS)/6_0_metal_scratch.log \
 	  || { tail -3 $(FLOW_LOGS)/6_0_metal_scratch.log; exit 1; }
 
 $(FLOW_RESULTS)/6_0_3_metal_routed.def: $(FLOW_RESULTS)/6_0_2_metal_scratch.def flow/metal_route.tcl
