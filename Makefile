@@ -25,7 +25,6 @@ ifeq ($(VIEW_SET),platform)
 LAYOUT_LEFS = $(PLATFORM_VIEWS)/lef/sg13g2_tech.lef $(PLATFORM_VIEWS)/lef/sg13g2_stdcell.lef \
   $(PLATFORM_VIEWS)/lef/$(SRAM_NAME).lef
 FLOW_CONFIG = flow/config.mk
-KIT_LEF = $(PLATFORM_VIEWS)/lef
 else ifeq ($(VIEW_SET),kit)
 LAYOUT_LEFS = $(KIT_VIEWS)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_VIEWS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
   $(KIT_VIEWS)/sg13g2_sram/lef/$(SRAM_NAME).lef
