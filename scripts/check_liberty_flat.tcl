@@ -76,6 +76,41 @@ wrapper_constraints $::env(CHECK_SDC) $extra $work/${name}_ocv.sdc 1
 report_worst_slack -max -digits 4
 report_worst_slack -min -digits 4
 
+# worst path of each port, for the comparison with sign-off's report
+# An input's row holds the arrival at the port and at the register that
+# ends the path, and that register's clock arrival; an output's holds the
+# arrival at the port. Times in ns, derated. The search takes about two
+# minutes, so it runs only where CHECK_PATHS is 1.
+if {[info exists ::env(CHECK_PATHS)] && $::env(CHECK_PATHS)} {
+  set stream [open $work/${name}_ocv_paths.tsv w]
+  foreach port $ports {
+    set direction [get_property $port direction]
+    foreach side {max min} {
+      set row [list [get_full_name $port] $direction $side - - INF INF INF]
+      if {$direction eq "input"} {
+        set ends [find_timing_paths -from $port -path_delay $side]
+      } else {
+        set ends [find_timing_paths -to $port -path_delay $side]
+      }
+      foreach end $ends {
+        set start [lindex [get_property $end points] 0]
+        set row [list [get_full_name $port] $direction $side [format %.6f [expr {[$end slack] * 1e9}]] \
+          [get_full_name [$end pin]] [format %.6f [get_property $start arrival]] \
+          [format %.6f [expr {[$end data_arrival_time] * 1e9}]] [format %.6f [expr {[$end target_clk_delay] * 1e9}]]]
+      }
+      puts $stream [join $row \t]
+    }
+  }
+  close $stream
+
+  # clock arrival at every register, for budgets that name another reference pin
+  set stream [open $work/${name}_ocv_clocks.tsv w]
+  foreach pin [all_registers -clock_pins] {
+    puts $stream [join [list [get_full_name $pin] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]] \t]
+  }
+  close $stream
+}
+
 # nominal, as the view is written
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
