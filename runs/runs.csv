@@ -58,3 +58,5 @@ drc-02-base-metal,drc,,,,,0,,
 drc-02-pileup-metal,drc,,,,,0,,
 release-1.3-base-metal,signoff,0.33,0.00,0.05,,0,2678435,0.33
 release-1.3-pileup-metal,signoff,0.12,0.00,0.05,,0,2910234,0.12
+views-01-base-metal-kit,timing,0.18,0.00,0.00,,,,
+views-01-pileup-metal-kit,timing,-0.18,-3.20,0.01,,,,
