@@ -85,7 +85,7 @@ $(addprefix handoff-,$(HANDOFF_REVISIONS)): handoff-%: handoff-lef-%
 # Every view is checked before it is delivered, and the Liberty views are
 # checked against flat timing as well.
 handoff-revision: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
-	$(MAKE) --no-print-directory check-liberty
+	$(MAKE) --no-print-directory --output-sync=target -j 3 check-liberty
 	cd $(HANDOFF) && sha256sum $(HANDOFF_FILES) > SHA256SUMS
 
 $(HANDOFF)/jfr_slice.gds: $(FLOW_RESULTS)/6_final.gds
@@ -225,35 +225,42 @@ check-pins-revisions: $(foreach revision,$(HANDOFF_REVISIONS),$(call final_def,$
 # constraints' derates, which the view leaves to the chip. The clocks' own
 # slacks are those of inner paths, and the reset ports are bounded by
 # set_max_delay from an unclocked port, which the view turns into a check
-# against the clock, so they are printed and not judged.
+# against the clock, so they are printed and not judged. The view is also
+# timed under each mode's hand-off constraints with the derates, and held to
+# the port slacks of sign-off's own report at each corner and mode, within a
+# bound that scripts/compare_signoff_ports.py derives for each port from the
+# derates on its flat worst path, the budgets' driver and the tolerance.
 LIBERTY_TOLERANCE_NS = 0.010
 LIBERTY_EXCLUDED = core_clk axi_clk core_reset_n axi_reset_n
 liberty_work = $(HANDOFF_WORK)/liberty_$(1)
 
 check-liberty: $(foreach corner,$(CORNERS),check-liberty-$(corner))
 
-check-liberty-%: $(HANDOFF)/jfr_slice_%.lib $(HANDOFF)/jfr_slice_func.sdc $(HANDOFF_WORK)/jfr_slice_func_model.sdc $(HANDOFF_WORK)/slews_%.tcl \
-    $(call liberty_list,%) scripts/check_liberty_flat.tcl scripts/check_liberty_model.tcl scripts/compare_port_slacks.py
+check-liberty-%: $(HANDOFF)/jfr_slice_%.lib $(HANDOFF)/jfr_slice_func.sdc $(HANDOFF)/jfr_slice_shift.sdc \
+    $(HANDOFF_WORK)/jfr_slice_func_model.sdc $(HANDOFF_WORK)/slews_%.tcl $(call liberty_list,%) \
+    scripts/check_liberty_flat.tcl scripts/check_liberty_model.tcl scripts/compare_port_slacks.py \
+    scripts/compare_signoff_ports.py
 	mkdir -p $(call liberty_work,$*)
 	set -e; \
 	libs="$(call handoff_libs,$*)"; \
-	for name in view budget; do \
-	  if [ $$name = view ]; then sdc=$(HANDOFF_WORK)/jfr_slice_func_model.sdc; slews=$(HANDOFF_WORK)/slews_$*.tcl; \
-	  else sdc=$(HANDOFF)/jfr_slice_func.sdc; slews=; fi; \
+	for name in view budget shift; do \
+	  if [ $$name = view ]; then sdc=$(HANDOFF_WORK)/jfr_slice_func_model.sdc; slews=$(HANDOFF_WORK)/slews_$*.tcl; paths=0; \
+	  elif [ $$name = budget ]; then sdc=$(HANDOFF)/jfr_slice_func.sdc; slews=; paths=1; \
+	  else sdc=$(HANDOFF)/jfr_slice_shift.sdc; slews=; paths=1; fi; \
 	  for lib in $$libs; do echo "liberty: $$lib"; done > $(call liberty_work,$*)/$$name.log; \
 	  CHECK_LEFS="$(HANDOFF_LEFS)" CHECK_LIBS="$$libs" CHECK_DEF=$(FLOW_RESULTS)/6_final.def \
-	  CHECK_SPEF=$(call signoff_spef,$*) CHECK_SDC=$$sdc CHECK_SLEWS=$$slews CHECK_NAME=$$name \
+	  CHECK_SPEF=$(call signoff_spef,$*) CHECK_SDC=$$sdc CHECK_SLEWS=$$slews CHECK_NAME=$$name CHECK_PATHS=$$paths \
 	  CHECK_WORK=$(call liberty_work,$*) \
 	    $(HANDOFF_OPENROAD) scripts/check_liberty_flat.tcl >> $(call liberty_work,$*)/$$name.log 2>&1 \
 	    || { tail -20 $(call liberty_work,$*)/$$name.log; exit 1; }; \
 	done; \
-	for timing in view_nominal budget_nominal budget_ocv; do \
+	for timing in view_nominal budget_nominal budget_ocv shift_nominal shift_ocv; do \
 	  CHECK_LIBS="$${libs%% *} $<" CHECK_TOP=jfr_slice CHECK_WORK=$(call liberty_work,$*) CHECK_TIMING=$$timing \
 	    $(HANDOFF_STA) scripts/check_liberty_model.tcl > $(call liberty_work,$*)/$${timing}_view.log 2>&1 \
 	    || { tail -20 $(call liberty_work,$*)/$${timing}_view.log; exit 1; }; \
 	done
 	@echo "liberty check, $* corner, Liberty list of the flat timing:"
-	@$(call check_libs,$*) $(call liberty_work,$*)/view.log $(call liberty_work,$*)/budget.log
+	@$(call check_libs,$*) $(call liberty_work,$*)/view.log $(call liberty_work,$*)/budget.log $(call liberty_work,$*)/shift.log
 	@echo "liberty check, $* corner, driver and derates left out as the view is written:"
 	@python3 scripts/compare_port_slacks.py $(call liberty_work,$*)/view_nominal_flat.tsv \
 	  $(call liberty_work,$*)/view_nominal_view.tsv $(LIBERTY_TOLERANCE_NS) $(LIBERTY_EXCLUDED)
@@ -263,3 +270,10 @@ check-liberty-%: $(HANDOFF)/jfr_slice_%.lib $(HANDOFF)/jfr_slice_func.sdc $(HAND
 	@echo "liberty check, $* corner, the budgets' driver and the derates at the top (not judged):"
 	@python3 scripts/compare_port_slacks.py --report $(call liberty_work,$*)/budget_ocv_flat.tsv \
 	  $(call liberty_work,$*)/budget_ocv_view.tsv $(LIBERTY_TOLERANCE_NS) $(LIBERTY_EXCLUDED)
+	@status=0; \
+	for mode in $(MODES); do \
+	  echo "liberty check, $* corner, $$mode mode, against sign-off's own port timing:"; \
+	  python3 scripts/compare_signoff_ports.py $(SIGNOFF_DIR) $(CORNER_$*) $(call liberty_work,$*) $$mode \
+	    $(LIBERTY_EXCLUDED) || status=1; \
+	done; \
+	exit $$status
