@@ -54,7 +54,7 @@ $(call content_stamp,$(1)): $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-.PHONY: all synth floorplan floorplan-image place cts route final final-gds gds layouts signoff signoff-all signoff-revision drc-extra patched-copies ci ci-layout ci-function check-route ci-equiv check-layout early clean-flow
+.PHONY: all synth floorplan floorplan-image place cts route final final-gds gds gds-xor layouts signoff signoff-all signoff-revision drc-extra patched-copies ci ci-layout ci-function check-route ci-equiv check-layout early clean-flow
 all: final
 
 # pile-up revision
@@ -425,6 +425,13 @@ signoff-revision: $(FLOW_RESULTS)/6_final.gds $(FLOW_REPORTS)/6_slack.rpt \
 	python3 scripts/manifest.py write $(MANIFEST) $(REVISION) $(SIGNOFF_DIR) $(SIGNOFF_LOG) \
 	  signoff/jfr_slice.toml $(SIGNOFF_VARS) --def $(FLOW_RESULTS)/6_final.def --gds $(FLOW_RESULTS)/6_final.gds \
 	  --netlist $(FLOW_RESULTS)/6_final.v --synth $(NETLIST)
+
+# a layout's GDS against the GDS that its release commit writes, by XOR on
+# every layer, with the dates of the new one checked as cleared
+gds-xor: $(FLOW_RESULTS)/6_final.gds
+	@[ -n "$(RELEASED_GDS)" ] || { echo "gds-xor: name the release commit's GDS with RELEASED_GDS" >&2; exit 2; }
+	python3 scripts/gds_dates.py check $<
+	python3 scripts/gds_xor.py --top jfr_slice --threads 4 $< $(RELEASED_GDS)
 
 # The kit's extra DRC rules, which sign-off leaves out of a run of a block of
 # this size, on one layout: the drc check alone, from a copy of the
