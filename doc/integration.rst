@@ -206,6 +206,41 @@ Via3 differ, in the 48 nets of each layout that the change routes.
        kind that the change took now reach up to 368.2 um (base) and
        314.6 um (pile-up) from a cell, against about 215 um in release 1.2.
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 changes no layout. Its layouts are release 1.3's, and its
+hand-off differs only in the views' sources and checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Release 1.3.1 against release 1.3
+   * - GDS
+     - The same shapes on every layer. The library and structure dates are
+       zero, so that a rebuild is byte for byte equal. The SRAM cells are
+       the flow platform's copy of the SRAM GDS, which differs from the
+       kit's own only on the boundary marker layer 189/4.
+   * - Liberty views
+     - Written and checked with the Liberty list that sign-off timed the
+       layout with, taken from its run folder: the flow platform's
+       standard-cell Liberty (revision 0.1.3) and sign-off's copy of the
+       SRAM Liberty, which is the kit's own file.
+   * - LEF abstract, netlist, SPEF, SDC, pins, chains, spares
+     - As in release 1.3.
+
+The kit's own standard-cell Liberty (revision 0.1.4) times the block
+slower than the platform's copy that the flow and sign-off read, by about
+50 ps on a typical path at the slow corner and up to 0.32 ns on the window
+sums. A chip that times the block's netlist and SPEF flat on the kit's own
+cell Liberty sees a setup miss of 0.184 ns at the slow corner in the pile-up
+revision and hold slacks of +0.005 ns (base) and +0.008 ns (pile-up) at the
+fast corner (``runs/views-01-kit-and-platform.rst``). The views, like
+sign-off, assume the platform's copy, and a chip signed off on the kit's own
+cell Liberty must time the block on the same files as its sign-off.
+
 Pins
 ----
 
@@ -510,17 +545,18 @@ For each revision the Makefile builds the following from a clean checkout:
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the six routed layouts side by side,
-the base and the pile-up revision of releases 1.0, 1.1 and 1.2, into
-``build/handoff/base``, ``build/handoff/pileup``, ``build/handoff/base-eco``,
-``build/handoff/pileup-eco``, ``build/handoff/base-spare`` and
-``build/handoff/pileup-spare``. ``make handoff-revision REVISION=pileup``
-(or another of the six) builds one. Each view is written and checked in
-``build/handoff/REVISION-work`` and copied into the hand-off folder only once
-its check has passed, and the folder closes with a SHA256SUMS file. The
-parasitics come from the revision's sign-off folder ``build/signoff/REVISION``,
-which ``make signoff`` fills, or from the folder named by ``SIGNOFF_DIR``. A
-missing file stops the hand-off, and no other extraction stands in.
+``make handoff`` writes the views of the current release's two layouts
+(``base-metal`` and ``pileup-metal``) into ``build/handoff/REVISION``, and
+``make handoff-all`` those of all eight routed layouts, four at a time.
+``make handoff-revision REVISION=pileup`` (or another layout) builds one.
+Each view is written and checked in ``build/handoff/REVISION-work`` and
+copied into the hand-off folder only once its check has passed, the Liberty
+views are checked against flat timing (``make check-liberty``), and the
+folder closes with a SHA256SUMS file. The parasitics and the Liberty list of
+each corner come from the layout's sign-off folder ``build/signoff/REVISION``,
+which ``make signoff-all`` fills for every layout and ``make signoff`` for the
+current release, or from the folder named by ``SIGNOFF_DIR``. A missing file
+stops the hand-off, and no other extraction or library stands in.
 
 .. list-table::
    :header-rows: 1
@@ -589,9 +625,18 @@ OCV of the paths inside the block. The checks are scalar, and the chip's
 driver sees each input pin as one lumped load, which is close for short
 input nets and not for the long tower inputs.
 
-``make check-liberty`` (per revision) times each corner's view in a wrapper
-and the block flat under the constraints that the view was written with,
-and every port's setup and hold slack must agree within 10 ps. Five of the
+``make check-liberty`` (per revision, and in every hand-off) times each
+corner's view in a wrapper and the block flat under the constraints that the
+view was written with, and every port's setup and hold slack must agree
+within 10 ps. Every session reads the Liberty list that sign-off timed the
+layout with at that corner, and fails where it read another. The view is
+also timed under each mode's hand-off constraints with their derates and
+held to the port slacks of sign-off's own report at each corner and mode.
+Since the view is nominal, its input checks read higher there by up to the
+derate's share of the port's data delay and register clock arrival inside
+the block, which ``scripts/compare_signoff_ports.py`` derives for each port
+and prints with the result; the clock-to-output arcs take the chip's derate
+and must agree within the 10 ps and the budgets' driver term. Five of the
 six views pass. The pile-up revision's fast view misses by up to 1.7 ps on
 ``jet_data[2]``, ``jet_data[5]`` and ``jet_data[7]``, whose long output nets
 fall between two load points of the view's table, and the tolerance was not

@@ -1184,6 +1184,82 @@ neighbouring cluster, so the reach over the free spares of such a kind is
 bounded by two cluster pitches and a cluster's spread, 400 um, and every
 other kind keeps 220 um.
 
+Kit views and the release run (release 1.3.1)
+----------------------------------------------
+
+The kit's views exist twice on the machine, in the kit itself
+(``$PDK_ROOT/ihp-sg13g2/libs.ref``) and as the flow platform's copies
+(``$FLOW_HOME/platforms/ihp-sg13g2``). The standard-cell Liberty files are
+revision 0.1.3 in the platform and 0.1.4 in the kit, and the technology and
+standard-cell LEFs differ. The SRAM LEF and the standard-cell GDS are the
+same, the SRAM Liberty files differ in one ``max_capacitance`` line, and the
+SRAM GDS differs only on the boundary marker layer 189/4.
+
+Release 1.3.1 changes no layout. The layouts of releases 1.0 to 1.3 keep
+the platform's copies for synthesis, the flow and the GDS merge, so that they
+rebuild byte for byte, and the block's GDS therefore carries the platform's
+SRAM GDS. A layout that a later release lays out anew reads the kit's own
+views from synthesis on (``VIEW_SET = kit``, ``flow/config_kit.mk``). The
+view set is chosen for each layout, because the released layouts, a new
+layout and the hand-off read different sets in one run.
+
+The sign-off runs show which views sign-off read. Its timing scripts
+(``build/signoff/NAME/timing/MODE/CORNER/sta.tcl``) name the platform's
+standard-cell Liberty, and for the SRAM a copy that sign-off corrects from
+the platform's file and that equals the kit's file byte for byte. Its LEFs
+are the platform's, its rule decks, RC rules and SRAM simulation models the
+kit's. The clock report, the gate-level simulations of the own checks and
+the slack through the metal change (``make metal-timing``) read the kit's
+own files.
+
+The hand-off's Liberty models of every corner, and the flat timing that
+checks them, take the Liberty list of that corner from the layout's sign-off
+run, which every mode of the run must share. Each view and each flat-timing
+session prints the files that it read, and the view is delivered only where
+that list equals sign-off's. A list given on the command line
+(``LIBS_slow=...``) therefore fails the check. The models' port timing is
+also compared with the port slacks in sign-off's own timing report at each
+corner and mode.
+
+The final GDS is written with its dates cleared, so that a rebuild is byte
+for byte equal. Each new GDS of a released layout is compared by XOR with the
+GDS that its release commit writes, and must show no difference on any layer.
+
+Manifest of signed-off layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A release run that signs off every layout of every release took 3 h 22 min
+for eight layouts, and would take about 4 h 13 min for ten and 5 h 3 min for
+twelve. A released layout is frozen: no file that its flow reads is edited
+after its release, and a later layout that needs a changed file reads its
+own copy.
+
+``make signoff-all`` rebuilds and signs off every layout. Each finished
+sign-off that ends SIGNOFF PASS writes its layout's entry in
+``signoff/manifest.json`` (``scripts/manifest.py``), and a run that ends in
+any other way writes none. An entry holds the hashes of the final DEF, GDS,
+final netlist and synthesis netlist, the verdict line and the hash of
+``report.json``, the hash of every file outside the run's folder that the
+run's tool scripts and command lines name (kit views, rule decks and RC
+rules among them), of every input that ``report.json`` lists, of the files
+and folders that the design's JSON names and of the sign-off configuration,
+the versions of the tools that the run started, the sign-off command's
+version, and the rows of ``signoff/pending`` whose keys apply to that
+layout. A key of the sign-off command applies by its name; the project's own
+keys apply to the layouts whose own checks read them (``layout_spare_clock``
+to the spare and metal layouts, the ``route_`` keys to release 1.0's).
+
+``make signoff`` rebuilds every layout, since the current ones are built on
+the earlier ones. A layout of an earlier release is on masks, so a
+difference in its DEF, GDS or netlists from its entry is an error that no
+sign-off clears. Where only its sign-off inputs differ, it is signed off
+again in the same run and its entry renewed; otherwise its recorded verdict
+is printed. The current release's layouts (``CURRENT_REVISIONS``) are
+always signed off whole. The own checks run on every layout, one layout at a
+time beside the sign-offs, and the pin comparison on all eight.
+``make handoff`` writes the current release's views, and ``make handoff-all``
+those of every layout after ``make signoff-all``, whose parasitics they need.
+
 Targets and results
 -------------------
 
