@@ -481,3 +481,89 @@ wiring would count every held net as rerouted, and sign-off counts the 48
 nets of the plan. The all-ones tree uses each cluster's AND2, AOI21, OAI21
 and NAND2 as well as its NOR2, so it fits in three clusters next to the
 count.
+
+Kit views and the release run (release 1.3.1)
+---------------------------------------------
+
+Release 1.3.1 hands off the release 1.3 layouts with their views held to
+sign-off, GDS without dates, and a release run that scales (the plan's
+section Kit views and the release run (release 1.3.1)). Its plan was
+reviewed once, before it was issued, by one reviewer who had no part in it
+and who read the requirements, the plan and the sign-off command's notes on
+the lock, the record, blocks and closing. The plan was changed as each row
+states. The plan assumed that sign-off timed the layouts on the kit's own
+Liberty files; its run folders show the flow platform's copies for the
+standard cells (runs/views-01-kit-and-platform.rst), so the fix of H5 gives
+models on the platform's copies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - A later release corrects a file that every layout's flow reads. The
+       rebuilt earlier layout then differs from its manifest entry, a full
+       run signs the rebuild off and renews the entry, and a change is
+       planned on masks that were never made. The same holds for new GDS
+       files and for the SRAM GDS if the merge followed the kit.
+     - high
+     - A released layout is frozen, and a difference in an earlier
+       layout's DEF, GDS or netlists from its entry is an error that no
+       sign-off clears. The released layouts keep the platform's views,
+       the SRAM GDS included, and each new GDS is compared by XOR with the
+       one that its release commit writes.
+     - The XOR of all eight new GDS against their release commits'
+       (runs/gds-01-dates-xor.rst); the comparison seen to fail on a
+       changed DEF of ``base-spare`` (runs/signoff-03-manifest.rst).
+   * - H2
+     - After a kit update the released layouts rebuild byte for byte, every
+       entry matches, and six layouts are never timed on the new kit. A new
+       rule deck or own check passes the same way.
+     - high
+     - Each entry holds the hashes of every file that the run's tool
+       scripts and command lines name, the tool versions and the sign-off
+       command's version. A layout whose inputs differ is signed off again
+       in the same run, and the own checks run on every layout in every run.
+     - ``base-spare`` signed off again on a copy of the kit with one
+       changed file, and its entry renewed (runs/signoff-03-manifest.rst).
+   * - H3
+     - A layout that ends SIGNOFF OPEN exits 0, so a manifest written after
+       it carries OPEN forward, and a plain build reproduces hash-only
+       entries.
+     - high
+     - An entry is written only from a finished sign-off that ended SIGNOFF
+       PASS, with its verdict line and the hash of its ``report.json``, and
+       ``make signoff`` prints each earlier layout's recorded verdict.
+     - The writer seen to refuse a run that ended SIGNOFF PARTIAL
+       (runs/signoff-03-manifest.rst).
+   * - H4
+     - ``signoff/pending`` serves every layout, so a release that adds or
+       removes a row would change every entry and force the full run.
+     - medium
+     - An entry holds only the pending rows whose keys apply to its layout,
+       and only a layout whose own inputs changed is signed off again.
+     - Rows keyed to another layout leave an entry matched, rows keyed to
+       the layout or to every layout do not (runs/signoff-03-manifest.rst).
+       The release 1.3.1 short run from a clean clone is still to be made.
+   * - H5
+     - The Liberty models and the flat timing that checks them read the
+       same files and agreed, while they might differ from sign-off's
+       timing. One variable for both leaves the check blind to the set it
+       reads.
+     - high
+     - The hand-off takes each layout's Liberty list from its sign-off run
+       and fails where a session read another, and the models' port slacks
+       are compared with sign-off's own report at each corner and mode.
+     - The check seen to fail when given the platform's list, and both
+       release 1.3 layouts' views passed both checks
+       (runs/handoff-04-signoff-lists.rst).
+
+The lesser point was fixed in the plan as well. One view-set variable cannot
+serve the released layouts, a layout laid out anew and the hand-off in one
+run, so the set is chosen for each layout, and the hand-off follows the
+sign-off run rather than either set.

@@ -191,6 +191,30 @@ bench of `11b87fb`, recorded at `34388f2`).
 | Router violations, DRC, LVS | none | none (kit's main DRC rules) | none (kit's main DRC rules) |
 | Kit's extra DRC rules (drc-02) | none | no marker | no marker |
 
+## Release 1.3.1
+
+Release 1.3.1 changes no layout: it is the hand-off of release 1.3 with its
+views' sources held to sign-off, GDS written without dates, and a release
+run that scales (the plan's section Kit views and the release run). It is
+being prepared, and its release run has not been made, so the figures above
+stay those of release 1.3.
+
+- The Liberty models and the flat timing that checks them read the Liberty
+  list that sign-off used for the layout, from its run folder, and a session
+  that read another list fails the hand-off. The models are also held to
+  sign-off's own port slacks at each corner and mode, within a bound derived
+  for each port from the derates on its worst path. On the sign-off runs of
+  both release 1.3 layouts made for this, every check passed, and the
+  models and LEF abstracts came out byte for byte release 1.3's
+  (`runs/handoff-04-signoff-lists.rst`).
+- The final GDS has its dates cleared, so a rebuild is byte for byte equal,
+  and each new GDS is compared by XOR with the GDS that its release commit
+  writes (`runs/gds-01-dates-xor.rst`).
+- `make signoff-all` writes a manifest entry from each sign-off that ends
+  SIGNOFF PASS, and `make signoff` checks the earlier layouts against it and
+  signs off only the current release and any earlier layout whose sign-off
+  inputs changed (`runs/signoff-03-manifest.rst`).
+
 ## What is closed and what is open
 
 Release 1.3 is released at `ce8fe03`: its metal change is made by a
@@ -202,6 +226,14 @@ release 1.2 passed, and the views of all eight were built and checked with
 the spare lists (`runs/release-1.3.rst`). The long saturation run passes on
 the RTL and both final netlists. Release 1.3 is the layout for the metal
 masks over release 1.2's base masks.
+
+For release 1.3.1 the hand-off on sign-off's Liberty lists, the GDS written
+without dates and its XOR against every release commit, the manifest and the
+short `make signoff` are built and tested on development runs
+(`runs/handoff-04-signoff-lists.rst`, `runs/gds-01-dates-xor.rst`,
+`runs/signoff-03-manifest.rst`), and both release 1.3 layouts were timed on
+both view sets (`runs/views-01-kit-and-platform.rst`). Its release run is
+open.
 
 Closed: both revisions are signed off in the one outline with identical pins,
 in release 1.0, in release 1.1 with the counter clear made as an ECO on its
@@ -223,12 +255,31 @@ eight layouts in 22 to 26 minutes (22 min 27 s at `4260b11`, alone).
 
 Open:
 
-- The flow platform's copies of the kit's Liberty files differ from the
-  kit's own. Timed on them, the base's worst setup through the metal change
-  reads +0.661 ns against +0.471 ns on the kit's files, which sign-off, the
-  clock report and the figures here use. How far the flow's own repair
-  timing rests on the platform's copies has not been examined
-  (`runs/release-1.3.rst`).
+- Release 1.3.1's release run has not been made: `make signoff-all` and
+  `make handoff-all` from a clean clone with an empty build folder, which
+  writes the first `signoff/manifest.json`, and then the short `make signoff`
+  from a clean clone of the commit with the manifest. Until then no layout
+  has a manifest entry, and `make signoff` fails on every earlier layout
+  for want of one.
+- The comparison of the Liberty views with sign-off's port slacks passes a
+  view that is too pessimistic on an input by less than that port's derate
+  share, 0.07 to 0.25 ns at the slow corner
+  (`runs/handoff-04-signoff-lists.rst`); the nominal check against flat
+  timing still holds both directions to 10 ps.
+- Sign-off, the flow and the hand-off time the standard cells on the flow
+  platform's copies of the kit's Liberty files (revision 0.1.3), not on the
+  kit's own files (revision 0.1.4), as sign-off's run folders show; the
+  earlier statement that sign-off read the kit's files was wrong. Timed on
+  the kit's own files with sign-off's database, extraction and constraints,
+  `pileup-metal` misses setup at the slow corner by 0.184 ns (TNS
+  -3.202 ns, 46 endpoints in the pile-up subtraction, window sums and local
+  maximum), and the fast-corner hold slack falls to +0.005 ns (base) and
+  +0.008 ns (pile-up). The base keeps +0.184 ns of setup
+  (`runs/views-01-kit-and-platform.rst`). No layout was changed for it,
+  since release 1.3.1 changes no layout, and sign-off was not pointed at
+  the kit's files, which would take the pile-up revision out of sign-off.
+  The release 1.3.1 views therefore describe the block as sign-off timed
+  it, on the platform's copies, and are byte for byte release 1.3's.
 - Four faults of the count's saturation logic pass the twelve listed runs and
   are caught only by the long saturation run outside them, which sign-off's
   mutant runs do not reach (`tb/README.rst`).
@@ -291,7 +342,8 @@ The test command, which the landing check runs, is
 It runs the sign-off command on the function (lock, design, bench, coverage,
 mutants) of release 1.0's two revisions and release 1.3's two from the start
 (release 1.3's patch holds release 1.1's counter clear, so release 1.1's
-function checks run only in `make signoff`), beside the synthesis and
+function checks run only in their layouts' whole sign-off, as in `make
+signoff-all`), beside the synthesis and
 layout of release 1.0's two revisions through detailed routing, the ECO
 stage and the final report. Each placed layout is held to its revision's
 planned utilization and the scan targets, the early constraint check runs on
@@ -317,21 +369,34 @@ as soon as the counter clear's layout is final, so that they end beside them.
 A landing check must never run beside a whole sign-off run: two sign-offs
 were killed for memory when it did (`runs/signoff-02-spare.rst`).
 
-`make signoff` lays out both revisions of release 1.0, makes the counter clear
-on each, adds the spare cells to that and makes the metal change of release
-1.3 on the spare layouts, runs the whole sign-off of the eight layouts one
-after the other into `build/signoff/REVISION`, then the own checks (scan
+`make signoff-all` lays out both revisions of release 1.0, makes the counter
+clear on each, adds the spare cells to that and makes the metal change of
+release 1.3 on the spare layouts, runs the whole sign-off of the eight layouts
+one after the other into `build/signoff/REVISION`, with the own checks (scan
 shift, clock report and layout check on each, the four-state reset check on
 releases 1.0, 1.1 and 1.3, and the reset runs from random start states on
-releases 1.1 and 1.3) and the pin comparison of the eight final DEFs with
-`doc/jfr_slice.pins`, and fails if any of them fails. For the eight
-layouts of release 1.3 it took 3 h 22 min from an empty build folder (3 h 43
-min with `make handoff` and the Liberty checks, `runs/release-1.3.rst`). For
-release 1.0 alone it took 83 minutes, for the four layouts of release 1.1
-2 h 19 min, and for the six layouts of release 1.2 3 h 8 min. Its sign-offs
-peak at 41.7 to 43.2 GB of memory, so it must have the machine to itself. `make handoff` writes the hand-off views of the
-eight layouts to `build/handoff/REVISION` (`doc/integration.rst`), with the
-spare list for releases 1.2 and 1.3, where it marks the spares used. `make floorplan-image` draws the picture above
+releases 1.1 and 1.3) of one layout at a time beside them, then the pin
+comparison of the eight final DEFs with `doc/jfr_slice.pins`, and fails if
+any of them fails. Each sign-off that ends SIGNOFF PASS writes its layout's
+entry in `signoff/manifest.json`, a generated file (`scripts/manifest.py`,
+and the plan's section Manifest of signed-off layouts). For the eight
+layouts of release 1.3 the whole run took 3 h 22 min from an empty build
+folder (`runs/release-1.3.rst`), for release 1.0 alone 83 minutes, for the
+four layouts of release 1.1 2 h 19 min, and for the six layouts of release
+1.2 3 h 8 min. `make signoff` builds the same layouts, fails on any earlier
+layout whose DEF, GDS or netlists differ from its manifest entry, signs off
+again an earlier layout whose sign-off inputs differ from its entry, prints
+the recorded verdict of every other earlier layout, signs off the current
+release's two layouts whole, and runs the own checks and the pin comparison
+on all eight. Its sign-offs peak at 41.7 to 43.2 GB of memory, so either run
+must have the machine to itself. `make handoff` writes the hand-off views of
+the current release's two layouts to `build/handoff/REVISION`
+(`doc/integration.rst`), and `make handoff-all` those of all eight after
+`make signoff-all`. Each view is written with the Liberty list that sign-off
+used for that layout and checked against flat timing and sign-off's own port
+timing, with the spare list for releases 1.2 and 1.3, where it marks the
+spares used. `make metal-timing REVISION=base-metal` times the pins of the
+metal change on the kit's own Liberty. `make floorplan-image` draws the picture above
 from the base-spare layout. `tb/saturation_run.sh` runs release 1.3's long saturation test, outside the
 bench's list, on an RTL copy or with `--netlist` on a final netlist
 (`tb/README.rst`). `make drc-extra REVISION=base-eco` (or another revision) runs the kit's
