@@ -141,6 +141,16 @@ before the release file was in place failed on the missing file as well.
     gds dates: FAIL, 212 of 212 records of release/base-metal.gds carry a date
     gds dates: FAIL, 212 of 212 records of release/pileup-metal.gds carry a date
 
+Repeated build
+--------------
+
+The landing check of ``4b59d2e`` (``.ci/run`` on a clean clone, alone on the
+machine, passed in 1,536 s) built all eight layouts again with the view-set
+choice and the hand-off changes of release 1.3.1 in the Makefile. Its final
+GDS, DEF and netlist of every layout are byte for byte those of the
+``d193e4c`` builds above (SHA256), so the XOR results hold for that commit
+too.
+
 Not checked
 -----------
 

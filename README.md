@@ -356,6 +356,9 @@ then added to each release 1.1 layout, its netlist is proved equal to the
 release 1.1 RTL and the layout check runs on it. The metal change of
 release 1.3 is then made on each spare layout, its netlist is proved equal to
 the release 1.3 RTL and the layout check runs on it with the used spares. With
+the release 1.3.1 scripts it passed in 25 min 36 s from a clean clone at
+`4b59d2e`, alone on the machine, and rebuilt the GDS, DEF and netlists of all
+eight layouts byte for byte as `runs/gds-01-dates-xor.rst` compared them. With
 the metal change it passed in 22 min 27 s from a clean clone at `4260b11`,
 alone on the machine, and rebuilt both release 1.3 layouts byte for byte,
 and in 24 min 10 s at `711c653`, alone after the release run.
