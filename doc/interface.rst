@@ -695,9 +695,9 @@ Fragments
 Each stored accept gives one fragment of 64-bit words on ``readout_data``. A
 word is transferred in a cycle with ``readout_valid`` and ``readout_ready``
 both high. While ``readout_valid`` is high and ``readout_ready`` is low,
-``readout_data`` and ``readout_last`` hold. ``readout_valid`` may be low
-between words of a fragment. ``readout_last`` marks the trailer. Fragments
-leave in accept order.
+``readout_valid``, ``readout_data`` and ``readout_last`` hold.
+``readout_valid`` may be low between words of a fragment. ``readout_last``
+marks the trailer. Fragments leave in accept order.
 
 A fragment is a header word, the timeslices N - 1, N and N + 1 in this order,
 three jet words and a trailer.
@@ -722,7 +722,8 @@ Header
    * - [11]
      - suppression on
    * - [10]
-     - pile-up subtraction applied to slot N (0 in the base revision)
+     - pile-up subtraction applied to slot N (0 when slot N was not received,
+       and in the base revision)
    * - [9]
      - one or more accepts dropped since the previous stored event
    * - [8]
@@ -793,8 +794,11 @@ Throughput
 
 With suppression off and ``readout_ready`` held high, the slice must sustain
 one accept every 160 ``core_clk`` cycles (40 slots) without a full drop. The
-testbench reports the mean interval between fragment ends while accepts are
-queued as ``FIGURE event_cycles``, which must not exceed 160.
+limit is judged on the testbench's workload run, in which accepts come in
+bursts of one to four at or near the minimum spacing, one accept per 160
+cycles on average. The run reports ``FIGURE event_cycles``, the mean number of cycles
+between consecutive trailer transfers over the pairs whose later fragment's
+accept came before the earlier trailer, and it must not exceed 160.
 
 Registers
 ---------
@@ -932,7 +936,8 @@ in force in the core from cycle w + 12 on:
   the fragment of every accept pulse in cycle w + 12 or later.
 
 Before that point either value may be used, but one slot uses one value for
-all its seed tests and one fragment uses one setting throughout.
+all its seed tests and one fragment uses one setting throughout. A write that
+executes during a core reset is in force from the first slot after the reset.
 
 Where requests meet
 -------------------
@@ -964,7 +969,8 @@ Where requests meet
    * - Accept before slots run, or in the starting cycle
      - Dropped under rule 1, counted, with an event number.
    * - ``tower_first`` in a phase other than 0
-     - The phase counter holds its phase, and the slot counts as a dropped BC.
+     - The phase counter holds its phase, and the slot counts as a dropped BC
+       unless ``tower_valid`` is low in all four of its phases.
    * - ``bc_reset`` near a slot boundary
      - It acts on the first slot whose phase 0 comes after the pulse's
        cycle.

@@ -29,7 +29,7 @@ Every figure below is from that run.
 | Setup slack, `shift`, slow corner | 0 ns at 40 ns | +2.877 ns | +2.217 ns |
 | Hold slack, slow and fast corners | 0 ns | +0.183 ns, +0.049 ns | +0.243 ns, +0.050 ns |
 | Jet latency | at most 14 cycles | 11 cycles | 11 cycles |
-| Accept rate, suppression off | one per 160 cycles | 59 cycles a fragment | 59 cycles a fragment |
+| Fragment interval while accepts are queued, workload run, suppression off | at most 160 cycles | 59 cycles | 59 cycles |
 | Cells | about 95,000 planned | 96,612 synthesized, 130,124 placed | 108,367 synthesized, 149,431 placed |
 | Outline | about 1.4 : 1, long side east-west | 2815.20 um x 2018.52 um (1.39 : 1) | the same |
 | Die area, fixed at RTL freeze | at most 5,682,540 um2 | 5,682,540 um2 | 5,682,540 um2 |
@@ -41,9 +41,9 @@ Every figure below is from that run.
 | Power, workload, typical corner | | 111.4 mW (30.7 mW in SRAMs) | 116.8 mW (30.7 mW in SRAMs) |
 | Global routing overflow | none | 14 gcell edges | 136 gcell edges |
 
-The jet latency and accept rate come from the bench's workload run through
-sign-off. The IR drop assumes the TopMetal2 feed that `doc/integration.rst`
-states as a rule for the chip. The flow's own final slack, timed on the
+The jet latency and fragment interval come from the bench's workload run
+through sign-off. The IR drop assumes the TopMetal2 feed that
+`doc/integration.rst` states as a rule for the chip. The flow's own final slack, timed on the
 extraction that sign-off makes, read +0.327 ns and +0.114 ns.
 
 ## Release 1.1
@@ -75,7 +75,7 @@ came out the same in that run. The release 1.1 figures below are from it.
 | Hold slack, `func`, slow and fast corners | 0 ns | +0.183 ns, +0.049 ns | +0.244 ns, +0.050 ns |
 | Hold slack, `shift`, slow and fast corners | 0 ns | +0.183 ns, +0.049 ns | +0.244 ns, +0.050 ns |
 | Jet latency | at most 14 cycles | 11 cycles | 11 cycles |
-| Accept rate, suppression off | one per 160 cycles | 59 cycles a fragment | 59 cycles a fragment |
+| Fragment interval while accepts are queued, workload run, suppression off | at most 160 cycles | 59 cycles | 59 cycles |
 | Cells added, moved, removed, resized (sign-off goals) | at most 220, none, none, none | 175, 0, 0, 0 | 174, 0, 0, 0 |
 | Nets rerouted (sign-off goal) | at most 420 | 415 | 418 |
 | Utilization, final layout |  | 67.4% | 71.6% |
